@@ -1,0 +1,151 @@
+Ruwenzori-WAB design review
+===========================
+
+The plan was reviewed in two rounds by engineers who had no part in it, working
+concrete cases through it step by step, and the table keeps the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Two writes to one line at full rate. The first write's masked write and the
+       second's tag read meet on one register-file row at the same edge, so the
+       second reads undefined data, misses and takes a second way. A sweep visit
+       to the other set of the row meets the same case.
+     - high
+     - L1 takes whole rows from L2 and from a new L3 on a row match, never the
+       register-file read of such a row.
+     - ``test=hazards`` with the register-file model that inverts such a read,
+       the pipeline model
+   * - DR-2
+     - Nine writes to one set. Eight ways fill dirty, the ninth is held, and the
+       sweep packs the eight lines into a page that waits for 16 lines, so every
+       slice stops. A flush of a dirty count that is not a multiple of 16 hangs
+       the same way.
+     - high
+     - A part-filled page is closed when a sweep pass ends without a nomination
+       or when a write is held for lack of a way. Unused entries have an empty
+       sector mask.
+     - ``test=full_set``, ``test=flush``
+   * - DR-3
+     - Sixteen line entries fill the four descriptor beats and leave no room for
+       the zone, the slice or a page number for the acknowledge.
+     - medium
+     - A header beat is added, so a page is 261 beats.
+     - ``test=workload``, ``test=registers``, whose media model decodes every
+       header and entry
+   * - DR-4
+     - The sweep nominates a line while a write to it is in L0, which took its
+       tracker match before the entry existed. The write sets no redirty bit, and
+       the acknowledge clears its sector.
+     - high
+     - L1 combines the registered match with the entry that an operation ahead
+       allocates or releases.
+     - ``test=hazards`` with delayed DRAM writes, the destage model, the pipeline
+       model
+   * - DR-5
+     - A read hit on a clean way, then a write to a new line of the same set one
+       cycle later. The write takes that way and rewrites the slot before the
+       host reads it.
+     - high
+     - Clean lines age, a read hit sets the age to 0, and allocation needs age 2,
+       so a hit way waits at least 256 cycles. The integration notes require the
+       host's DRAM read within that time and same-address order in the DRAM
+       controller.
+     - ``test=hazards``, with a check that no slot is written between a hit
+       response and the host's read
+   * - DR-6
+     - ``rst_n`` with a destage read in flight, credits owed and an acknowledge
+       pending. Leftover beats fill the wrong line, credits are lost or counted
+       twice, and a stale acknowledge marks a new page as written.
+     - high
+     - ``rst_n`` also resets the DRAM controller's read return and the media
+       controller's stream, credits and acknowledges. The credit counter starts
+       at 0.
+     - ``test=core_reset``, ``test=credits``
+   * - DR-7
+     - A one- or two-cycle ``rst_n``. The top leaves reset before the slices, and a
+       slice's old init-done flag lets a request in during tag initialization.
+     - high
+     - The top stretches its core reset by 16 cycles and keeps its own copies of
+       the init-done flags, which its reset clears.
+     - ``test=core_reset``
+   * - DR-8
+     - Sizing the tracker by cell count. A first synthesis of 25,000 cells would
+       pick 16 entries and halve the destage rate, one of 23,000 would pick 48.
+     - medium
+     - None to the rule, which is a requirement of the project. A value below 32
+       stands only if the workload still meets the throughput target, and the
+       match vector is sized from the parameter.
+     - the first routed run, ``test=workload`` at the chosen count
+   * - DR-9
+     - With the monitor's halo touching ``u_slice_nw``, the M4 pins facing it can
+       leave only through the keep-out, where M5 is barred too, so their nets stay
+       open in that instance.
+     - medium
+     - A routing gap of at least 4 um between halo and slice, counted in the spine
+       width, and the slice clock pin on M6.
+     - the floorplan check, the first routed run
+   * - DR-10
+     - Every macro input needs 50 ps of hold. Repair by buffers adds several cells
+       on each of about 1,450 macro inputs per slice, a large share of the slice's
+       cell estimate.
+     - medium
+     - The macros are clocked about 50 ps early from a designed tap, with their
+       address and data registers next to the pins.
+     - the first routed run
+   * - DR-11
+     - A register at every slice pin includes ``scan_en``, which then cannot
+       switch the slice into shift.
+     - low
+     - ``scan_en`` and the chain ends have no port register.
+     - the scan shift simulation
+   * - R2-1
+     - A write miss in a full set holds its slice. The destage read that would
+       free a way waits for every staged write to the same slice and set, the held
+       write included, so neither moves.
+     - high
+     - A destage read waits only for earlier staged writes to the same slot that
+       DRAM has not yet accepted. The slice sends the read no earlier than the
+       results of the lookups ahead of the nomination.
+     - ``test=full_set``, the destage model
+   * - R2-2
+     - A way reused for a new line still holds the old line's data in the sectors
+       that the new line has not written. A read of such a sector hits and returns
+       the old line's data.
+     - high
+     - A read hits only on a valid tag match with the addressed sector dirty.
+       Every other read misses.
+     - ``test=hazards``, ``test=random`` (seeds 1 and 2)
+   * - R2-3
+     - The 256-cycle protection of a read hit counts from the lookup. While the
+       host holds the response, the way can be allocated again and rewritten
+       before the host reads it.
+     - high
+     - A slice raises no age while one of its read-hit responses waits for the
+       host, by ``lk_age_hold`` from the top and an 8-cycle local hold after each
+       read hit in L1.
+     - ``test=hazards`` with ``host_rsp_ready`` held low, ``test=random``
+       (seeds 1 and 2)
+   * - R2-4
+     - The media controller leaves reset with ``rst_n`` and returns its credits
+       while the top's stretched reset still holds the counter, so the credits
+       are lost and the stream stalls.
+     - high
+     - A new output ``media_credit_ready`` is low until the credit counter has
+       left reset, and credits are returned only while it is high.
+     - ``test=credits``, ``test=core_reset``
+   * - R2-5
+     - A flush with threshold 0 closes a page after each line. It uses up to 8,192
+       zones of the 1,024 and stalls.
+     - high
+     - The threshold-0 closing rule is removed. A page closes when full, when a
+       sweep pass ends without a nomination, or when a write is held for lack of
+       a way.
+     - ``test=flush``, ``test=registers``

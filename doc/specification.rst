@@ -1,0 +1,651 @@
+Ruwenzori-WAB specification
+===========================
+
+The write-absorption buffer takes 64-byte host writes from the CXL.mem transaction
+layer, stores them in a 2 MB region of module DRAM as 256-byte lines, and keeps
+the lines' tags on chip. A rewrite of a buffered line lands in the same DRAM slot,
+so rewrites are coalesced. A sweep ages the lines, and the oldest dirty lines are
+read back from DRAM, packed 16 to a 4 KB page and written to the least-worn free
+media zone. A line stays dirty until the media controller acknowledges its page.
+
+The block is built in ASAP7 at 850 MHz (period 1.176 ns) on two levels.
+``wab_slice`` is a hardened partition placed four times, and ``wab_top`` is the
+spine between the slices. The ports, formats and registers seen from outside are
+given in the Ruwenzori-WAB interface description.
+
+Address map
+-----------
+
+Lines are interleaved over the four slices by address bits 9:8, so consecutive
+lines go to different slices. Within its slice a line has a set (bits 17:10) and a
+20-bit tag. Its DRAM slot is ``{slice, set, way}``, so the 8,192 slots of 256 bytes
+fill the 2 MB region exactly and the slot follows from the lookup result without a
+table. The field positions and the DRAM beat address are given in the interface
+description, section Addresses.
+
+Units
+-----
+
+wab_slice
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - lookup pipeline
+     - One operation a cycle over 8 ways of 256 sets: host lookups, sweep visits
+       and acknowledge clears. Stages L0 (port register and issue, tag SRAM read
+       address, tracker set match), L1 (tag compare, hit or allocation way,
+       tracker match, age and dirty update, forwarding), L2 (masked write of the
+       updated ways, response) and L3 (a copy of L2's row kept for forwarding).
+   * - tag store
+     - Way ``w`` in tag register file ``w``. Each 64-bit row holds sets ``2r`` and
+       ``2r+1``, 28 bits each: tag (19:0), valid (20), sector-dirty (24:21) and age
+       (27:25). Set ``2r`` uses bits 27:0 and set ``2r+1`` bits 59:32. The write mask
+       changes the ways of one set only.
+   * - aging sweep
+     - Visits sets 0 to 255 in turn in cycles that no other operation uses.
+   * - destage tracker
+     - ``TRACKER_ENTRIES`` entries, each a line between nomination and media
+       acknowledge: set, way, tag, nominated sector mask, redirty mask, page.
+   * - page packer
+     - Two page buffers of 4 KB, each two 256x64 SRAMs side by side. One fills
+       from DRAM while the other drains to the page stream.
+   * - state init
+     - After reset writes every tag row invalid, 128 cycles, before the first
+       lookup is accepted.
+
+wab_top
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - host ingress
+     - Registers host requests at the north edge, assigns each a request number
+       (0 to 31), stages write data and steers the lookup to its slice.
+   * - write-data staging
+     - Four 64x64 register files side by side give 64 rows of 256 bits, two rows
+       (one per beat) for each request number.
+   * - reorder buffer
+     - One entry per request number: command, slot and state. Writes go to the DRAM
+       write port and responses to the host in request order.
+   * - spine stations
+     - One register stage each way between the central logic and each slice.
+   * - DRAM write arbiter
+     - Issues each write's two beats once its slice has returned the slot.
+   * - DRAM read arbiter and fill
+     - Round-robin over the slices' destage reads. A read waits while an earlier
+       write to the same slot is not yet accepted by the DRAM port. Each 256-bit
+       read beat goes to its slice as two 128-bit fill words.
+   * - media arbiter
+     - Grants one slice's whole page at a time, inserts the zone and slice into the
+       header, spends one credit per beat, and routes acknowledges back by page
+       number.
+   * - zone allocator
+     - 1,024 zone write counts in one 256x128 SRAM, free bits and 2-bit wear bands
+       in registers.
+   * - register port
+     - Four-phase handshake on ``reg_clk``. Every register lives in the core
+       domain, and each access crosses by handshake synchronizers.
+   * - reset
+     - Two-stage reset synchronizers for ``rst_n`` and ``reg_rst_n``. The core
+       reset is stretched by 16 cycles and reaches the slices through the stations.
+
+Slice ports
+-----------
+
+Every slice port but ``scan_en`` and the scan chain ends has a register next to
+its pin. Single-cycle signals called pulses are high for one cycle per event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 64
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - Core clock; synchronous reset from the top's station, active low.
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - Scan enable and chains.
+   * - ``lk_req_valid``
+     - in
+     - Pulse: one host lookup.
+   * - ``lk_req_write``, ``lk_req_id[4:0]``, ``lk_req_sector[1:0]``,
+       ``lk_req_set[7:0]``, ``lk_req_tag[19:0]``
+     - in
+     - The lookup: write or read, request number, sector, set and tag.
+   * - ``lk_credit``
+     - out
+     - Pulse: one entry of the slice's lookup queue (8 entries) has been freed.
+       The top starts with 8 credits and spends one per lookup.
+   * - ``lk_rsp_valid``, ``lk_rsp_id[4:0]``, ``lk_rsp_hit``, ``lk_rsp_way[2:0]``
+     - out
+     - Pulse: the result of one lookup. Results come in the order of the slice's
+       lookups. A read hits when the line is valid and the sector dirty; a write
+       hits when the line is valid. ``lk_rsp_way`` is the line's way on a write
+       and on a read hit.
+   * - ``lk_age_hold``
+     - in
+     - High while a read-hit response of this slice waits for the host.
+   * - ``rd_valid``, ``rd_set[7:0]``, ``rd_way[2:0]``
+     - out
+     - Pulse: destage read of one line. It leaves the slice no earlier than the
+       result of every lookup ahead of the nominating visit.
+   * - ``rd_credit``
+     - in
+     - Pulse: the top has freed one entry of its read queue for this slice (4
+       entries). The slice starts with 4 credits.
+   * - ``fill_valid``, ``fill_data[127:0]``
+     - in
+     - Pulse: one 128-bit word of DRAM read data. A line is 16 words in address
+       order, lines in the order of the slice's reads. There is no backpressure.
+   * - ``pg_ready``
+     - out
+     - Pulse: one page is closed, filled and ready to send.
+   * - ``pg_credit``
+     - in
+     - Pulse: send one beat of the oldest ready page. The top sends 261 credits
+       for each page.
+   * - ``pg_valid``, ``pg_first``, ``pg_last``, ``pg_data[127:0]``
+     - out
+     - Pulse: one page beat, in the format of the media stream. The slice leaves
+       the zone field and bits 17:16 of the header at 0 and gives the page
+       sequence in bits 15:10.
+   * - ``ack_valid``, ``ack_page[5:0]``
+     - in
+     - Pulse: the media controller has acknowledged page sequence ``ack_page``.
+   * - ``cfg_age_threshold[2:0]``
+     - in
+     - Age threshold, held stable.
+   * - ``sts_init_done``
+     - out
+     - The tag store has been initialized since the last reset.
+   * - ``sts_dirty_lines[11:0]``
+     - out
+     - Number of dirty lines in the slice.
+
+Lookup pipeline
+---------------
+
+The top presents a lookup at edge 1 (its station), the slice registers it at edge 2
+(L0), the tag register files capture the set at edge 3 (L1) and the L2 register,
+whose response flops sit at the slice pins, loads at edge 4. An operation that
+cannot issue at L0 waits in the lookup queue. Acknowledge clears go first, then
+host lookups in order, then sweep visits.
+
+The same-set loop closes in L1 in one cycle: the compare, the age and dirty update,
+and the forward of the updates still ahead. A tag row that L2 writes is captured
+by the register file at the same edge as the read of an operation two behind it,
+so L1 takes whole rows from L2 and from L3 on a row match (set bits 7:1), never
+from the register file read of such a row. The tracker's set field is compared in
+L0, and L1 combines the registered match vector with the hit way and with the entry
+that an operation ahead allocates or releases.
+
+A write miss with no allocatable way is held. The slice replays it, and every
+later lookup, in order from L0 once a way may have been freed, and closes its
+filling page.
+
+Destage and allocation
+----------------------
+
+The sweep visits sets 0 to 255 in turn, one in each cycle that L0 gives to neither
+an acknowledge clear nor a host lookup. A visit raises the age of every valid line
+of the set by one, up to 7, and nominates the oldest dirty line of the set that has
+no tracker entry and whose age is at least ``cfg_age_threshold``. While every
+tracker entry is in use, a visit nominates nothing. A host write or a read hit sets
+the line's age to 0.
+
+A read hits only when the tag matches a valid line and the addressed sector is
+dirty. A way that is allocated again keeps its slot, and the sectors that the new
+line has not yet written still hold the old line's data in DRAM, so a read of such
+a sector must miss (R2-2 in the Ruwenzori-WAB design review). A write hits when
+the tag matches a valid line. A write miss allocates an invalid way, else the
+oldest clean way that has no tracker entry and whose age is at least 2. The new
+line starts with only the written sector dirty.
+
+A read hit protects its way while the host may still read the slot. The slice
+raises no age while ``lk_age_hold`` is high, and for 8 cycles after each read hit
+in L1. The top holds ``lk_age_hold`` high while a read-hit response of that slice
+waits in the reorder buffer or on the host port, and the 8 local cycles cover the
+trip of the result to the top and of ``lk_age_hold`` back. A way reaches age 2 only
+at the second visit after the hold ends, and visits to one set are at least 256
+cycles apart, so the way is not allocated until at least 256 cycles after the host
+has accepted the response. Counting from the lookup instead fails when the host
+holds the response back (R2-3).
+
+Each nomination takes a tracker entry with the line's set, way, tag and
+nominated sector mask. A host write that hits a tracked line adds its sector to
+the entry's redirty mask. This includes a write in L0 right behind the nominating
+visit, which L1 matches against the entry being allocated (DR-4). The page's
+acknowledge clears the nominated sectors that are not in the redirty mask and
+releases the entry.
+
+The slice sends a nominated line's ``rd_valid`` no earlier than the result of
+every lookup ahead of the nominating visit, so the top already knows the slot of
+every write ahead of the nomination. The top holds a destage read only while an
+earlier staged write to the same slot has not been accepted by the DRAM port, and
+the DRAM controller's same-address order then gives the read that write's data. A
+write held for lack of a way has no slot yet and never holds a read. A read that
+waited for every staged write to the same slice and set also waited for the held
+write, which in turn waited for the way that the read would free (R2-1).
+
+Lines are packed into the filling page in the order of their reads. A page is
+closed when it holds 16 lines, when a sweep pass of all 256 sets ends without a
+nomination, or when a write is held for lack of a way. A page that holds no line
+is never closed, so an idle slice sends nothing. An age threshold of 0 has no
+closing rule of its own. Closing a page after each line at threshold 0 would use
+one zone a line during a flush, up to 8,192 of the 1,024 zones, and the flush would
+stall (R2-5). When a page closes, filling moves to the other buffer as soon as
+that buffer's page has been sent. A closed page raises ``pg_ready`` once all its
+lines have been filled from DRAM.
+
+The top's credit counter counts ``media_credit`` only while ``media_credit_ready``
+is high. That output is a register that the core reset clears and that is set in
+the first cycle after the stretched reset ends. The media controller leaves reset
+with ``rst_n``, before the stretch ends, so credits that it returned at once would
+otherwise be lost (R2-4).
+
+Latency and throughput
+----------------------
+
+Edges are counted as in the interface description, section Latency. Without
+contention a request passes the following registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Write
+     - Read
+   * - 0
+     - host ingress register
+     - host ingress register
+   * - 1
+     - station toward the slice, first beat written to staging
+     - station toward the slice
+   * - 2
+     - slice port register (L0)
+     - slice port register (L0)
+   * - 3
+     - tag register files capture the set (L1)
+     - tag register files capture the set (L1)
+   * - 4
+     - L2 register, result at the slice pins
+     - L2 register, result at the slice pins
+   * - 5
+     - station back, staging read launched
+     - station back
+   * - 6
+     - DRAM write register loaded
+     - response register loaded
+   * - 7
+     - DRAM port samples beat 0
+     - host samples the response
+   * - 8, 9
+     - margin
+     - margin
+
+The limit is 9. The ingress register and the output registers sit next to the
+top's pins, since the port budgets leave little of the period for wire inside the
+block. The slice needs three edges (L0 to L2). That leaves edges 1 and 5,
+so the spine has exactly one station each way, and each station must reach the
+slice pin rows, the farthest instance included, within one cycle. Edges 8 and 9
+are margin. Use them only where a timing report shows that a path needs them.
+
+The target is one 64-byte host write every two cycles while destage runs. A write
+is two request beats and two DRAM write beats, so at that rate both the host
+request channel and the DRAM write channel are full, and the write path must have
+no bubble. Destage is bounded by the 128-bit media stream at 16 bytes a cycle,
+half the host write rate, and the DRAM read channel delivers the same, since
+``dram_rdata_ready`` is high at most every other cycle. The target therefore holds
+for traffic that rewrites lines already buffered. New lines at the full rate fill
+the buffer, and ``host_req_ready`` then holds the host back.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 19 21 7 24 18
+
+   * - Level
+     - Use
+     - Macro
+     - Count
+     - Ports
+     - Size (um)
+   * - slice
+     - tags and line state
+     - ``fakeregfile_128x64``
+     - 8
+     - 1R1W, bit write mask
+     - 8.36 x 33.6
+   * - slice
+     - page buffers
+     - ``fakeram_256x64``
+     - 4
+     - single port
+     - 16.72 x 42.0
+   * - top
+     - write-data staging
+     - ``fakeregfile_64x64``
+     - 4
+     - 1R1W, bit write mask
+     - 8.36 x 28.0
+   * - top
+     - zone write counts
+     - ``fakeram_256x128``
+     - 1
+     - single port, four counts a row
+     - 16.72 x 84.0
+
+That is 12 macros in each slice and 5 in the top, 53 in all. Every macro has its
+signal pins on one long side, on M4, and obstructs M1 to M4. Each is instantiated
+only through its wrapper.
+
+A read and a write of one register-file row at the same edge give undefined read
+data, and the design never uses such a read (see Lookup pipeline). The project's
+own simulation models of the two register files return the inverted old row in
+that case, so that any use shows up in the testbench.
+
+The kit gives only a typical timing view of these macros: a read clock-to-output
+of 218 ps and 50 ps of setup and hold on every input. Timing derates them by 10%,
+and every figure that rests on this view is an estimate. For example, with the
+tag register files clocked early (see Clock tree), their read data is valid
+about 190 ps after the registers' edge, which leaves L1 about 950 ps for the
+compare, the update and the setup of L2.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 35 25
+
+   * - Clock
+     - Port
+     - Period
+     - Mode
+   * - core
+     - ``clk``
+     - 1.176 ns (850 MHz)
+     - func
+   * - register
+     - ``reg_clk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - func
+   * - shift
+     - ``clk`` and ``reg_clk``
+     - 10 ns (100 MHz)
+     - shift
+
+Every clock has 35 ps of setup and 10 ps of hold uncertainty. In mode ``func``,
+``scan_en`` is 0. In mode ``shift`` it is 1, and both clock ports carry the shift
+clock. The design has full scan, so every flip-flop is a scan flip-flop. Clock
+gates are the kit's integrated clock gate (ICG) with its test enable on
+``scan_en``, so every gated register shifts.
+
+The kit has no scan flip-flop with an asynchronous reset, so every reset is
+synchronous, and the clock must run while a reset is asserted. ``rst_n`` and
+``reg_rst_n`` each enter a two-stage reset synchronizer in their own domain. The
+top holds its synchronized core reset for 16 cycles after the synchronizer
+output rises, and the slices receive it through the stations. The top keeps its
+own copy of each slice's ``sts_init_done``, which the top's reset clears, and
+``host_req_ready`` stays low until all four copies are set. A one- or two-cycle
+``rst_n`` then cannot let a request in while a slice still shows its flag from
+before the reset (DR-7).
+
+Each domain can be reset alone, with the outcome given in the interface
+description, section Resets. Register accesses cross between the domains by a
+request and acknowledge pair through two-stage synchronizers. A core reset holds
+the core side, and the request, still high, is served after the reset ends. A
+register-domain reset clears the register side, which then passes no new request
+until it sees the core's acknowledge low, so an access that the core is still
+finishing is never merged with the next.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Chain
+     - Clock
+     - Path
+   * - 0 to 7
+     - ``clk``
+     - ``scan_in[k]``, a segment of the top's core registers, chain ``k`` of
+       each of the four slices, ``scan_out[k]``
+   * - 8
+     - ``reg_clk``
+     - ``scan_in[8]``, the top's ``reg_clk`` registers, ``scan_out[8]``
+
+The core flip-flops of each level are spread evenly over chains 0 to 7, and the
+order of the slices along a chain follows their placement. Wherever a chain
+crosses between the top and a slice, a lockup latch is placed in the top,
+transparent while the clock is low, because the two ends sit on different branches
+of the clock tree. ``scan_en`` and the chain ends have no register at the slice
+pins, since a register on ``scan_en`` would itself need ``scan_en`` to shift
+(DR-11). ``scan_en`` is distributed by a buffer tree in each level.
+
+Floorplan
+---------
+
+A vertical spine runs down the middle of the die with two slices on each side. The
+east slices (``u_slice_ne``, ``u_slice_se``) are placed R0 and the west slices
+(``u_slice_nw``, ``u_slice_sw``) MY, and the north and south slices of a side are
+alike. One slice abstract and one slice constraint set serve all four instances.
+Between the north and the south slice of a side lies a plain channel, with no
+cells, at most 12 um wide.
+
+Slice pins lie on the spine-facing edge only, on M4 and M6 (both horizontal in
+ASAP7). The clock pin is on M6 at the middle of that edge, so the four clock pins
+are symmetric about the die's center. A slice has 366 signal pins. With about
+half on each layer, M6 pins on every fourth track and the M4 spacing that the
+monitor needs (see below), the spine-facing edge must be at least about 92 um
+long. The top's pins are on M5 and M7. Host, register, clock and reset pins lie
+on the north edge over the spine, and DRAM, media and scan pins on the south
+edge.
+
+Inside a slice the macro pins face the logic that uses them. The tag register
+files stand in pairs near the north end, with the pin sides of each pair facing
+one shared channel, and the lookup pipeline and tracker lie between them and the
+request pins. The page SRAMs form a row near the south end, with the packer
+between them and the fill and page pins, because that end is nearer the DRAM and
+media pins for the north and the south slices alike. In the spine, ingress,
+steering and the register port lie at the north, the stations at the slices' pin
+rows, the staging register files at the middle, and the DRAM arbiters, fill,
+media arbiter and zone allocator at the south.
+
+A thermal and process monitor occupies a 20 x 20 um keep-out with a 5 um halo, 30 x
+30 um in all, in the west half of the spine beside ``u_slice_nw``. No cells and no
+routing on M1 to M5 enter it, and M6 and M7 may cross it. Its position is a
+variable of the top's floorplan script, set from the package hotspot. A routing
+gap of at least 4 um separates the halo from the slice edge, so that M4 pins facing
+the monitor can leave on M5 to the north or the south (DR-9). The gap holds about
+80 M5 tracks. Because the same abstract serves every position of the monitor, no
+30 um stretch of the slice edge may hold more than 60 M4 pins. The stations of
+``u_slice_nw`` move around the monitor by up to its 30 um, so the slice budget
+must hold for that instance as well as for the nearest one.
+
+Slice signals use M1 to M6, and top signals M1 to M7. M8 and M9 carry only power.
+
+Utilization is the standard-cell area, after scan insertion and repair and
+without fill, tap and decap cells, over the core area less the macros and their
+halos. The slice outline is set at RTL freeze so that this is 52%. The slice core
+area is therefore the cell area divided by 0.52 plus the area of the macros with
+their halos, of which the macros alone take 5,056 um². The cell area comes from
+the first synthesis after scan insertion, and it and the outline are recorded in
+the run records.
+
+The spine must hold the monitor's 30 um and the 4 um gap in its west half, and it
+stays centered on the die so that the clock pins stay symmetric. It is therefore
+at least 68 um wide. At that width the staging register files (33.4 um side by
+side) and the zone SRAM (16.7 um) fit across it, and one pin on every second M5
+and M7 track gives about 1,200 pin sites against 708 south pins and 439 north
+pins. The spine is widened beyond 68 um only if the top's cells need it, and the
+first floorplan's figure is recorded in the run records. The top's outline then
+follows from the slices, the two channels and the spine.
+
+Clock tree
+----------
+
+The ``clk`` tree starts at its north pin, runs down the spine to the die's center,
+and branches symmetrically to the four slice clock pins. A separate branch feeds
+the top's registers and macros. It is balanced to the slices' internal insertion
+delay from their timing views, and flat timing confirms the balance.
+
+The macro clock pins are disconnected before clock tree synthesis and attached
+afterwards to a tap about 50 ps ahead of the registers around each macro (DR-10).
+Meeting the macros' input hold (see Memories) by buffering would take several
+hold buffers on each of about 1,450 macro inputs per slice. With the early clock,
+the address and data registers next to the macro pins absorb the skew in their
+setup, and the read path gains the same time.
+
+``reg_clk`` has its own small tree in the top. In mode ``shift`` both trees carry
+the shift clock.
+
+Power
+-----
+
+Each slice has rails on M1 and M2 and straps on M5 and M6, and its supply pins
+are its M6 straps. The top has the same in the spine and a mesh on M8 and M9 over
+the whole die, with via stacks through M7 to the slices' M6 pins. The top's supply
+pins are its M9 straps.
+
+The static IR-drop limit of 3% is shared, because the drops of the two levels add.
+The slice may drop 1.5% from its M6 pins, and the top 1.5% from its M9 pins to the
+slice pins and its own cells. For IR each macro is counted as follows: 3 mW for a
+256x64 or 256x128, 2 mW for a 128x64 and 1.5 mW for a 64x64. The macros of a slice
+thus draw 28 mW, those of the top 9 mW, and the top's mesh carries 121 mW of macro
+power in all, on top of the cells' power from the workload's activity.
+
+Timing budgets
+--------------
+
+Setup is closed at SS (0.63 V, 100 C), and hold at SS and FF. OCV is 5% on cells
+and nets and 10% on the macros. SLVT cells are at most 32% of the cells in each
+level.
+
+Each top port group has the following external delay, the same for input and
+output, counted from the mean clock arrival at the registers. Every port is
+driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 20 30
+
+   * - Ports
+     - Mode
+     - Clock
+     - External delay
+   * - ``host_*``
+     - func
+     - ``clk``
+     - 530 ps
+   * - ``dram_*``
+     - func
+     - ``clk``
+     - 470 ps
+   * - ``media_*``
+     - func
+     - ``clk``
+     - 590 ps
+   * - ``reg_*``
+     - func
+     - ``reg_clk``
+     - 4 ns
+   * - every port
+     - shift
+     - shift
+     - 3 ns
+
+``rst_n`` and ``reg_rst_n`` enter reset synchronizers, and the scan ports are held
+by ``scan_en`` in mode ``func``, so these carry no functional budget.
+
+The slice has one constraint set per mode, used unchanged for all four instances.
+Budget 1 gives every slice port half the period outside the slice and half inside.
+After the first routed assembly, flat timing reads the top and the four slices
+with their extracted parasitics and reports slack per slice port and per
+instance. Budget 2 then moves each port group's split to the worst instance's flat
+figure plus 50 ps, which covers the changes of the second closure, and both levels
+are closed again. Every flat figure must be non-negative under budget 2. Both
+budgets and their slack tables are recorded in the run records.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Cells, estimate
+     - Largest parts
+   * - ``wab_slice``
+     - 24,000
+     - tracker, lookup compare and forwarding, packer
+   * - ``wab_top``, own
+     - 14,000
+     - zone allocator, stations, staging control
+
+With four slices the block has about 110,000 cells and 53 macros. The first
+synthesis is run with 32 tracker entries. ``TRACKER_ENTRIES`` (16 to 48) is then
+set to the value whose slice cell count comes nearest 24,000 (DR-8). At 16 only
+one page can be in flight and a slice's destage rate halves, so a value below 32
+stands only if the workload still meets the throughput target. At 48 a third page
+can wait for its acknowledge while both buffers work. The counts and the chosen
+value are recorded in the run records.
+
+Verification
+------------
+
+A transaction-level reference model in SystemVerilog and two protocol models
+come before the RTL. The destage model covers host write, destage read, page,
+acknowledge, redirty and reuse of a way. The pipeline model follows the lookup
+pipeline cycle by cycle with its forwarding and tracker match. The self-checking
+top-level testbench tests every slice where it stands and compares each response,
+DRAM write and media page with the reference model. Its runs are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Checks
+   * - ``test=workload``
+     - Sustained writes and rewrites with destage running. Reports cycles per
+       64-byte write (at most 2.0) and pages destaged (at least 4).
+   * - ``test=latency``
+     - Single requests without contention. Reports the worst write and read
+       latency.
+   * - ``test=random``
+     - Random traffic on few sets with random ready, credit and acknowledge
+       timing, seeds 1 and 2.
+   * - ``test=hazards``
+     - Every case of the interface description, section Where requests meet.
+   * - ``test=full_set``
+     - Nine writes to one set, a write held for lack of a way and its release.
+   * - ``test=flush``
+     - Threshold 0 with a dirty count that is not a multiple of 16.
+   * - ``test=core_reset``
+     - ``rst_n`` pulses of one, two and more cycles in mid-traffic, and a
+       request in the first cycle after ``host_req_ready`` rises.
+   * - ``test=reg_reset``
+     - ``reg_rst_n`` during an access, and an access in the first cycle after it.
+   * - ``test=credits``
+     - Credit return around a core reset and at the counter's limit.
+   * - ``test=registers``
+     - Every register, zone allocation and wear bands.

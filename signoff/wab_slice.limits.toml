@@ -1,0 +1,29 @@
+# Ruwenzori-WAB slice partition: the specification's limits
+
+kind = "block"
+kit = "asap7"
+cells = 48000                      # twice the slice estimate of 24,000
+
+[limits]
+ir_drop_pct = 1.5                  # the slice's share of the 3% static IR limit
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeregfile_128x64 = 2.0
+
+# Clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]

@@ -1,0 +1,89 @@
+# Ruwenzori-WAB top level: the specification's limits
+
+kind = "block"
+kit = "asap7"
+cells = 28000                      # twice the top's own estimate of 14,000
+
+[limits]
+ir_drop_pct = 1.5                  # the top's share of the 3% static IR limit
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeregfile_64x64 = 1.5
+
+# Clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+# Drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Port budgets
+[[timing.port]]
+name = "host_*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "dram_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "media_*"
+modes = ["func"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Throughput and latency, from the top-level testbench
+[[goal]]
+figure = "bench_cycles_per_write"
+max = 2.0
+
+[[goal]]
+figure = "bench_destage_pages"
+min = 4
+
+[[goal]]
+figure = "bench_max_write_latency_cycles"
+max = 9
+
+[[goal]]
+figure = "bench_max_read_latency_cycles"
+max = 9
