@@ -1,6 +1,6 @@
 // Write-absorption buffer slice
 module wab_slice #(
-  parameter  int TRACKER_ENTRIES = 32,
+  parameter  int TRACKER_ENTRIES = 48,
   localparam int INDEX_WIDTH     = $clog2(TRACKER_ENTRIES)
 ) (
   input  logic         clk,
