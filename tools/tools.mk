@@ -1,0 +1,30 @@
+# Tool commands for the flow
+
+TOOLS_DIR ?= tools
+
+# Thread counts
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 4
+VIEW_THREADS ?= 2
+SIM_THREADS ?= 1
+EQUIV_THREADS ?= 4
+
+# Synthesis: $(call synthesize,log)
+# The script takes its settings from SYNTH_* in the environment. The summary
+# notes of the log are shown, and its tail when the run fails.
+export SYNTH_THREADS
+synthesize = gatesyn $(TOOLS_DIR)/synth.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }; \
+    grep -E "FLOW-04[0-6]|^cells|^area|^worst slack" $(1) || true
+
+# Layout Tcl: $(call run_layout,script,log)
+run_layout = laypnr -threads $(PNR_THREADS) -no_splash -no_init -exit -log $(2) $(1) > /dev/null \
+    || { tail -20 $(2); exit 1; }
+
+# Pictures and reading back DEF: $(call run_viewer,script,log)
+run_viewer = QT_QPA_PLATFORM=offscreen openroad -threads $(VIEW_THREADS) -no_splash -no_init -exit -log $(2) $(1) > /dev/null
+
+# Simulation: $(call simulate,file list,top,seed)
+simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+
+# Equivalence: $(call prove,job file)
+prove = eqcheck --config $(1)
