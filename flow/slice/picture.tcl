@@ -1,0 +1,13 @@
+# Layout picture
+
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Draw cells and macros without wires
+save_image -width $::env(PICTURE_WIDTH) \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(PICTURE_FILE)
