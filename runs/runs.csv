@@ -8,3 +8,11 @@ slice-05,2026-12-21,slice,place,0.077,0.000,-0.011,0,,15099,2604.2,RTL with 48 t
 slice-06,2026-12-21,slice,place,0.001,0.000,-0.011,0,,15314,2612.0,trial of the 52% outline 126.846 x 85.860 (middle band 5.4 um): 54.4% placed; 11.7% of the die over routable demand; rejected and slice-05 outline kept
 slice-07,2026-12-21,slice,place,0.034,0.000,-0.011,0,,15328,2613.4,middle band 8.1 um: outline 126.846 x 88.020 at 51.6% placed (52.0% of rows by the floorplan check); 6.0% of the die over routable demand
 slice-08,2026-12-21,slice,place,0.068,0.000,-0.012,0,,15284,2612.4,middle band 10.8 um with west strip 11.88 and east channel 7.02: outline 123.606 x 90.720 at 51.1% placed (51.5% of rows); 6.4% of the die over routable demand; kept
+top-00,2026-12-21,top,place,0.080,0.000,-0.022,,,4410,852.9,flow bring-up on a stand-in slice abstract (85.104 x 160.128) and a trial netlist; power grid changed to M7 straps over the slices after stacked vias from M9 to M6 lost the M8 mesh there
+top-01,2026-12-21,top,place,0.080,0.000,-0.023,0,,20003,3432.2,first top netlist (17111 cells) with the slice views of a 126.846 x 90.720 slice; die 325.836 x 186.912 at 36.9% of the spine rows; floorplan check failed on the staging files 44 um north of the die's middle
+top-02,2026-12-21,top,place,0.094,0.000,-0.023,0,,19868,3428.1,zone SRAM lowered to 0.96 um and staging gaps to 1.92 um; floorplan check passes 24 of 24
+top-03,2026-12-21,top,place,0.042,0.000,-0.023,0,,19785,3414.6,inclusive placement regions hold each station at its slice pins (mean 7 to 8 um from the edge against up to 31); WNS over three seeds 0.018 to 0.100 with regions and 0.029 to 0.126 without; kept
+top-04,2026-12-21,top,check,,,,,,,,floorplan check on two damaged copies of the placed DEF: u_slice_ne moved 8 um north (channel 13.472 um) and an M3 wire in the keep-out; both fail with exit status 1
+top-05,2026-12-21,top,place,-0.061,-0.112,-0.023,0,,19911,3430.1,slice views of a 123.606 x 90.720 slice; die 319.356 x 186.912; three paths into u_reg_port.dirty_total miss through a 14-stage ripple adder of the four slices' dirty counts; static drop estimate 0.85% on VDD and 0.91% on VSS with 40 mW a slice
+top-06,2026-12-21,top,place,0.030,0.000,-0.023,0,,19603,3402.8,current top netlist (16969 cells); worst paths in u_zone_alloc.count; static drop estimate 1.72% on VDD and 1.85% on VSS at one clock gate on a row end beside the zone SRAM before the tree (0.54% at the slice pins)
+top-07,2026-12-21,top,place,0.073,0.000,-0.023,0,,19917,3422.0,top netlist of 17174 cells; static drop estimate 1.50% on VDD and 1.44% on VSS at the same clock gate as top-06 (u_zone_alloc.u_array_gate.u_icg) before the tree; check passes 24 of 24

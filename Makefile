@@ -1,0 +1,60 @@
+# Ruwenzori-WAB build
+
+SHELL := /bin/bash
+BUILD ?= build
+TOOLS_DIR ?= tools
+FLOW_DIR ?= flow
+SIGNOFF_JOBS ?= 8
+
+include $(FLOW_DIR)/flow.mk
+include $(FLOW_DIR)/top.mk
+
+.PHONY: all ci ci-function ci-flow ci-early model sim place help
+
+all: place
+
+help:
+	@echo "make ci          checks of every landing (function, slice flow to placement, equivalence, early sign-off, floorplan)"
+	@echo "make sim         every bench run in the simulator"
+	@echo "make model       protocol models (outside CI)"
+	@echo "make place       both levels through placement"
+
+place: slice-place top-place
+
+# Bench runs in the simulator
+SIM_FILES = $(BUILD)/sim/files.f
+BENCH_RUNS := workload latency random:1 random:2 hazards full_set flush core_reset reg_reset credits registers
+
+$(SIM_FILES): designs/wab_top.json
+	@mkdir -p $(dir $@)
+	@python3 -c 'import json; d = json.load(open("$<")); print("\n".join(d["files"] + ["tb/macros/fakeregfile_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "tb/macros/fakeram_256x64.sv", "tb/macros/fakeram_256x128.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv"] + d["bench"]["files"]))' > $@
+
+sim: $(SIM_FILES)
+	@for run in $(BENCH_RUNS); do \
+	    test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
+	    echo "sim: test=$$test seed=$$seed"; \
+	    $(call simulate,$(SIM_FILES),wab_tb,$$seed) +test=$$test +seed=$$seed +period_ns=1.176 > $(BUILD)/sim/$$test-$$seed.log 2>&1; \
+	    tail -1 $(BUILD)/sim/$$test-$$seed.log; \
+	done
+
+# Protocol models
+model:
+	bash model/check.sh
+
+# Continuous integration
+ci: ci-function ci-flow ci-early
+	@echo "ci: every check passed"
+
+ci-function:
+	@echo "ci: function of the slice and the top"
+	signoff run signoff/wab_slice.toml --only lock,design,bench --out $(BUILD)/ci/slice-function -j $(SIGNOFF_JOBS)
+	signoff run signoff/wab_top.toml --only lock,design,bench --out $(BUILD)/ci/top-function -j $(SIGNOFF_JOBS)
+
+ci-flow: slice-place top-synth
+	@echo "ci: floorplan and placement targets"
+	$(MAKE) check-floorplan-slice
+
+ci-early: slice-place top-synth
+	@echo "ci: early sign-off of both levels"
+	signoff run signoff/wab_slice.toml --early $(SLICE_DIR)/place.def --out $(BUILD)/ci/slice-early -j $(SIGNOFF_JOBS)
+	signoff run signoff/wab_top.toml --early $(TOP_DIR)/synth/wab_top.v --out $(BUILD)/ci/top-early -j $(SIGNOFF_JOBS)

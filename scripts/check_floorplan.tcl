@@ -1,0 +1,488 @@
+# Floorplan check
+
+set level $::env(FLOORPLAN_LEVEL)
+set layout $::env(FLOORPLAN_LAYOUT)
+puts "floorplan check of $level from $layout"
+
+# Read the layout
+if {[file extension $layout] eq ".odb"} {
+    read_db $layout
+} else {
+    foreach lef $::env(FLOORPLAN_LEFS) {
+        read_lef $lef
+    }
+    read_def $layout
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set failures 0
+set checks 0
+
+proc um {units} {
+    format %.3f [expr {double($units) / $::dbu}]
+}
+
+proc report {name ok detail} {
+    incr ::checks
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        incr ::failures
+        puts "FAIL $name: $detail"
+    }
+}
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+proc box_of {rect} {
+    list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+}
+
+proc box_text {box} {
+    lassign $box x0 y0 x1 y1
+    return "([um $x0], [um $y0])-([um $x1], [um $y1])"
+}
+
+proc layer_number {name} {
+    if {![regexp {^M(\d+)$} $name -> number]} { return 0 }
+    return $number
+}
+
+# Instances that are not half of a pair. Facing pairs have MY on the left and
+# R0 on the right, pin sides toward each other across a channel; back-to-back
+# pairs have R0 on the left and MY on the right, backs together.
+proc pair_misses {instances arrangement gap_limit} {
+    set misses {}
+    foreach inst $instances {
+        set orient [$inst getOrient]
+        if {$orient ni {R0 MY}} {
+            lappend misses "[$inst getName]:$orient"
+            continue
+        }
+        set box [$inst getBBox]
+        set on_left [expr {($orient eq "MY") == ($arrangement eq "facing")}]
+        set found 0
+        foreach other $instances {
+            set other_box [$other getBBox]
+            if {$other eq $inst || [$other getOrient] eq $orient} continue
+            if {[$box yMin] >= [$other_box yMax] || [$other_box yMin] >= [$box yMax]} continue
+            if {$on_left} {
+                set gap [expr {[$other_box xMin] - [$box xMax]}]
+            } else {
+                set gap [expr {[$box xMin] - [$other_box xMax]}]
+            }
+            if {$gap >= 0 && $gap <= $gap_limit * $::dbu} {
+                set found 1
+            }
+        }
+        if {!$found} {
+            lappend misses [$inst getName]
+        }
+    }
+    return $misses
+}
+
+# Sort the instances
+set macros {}
+set cells {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        continue
+    }
+    lappend cells $inst
+    if {[string match "CORE_WELLTAP" [$master getType]] || [string match "CORE_SPACER" [$master getType]]
+        || [string match ENDCAP* [$master getType]] || [regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set unplaced [lmap inst [concat $cells $macros] { expr {[$inst isPlaced] ? [continue] : [$inst getName]} }]
+report placed [expr {[llength $cells] > 0 && [llength $unplaced] == 0}] \
+    "[llength $cells] cells and [llength $macros] macros, [llength $unplaced] unplaced [lrange $unplaced 0 4]"
+
+# Check the utilization
+# Standard-cell area, without taps, fill and decap, over the row area, which is
+# the core less the macros, their halos and the keep-outs.
+set row_area 0.0
+foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    set row_area [expr {$row_area + double([$bounds dx]) * [$bounds dy]}]
+}
+set utilization [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0.0}]
+if {$level eq "slice"} {
+    set target 52.0
+    set tolerance 3.0
+    report utilization [expr {abs($utilization - $target) <= $tolerance}] \
+        [format "%.1f%% of %.0f um2 of rows, target %.0f%% +/- %.0f" $utilization \
+        [expr {$row_area / $dbu / $dbu}] $target $tolerance]
+} else {
+    set ceiling 60.0
+    report utilization [expr {$utilization <= $ceiling && $utilization > 0}] \
+        [format "%.1f%% of %.0f um2 of spine rows, at most %.0f%%" $utilization \
+        [expr {$row_area / $dbu / $dbu}] $ceiling]
+}
+
+# Check the routing layers
+# No signal wire or pin lies above the level's top layer, and nothing but
+# supply lies on the layers above it.
+set top_layer [expr {$level eq "slice" ? 6 : 7}]
+set high_wires 0
+set keepout_wires {}
+set wire_count 0
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set signal_shapes {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr wire_count
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set boxes {}
+                foreach via_box [$shape getViaBoxes] {
+                    lappend boxes [list [[$via_box getTechLayer] getName] [box_of $via_box]]
+                }
+            } else {
+                set boxes [list [list [[$shape getTechLayer] getName] [box_of $shape]]]
+            }
+            foreach item $boxes {
+                lassign $item layer box
+                if {[layer_number $layer] > $top_layer} { incr high_wires }
+                lappend signal_shapes [list [$net getName] $layer $box]
+            }
+        }
+    }
+}
+report signal_layers [expr {$high_wires == 0}] \
+    "$wire_count routed signal nets, $high_wires shapes above M$top_layer"
+
+set high_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach pin_box [$pin getBoxes] {
+            if {[layer_number [[$pin_box getTechLayer] getName]] > $top_layer} {
+                lappend high_pins [$bterm getName]
+            }
+        }
+    }
+}
+report pin_layers [expr {[llength $high_pins] == 0}] \
+    "[llength [$block getBTerms]] ports, [llength $high_pins] with shapes above M$top_layer"
+
+set foreign 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach wire_box [$swire getWires] {
+            if {![$wire_box isVia] && [layer_number [[$wire_box getTechLayer] getName]] > $top_layer} {
+                incr foreign
+            }
+        }
+    }
+}
+report supply_layers [expr {$foreign == 0}] "$foreign non-supply special shapes above M$top_layer"
+
+if {[info exists ::env(FLOORPLAN_FLOW)]} {
+    set setting ""
+    foreach script $::env(FLOORPLAN_FLOW) {
+        set channel [open $script]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^\s*set_routing_layers.*-signal\s+M\d+-M(\d+)} $line -> highest]} {
+                set setting $highest
+            }
+        }
+        close $channel
+    }
+    report flow_layers [expr {$setting ne "" && $setting <= $top_layer}] \
+        [expr {$setting eq "" ? "no set_routing_layers -signal in the flow scripts" :
+            "flow routes signals up to M$setting, limit M$top_layer"}]
+}
+
+# Check the slice level
+if {$level eq "slice"} {
+    set edge_tolerance [expr {round(1.0 * $dbu)}]
+    set off_edge {}
+    set wrong_layer {}
+    set clock_ok 0
+    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            foreach pin [$bterm getBPins] {
+                foreach pin_box [$pin getBoxes] {
+                    if {[[$pin_box getTechLayer] getName] ne "M6"} { lappend wrong_layer $name }
+                }
+            }
+            continue
+        }
+        foreach pin [$bterm getBPins] {
+            foreach pin_box [$pin getBoxes] {
+                set layer [[$pin_box getTechLayer] getName]
+                if {[$pin_box xMin] - [$die xMin] > $edge_tolerance} { lappend off_edge $name }
+                if {$layer ni {M4 M6}} { lappend wrong_layer $name }
+                if {$name eq "clk" && $layer eq "M6"
+                    && abs(([$pin_box yMin] + [$pin_box yMax]) / 2 - $middle) <= 2 * $dbu} {
+                    set clock_ok 1
+                }
+            }
+        }
+    }
+    report pin_edge [expr {[llength $off_edge] == 0}] \
+        "signal pins off the west (spine-facing) edge: [llength $off_edge] [lrange [lsort -unique $off_edge] 0 4]"
+    report pin_layers_slice [expr {[llength $wrong_layer] == 0}] \
+        "signal pins on M4 or M6, supply pins on M6, misses: [lrange [lsort -unique $wrong_layer] 0 4]"
+    report clock_pin $clock_ok "clk on M6 within 2 um of the edge's middle"
+
+    # Tag register files in back-to-back pairs
+    set tag_files [lmap inst $macros {
+        expr {[[$inst getMaster] getName] eq "fakeregfile_128x64" ? $inst : [continue]}
+    }]
+    set unpaired [pair_misses $tag_files back 1.0]
+    report tag_pairs [expr {[llength $tag_files] == 8 && [llength $unpaired] == 0}] \
+        "[llength $tag_files] tag register files in back-to-back pairs (R0 then MY, within 1 um), unpaired: $unpaired"
+}
+
+# Check the top level
+if {$level eq "top"} {
+    set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
+    set center_y [expr {([$die yMin] + [$die yMax]) / 2}]
+
+    # Slices by quadrant, east R0 and west MY
+    set slices {}
+    set misplaced {}
+    foreach inst $macros {
+        if {![regexp {u_slice_(n|s)(e|w)$} [$inst getName] -> row side]} continue
+        set box [$inst getBBox]
+        set east [expr {[$box xMin] + [$box xMax] > 2 * $center_x}]
+        set north [expr {[$box yMin] + [$box yMax] > 2 * $center_y}]
+        set want [expr {$side eq "e" ? "R0" : "MY"}]
+        if {$east != ($side eq "e") || $north != ($row eq "n") || [$inst getOrient] ne $want} {
+            lappend misplaced "[$inst getName]:[$inst getOrient]"
+        }
+        dict set slices $row$side $inst
+    }
+    report slice_quadrants [expr {[dict size $slices] == 4 && [llength $misplaced] == 0}] \
+        "[dict size $slices] slices, east R0 and west MY in their named quadrants, misses: $misplaced"
+    if {[dict size $slices] != 4} {
+        puts "floorplan check: $checks checks, $failures failed"
+        exit 1
+    }
+    set box_ne [[dict get $slices ne] getBBox]
+    set box_se [[dict get $slices se] getBBox]
+    set box_nw [[dict get $slices nw] getBBox]
+    set box_sw [[dict get $slices sw] getBBox]
+
+    # Spine at the die's centre
+    set spine_left [expr {max([$box_nw xMax], [$box_sw xMax])}]
+    set spine_right [expr {min([$box_ne xMin], [$box_se xMin])}]
+    set spine_center [expr {($spine_left + $spine_right) / 2}]
+    report spine [expr {$spine_right > $spine_left && abs($spine_center - $center_x) <= $dbu / 2}] \
+        "spine [um $spine_left] to [um $spine_right] um, [um [expr {$spine_right - $spine_left}]] um wide,\
+        centre [um $spine_center] against die centre [um $center_x]"
+
+    # Channels, plain and at most 12 um
+    set placement_blockages [lmap blockage [$block getBlockages] {
+        expr {[$blockage isSoft] ? [continue] : [box_of [$blockage getBBox]]}
+    }]
+    foreach side {w e} {
+        set upper [[dict get $slices n$side] getBBox]
+        set lower [[dict get $slices s$side] getBBox]
+        set width [expr {[$upper yMin] - [$lower yMax]}]
+        set channel [list [expr {max([$upper xMin], [$lower xMin])}] [$lower yMax] \
+            [expr {min([$upper xMax], [$lower xMax])}] [$upper yMin]]
+        set intruders [lmap cell $cells {
+            expr {[overlaps [box_of [$cell getBBox]] $channel] ? [$cell getName] : [continue]}
+        }]
+        set covered 0
+        foreach blockage $placement_blockages {
+            lassign $blockage bx0 by0 bx1 by1
+            lassign $channel cx0 cy0 cx1 cy1
+            if {$bx0 <= $cx0 && $by0 <= $cy0 && $bx1 >= $cx1 && $by1 >= $cy1} { set covered 1 }
+        }
+        report channel_$side [expr {$width > 0 && $width <= 12 * $dbu && [llength $intruders] == 0 && $covered}] \
+            "[um $width] um (at most 12), [llength $intruders] cells inside, hard blockage over it: $covered"
+    }
+
+    # Slice pins on the spine-facing edge
+    foreach quadrant {ne nw se sw} {
+        set inst [dict get $slices $quadrant]
+        set box [$inst getBBox]
+        set edge [expr {[string index $quadrant 1] eq "e" ? [$box xMin] : [$box xMax]}]
+        set off_edge {}
+        set pins 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            incr pins
+            set pin_box [$iterm getBBox]
+            if {abs([$pin_box xMin] - $edge) > $dbu && abs([$pin_box xMax] - $edge) > $dbu} {
+                lappend off_edge [[$iterm getMTerm] getName]
+            }
+        }
+        report slice_pins_$quadrant [expr {$pins > 0 && [llength $off_edge] == 0}] \
+            "$pins signal pins, [llength $off_edge] off the spine-facing edge [lrange $off_edge 0 4]"
+    }
+
+    # Top pins north and south over the spine
+    set north_patterns {host_* reg_* clk rst_n}
+    set south_patterns {dram_* media_* scan_*}
+    set misses {}
+    set counted 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        set side ""
+        foreach pattern $north_patterns { if {[string match $pattern $name]} { set side north } }
+        foreach pattern $south_patterns { if {[string match $pattern $name]} { set side south } }
+        set box [$bterm getBBox]
+        set y [expr {$side eq "north" ? [$die yMax] : [$die yMin]}]
+        incr counted
+        if {$side eq "" || ([$box yMin] != $y && [$box yMax] != $y)
+            || [$box xMin] < $spine_left || [$box xMax] > $spine_right} {
+            lappend misses $name
+        }
+    }
+    report top_pins [expr {[llength $misses] == 0}] \
+        "$counted ports, [llength $misses] not on their edge over the spine [lrange $misses 0 4]"
+
+    # Staging register files in facing pairs, zone SRAM in the south of the spine
+    set staging [lmap inst $macros {
+        expr {[[$inst getMaster] getName] eq "fakeregfile_64x64" ? $inst : [continue]}
+    }]
+    set unpaired [pair_misses $staging facing 20.0]
+    set outside {}
+    foreach inst $staging {
+        set box [$inst getBBox]
+        if {[$box xMin] < $spine_left || [$box xMax] > $spine_right
+            || abs(([$box yMin] + [$box yMax]) / 2 - $center_y) > 40 * $dbu} {
+            lappend outside [$inst getName]
+        }
+    }
+    report staging_files [expr {[llength $staging] == 4 && [llength $unpaired] == 0 && [llength $outside] == 0}] \
+        "[llength $staging] in facing pairs (MY then R0, channel at most 20 um) within 40 um of the die's middle,\
+        unpaired: $unpaired, outside: $outside"
+    set zone [lmap inst $macros {
+        expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? $inst : [continue]}
+    }]
+    set zone_ok [expr {[llength $zone] == 1}]
+    foreach inst $zone {
+        set box [$inst getBBox]
+        if {[$box xMin] < $spine_left || [$box xMax] > $spine_right || [$box yMax] > $center_y} {
+            set zone_ok 0
+        }
+    }
+    report zone_sram $zone_ok "[llength $zone] zone SRAM in the spine's south half"
+
+    # Monitor keep-out: one 30 x 30 um box blocked for cells and for M1 to M5
+    set keepout_size [expr {round(30.0 * $dbu)}]
+    set boxes {}
+    foreach obstruction [$block getObstructions] {
+        set rect [$obstruction getBBox]
+        set layer [[$rect getTechLayer] getName]
+        dict lappend boxes [box_of $rect] $layer
+    }
+    set keepouts {}
+    dict for {box layers} $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[lsort -unique $layers] eq {M1 M2 M3 M4 M5}} {
+            lappend keepouts $box
+        }
+    }
+    report keepout_found [expr {[llength $keepouts] == 1}] \
+        "[llength $keepouts] box routing-blocked on each of M1 to M5"
+    if {[llength $keepouts] == 1} {
+        set keepout [lindex $keepouts 0]
+        lassign $keepout x0 y0 x1 y1
+        report keepout_size [expr {abs($x1 - $x0 - $keepout_size) <= 1 && abs($y1 - $y0 - $keepout_size) <= 1}] \
+            "[box_text $keepout], [um [expr {$x1 - $x0}]] x [um [expr {$y1 - $y0}]] um against 30 x 30"
+        set blocked [expr {[lsearch -exact $placement_blockages $keepout] >= 0}]
+        report keepout_placement $blocked "hard placement blockage on the same box: $blocked"
+        set gap [expr {$x0 - [$box_nw xMax]}]
+        set beside [expr {$y0 >= [$box_nw yMin] && $y1 <= [$box_nw yMax]}]
+        report keepout_gap [expr {$gap >= 4 * $dbu && $x1 <= $center_x && $beside}] \
+            "[um $gap] um from u_slice_nw (at least 4), in the spine's west half: [expr {$x1 <= $center_x}],\
+            beside u_slice_nw: $beside"
+        if {[info exists ::env(FLOORPLAN_FLOW)]} {
+            set position ""
+            foreach script $::env(FLOORPLAN_FLOW) {
+                set channel [open $script]
+                regexp -line {^set monitor_position \{([\d.]+) ([\d.]+)\}} [read $channel] -> px py
+                close $channel
+                if {[info exists px]} { set position [list $px $py] }
+            }
+            set expected [list [expr {[$box_nw xMax] + round([lindex $position 0] * $dbu)}] \
+                [expr {[$box_nw yMin] + round([lindex $position 1] * $dbu)}]]
+            report keepout_position [expr {$position ne "" && abs($x0 - [lindex $expected 0]) <= 1
+                && abs($y0 - [lindex $expected 1]) <= 1}] \
+                "monitor_position {$position} of the flow gives ([um [lindex $expected 0]], [um [lindex $expected 1]])"
+        }
+
+        # Nothing inside it below M6
+        set inside_cells [lmap cell [concat $cells $macros] {
+            expr {[overlaps [box_of [$cell getBBox]] $keepout] ? [$cell getName] : [continue]}
+        }]
+        report keepout_cells [expr {[llength $inside_cells] == 0}] \
+            "[llength $inside_cells] instances inside [lrange $inside_cells 0 4]"
+        set inside_shapes {}
+        foreach net [$block getNets] {
+            foreach swire [$net getSWires] {
+                foreach wire_box [$swire getWires] {
+                    if {[$wire_box isVia]} {
+                        set parts {}
+                        set via [$wire_box getBlockVia]
+                        if {$via eq "NULL"} { set via [$wire_box getTechVia] }
+                        foreach via_box [$via getBoxes] {
+                            set dx [expr {([$wire_box xMin] + [$wire_box xMax]) / 2}]
+                            set dy [expr {([$wire_box yMin] + [$wire_box yMax]) / 2}]
+                            lappend parts [list [[$via_box getTechLayer] getName] \
+                                [list [expr {[$via_box xMin] + $dx}] [expr {[$via_box yMin] + $dy}] \
+                                [expr {[$via_box xMax] + $dx}] [expr {[$via_box yMax] + $dy}]]]
+                        }
+                    } else {
+                        set parts [list [list [[$wire_box getTechLayer] getName] [box_of $wire_box]]]
+                    }
+                    foreach part $parts {
+                        lassign $part layer box
+                        if {[regexp {^(M|V)[1-5]$} $layer] && [overlaps $box $keepout]} {
+                            lappend inside_shapes "[$net getName]/$layer"
+                        }
+                    }
+                }
+            }
+        }
+        foreach item $signal_shapes {
+            lassign $item name layer box
+            if {[regexp {^(M|V)[1-5]$} $layer] && [overlaps $box $keepout]} {
+                lappend inside_shapes "$name/$layer"
+            }
+        }
+        foreach bterm [$block getBTerms] {
+            foreach pin [$bterm getBPins] {
+                foreach pin_box [$pin getBoxes] {
+                    if {[layer_number [[$pin_box getTechLayer] getName]] <= 5 && [overlaps [box_of $pin_box] $keepout]} {
+                        lappend inside_shapes "[$bterm getName]/pin"
+                    }
+                }
+            }
+        }
+        report keepout_shapes [expr {[llength $inside_shapes] == 0}] \
+            "[llength $inside_shapes] wire, via or pin shapes on M1 to M5 inside [lrange [lsort -unique $inside_shapes] 0 4]"
+    }
+}
+
+puts "floorplan check of $level: $checks checks, $failures failed"
+exit [expr {$failures > 0}]
