@@ -454,8 +454,13 @@ A core reset (``rst_n`` low) clears every line's state and every queue, so dirty
 data still in DRAM is abandoned. To keep it, firmware first writes an age threshold
 of 0 and waits until DIRTY_LINES reads 0. The DRAM controller's read return and the
 media controller's stream, credits and acknowledges must be reset with ``rst_n``.
-The core stays in reset for 16 cycles after the synchronized ``rst_n`` rises, and
-each slice then writes its tag store for 128 cycles. ``host_req_ready`` rises only
+The core enters reset at most three cycles after ``rst_n`` falls, because
+``rst_n`` passes a two-stage synchronizer, and stays in reset for 16 cycles after
+the synchronized ``rst_n`` rises. Outputs can therefore still show a transfer in
+the first three cycles of a short ``rst_n`` pulse. After its own reset, the media
+controller returns credits only once it has seen ``media_credit_ready`` low and
+then high again, so that no credit is returned into the block's reset. Each
+slice then writes its tag store for 128 cycles. ``host_req_ready`` rises only
 after that, however short the ``rst_n`` pulse was. While the core is in reset,
 ``host_req_ready``, ``dram_rdata_ready`` and ``media_credit_ready`` are low,
 ``host_rsp_valid``, ``dram_wr_valid``, ``dram_rd_valid`` and ``media_wr_valid``
