@@ -39,6 +39,18 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 
+# Ports that the specification gives no budget in func: half the period outside
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

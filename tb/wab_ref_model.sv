@@ -17,6 +17,7 @@ package wab_ref_pkg;
 
   // Error reporting
   int unsigned error_count = 0;
+  bit          trace = 0;
   int unsigned error_limit = 20;
 
   function automatic void bench_error(string text);
@@ -370,6 +371,8 @@ package wab_ref_pkg;
       key = sector_key(line, sector_of(request.addr));
       request.seq = next_seq;
       next_seq++;
+      if (trace)
+        bench_note($sformatf("accept %s tag 0x%02h addr 0x%010h seq %0d", request.write ? "write" : "read", request.tag, request.addr, request.seq));
       request.accept_cycle = now;
       rsp_queue.push_back(request);
       if (request.write) begin
@@ -405,6 +408,8 @@ package wab_ref_pkg;
         return;
       end
       request = rsp_queue.pop_front();
+      if (trace)
+        bench_note($sformatf("response 0x%08h for seq %0d", response, request.seq));
       line = line_of(request.addr);
       sector = sector_of(request.addr);
       key = sector_key(line, sector);
@@ -502,6 +507,8 @@ package wab_ref_pkg;
       sector = address[2:1];
       beat = address[0];
       dram_data[address] = data;
+      if (trace)
+        bench_note($sformatf("DRAM write 0x%04h", address));
       if (wr_queue.size() == 0) begin
         bench_error($sformatf("DRAM write to 0x%04h with no host write outstanding", address));
         dram_line[address] = '1;

@@ -35,7 +35,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Synthesize
 puts "synthesizing $top from [llength $sources] files"
-synthesize
+synthesize -stages $out/stages
 report_results
 
 # Write netlist and reports

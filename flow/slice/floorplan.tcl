@@ -53,10 +53,10 @@ puts "floorplan: [llength $tag_rfs] tag register files, [llength $page_rams] pag
 # pin sides of neighbouring pairs share one channel. The strip west of the
 # first pair holds the port logic and the first pin channel.
 set halo 1.0
-set west_strip 11.88
+set west_strip 11.34
 set tag_channel 11.88
 set ram_channel 14.04
-set east_channel 7.02
+set east_channel 5.94
 set rf_w 8.36
 set rf_h 33.6
 set ram_w 16.72
