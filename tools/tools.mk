@@ -28,3 +28,7 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
 # Equivalence: $(call prove,job file)
 prove = eqcheck --config $(1)
+
+# Netlist simulation with the kit's cell models: $(call simulate_netlist,file list,top,seed)
+# The models' timing paths and checks stay off, since the netlists carry no delays.
+simulate_netlist = poppy sim -nospecify -f $(1) --top $(2) --seed $(3)
