@@ -8,8 +8,9 @@ SIGNOFF_JOBS ?= 8
 
 include $(FLOW_DIR)/flow.mk
 include $(FLOW_DIR)/top.mk
+include scripts/checks.mk
 
-.PHONY: all ci ci-function ci-flow ci-early model sim place help
+.PHONY: all ci ci-function ci-flow ci-equiv ci-early model sim place help
 
 all: place
 
@@ -42,8 +43,8 @@ model:
 	bash model/check.sh
 
 # Continuous integration
-ci: ci-function ci-flow ci-early
-	@echo "ci: every check passed"
+ci:
+	bash scripts/ci.sh
 
 ci-function:
 	@echo "ci: function of the slice and the top"
@@ -53,6 +54,10 @@ ci-function:
 ci-flow: slice-place top-synth
 	@echo "ci: floorplan and placement targets"
 	$(MAKE) check-floorplan-slice
+
+ci-equiv: slice-place top-synth
+	@echo "ci: equivalence of the placed slice and the synthesized top"
+	$(MAKE) slice-equiv top-equiv
 
 ci-early: slice-place top-synth
 	@echo "ci: early sign-off of both levels"
