@@ -109,8 +109,8 @@ module wab_media_arbiter (
 
   // Keep the complement of the beat, so that the stations' registers feed it without inverters
   always_ff @(posedge clk) begin
-    out_first_inv <= ~beat_first;
-    out_last_inv  <= ~beat_last;
+    out_first_inv <= ~(beat & beat_first);
+    out_last_inv  <= ~(beat & beat_last);
     out_data_inv  <= ~beat_data;
   end
 

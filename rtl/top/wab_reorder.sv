@@ -288,7 +288,7 @@ module wab_reorder (
   for (genvar e = 0; e < 32; e++) begin : g_entry
     wab_clock_gate u_gate (
       .clk       (clk),
-      .enable    (alloc_valid && alloc_number == 5'(e)),
+      .enable    (!rst_n || (alloc_valid && alloc_number == 5'(e))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[e])
     );
@@ -299,11 +299,20 @@ module wab_reorder (
     logic [1:0] slice_q;
     logic [7:0] set_q;
 
+    // Reset the fields that steer the response pointer, so that no control output is unknown after reset
     always_ff @(posedge entry_clk[e]) begin
-      write_q  <= alloc_write;
+      if (!rst_n) begin
+        write_q <= 1'b0;
+        slice_q <= 2'd0;
+      end else begin
+        write_q <= alloc_write;
+        slice_q <= alloc_slice;
+      end
+    end
+
+    always_ff @(posedge entry_clk[e]) begin
       tag_q    <= alloc_tag;
       sector_q <= alloc_sector;
-      slice_q  <= alloc_slice;
       set_q    <= alloc_set;
     end
 
