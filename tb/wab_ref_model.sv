@@ -454,7 +454,7 @@ package wab_ref_pkg;
       if (hit) begin
         read_hits++;
         if (!line_slot.exists(line)) begin
-          bench_error($sformatf("read hit for %s, which is not buffered", line_text(line)));
+          bench_error($sformatf("read hit for %s, which is no longer buffered when the host takes the response", line_text(line)));
           return;
         end
         if (line_slot[line] != slot)
@@ -630,6 +630,8 @@ package wab_ref_pkg;
         bench_error($sformatf("second destage read of %s before its acknowledge", line_text(slot_line[slot])));
       slot_inflight[slot] = 1;
       slot_read_cycle[slot] = now;
+      if (trace)
+        bench_note($sformatf("destage read of slot 0x%04h, %s", slot, line_text(slot_line[slot])));
       return snapshot;
     endfunction
 
@@ -668,6 +670,8 @@ package wab_ref_pkg;
       zone = header[9:0];
       number = header[17:10];
       last_header_cycle = now;
+      if (trace)
+        bench_note($sformatf("page 0x%02h header: zone %0d, %0d lines", number, zone, header[22:18]));
       pages_sent++;
       if (header[127:23] != 0)
         bench_error($sformatf("page header upper bits set: 0x%032h", header));
@@ -773,6 +777,8 @@ package wab_ref_pkg;
         end
         snapshots.delete(found);
         lines_destaged++;
+        if (trace)
+          bench_note($sformatf("page 0x%02h entry %0d: %s mask 0x%h read at %0d", number, i, line_text(line), entry[31:28], page.read_cycle[i]));
       end
       pages_out[number] = page;
     endfunction
@@ -784,6 +790,8 @@ package wab_ref_pkg;
       page = pages_out[number];
       pages_out.delete(number);
       pages_acked++;
+      if (trace)
+        bench_note($sformatf("acknowledge of page 0x%02h", number));
       for (int i = 0; i < page.count; i++) begin
         bit [12:0] slot;
         if (!line_slot.exists(page.line[i]))
@@ -909,6 +917,8 @@ package wab_ref_pkg;
     endfunction
 
     function void reg_write(bit [11:0] address, bit [31:0] wdata);
+      if (trace)
+        bench_note($sformatf("register write 0x%03h = 0x%08h", address, wdata));
       case (address[11:2])
         10'h001: threshold = wdata[2:0];
         10'h008: begin

@@ -1,0 +1,1505 @@
+// Ruwenzori-WAB top-level testbench
+
+module wab_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import wab_ref_pkg::*;
+  import wab_tb_pkg::*;
+
+  // Register map
+  localparam bit [11:0] REG_ID          = 12'h000;
+  localparam bit [11:0] REG_CONTROL     = 12'h004;
+  localparam bit [11:0] REG_STATUS      = 12'h008;
+  localparam bit [11:0] REG_DIRTY_LINES = 12'h00C;
+  localparam bit [11:0] REG_PAGES_SENT  = 12'h010;
+  localparam bit [11:0] REG_PAGES_ACKED = 12'h014;
+  localparam bit [11:0] REG_CREDITS     = 12'h018;
+  localparam bit [11:0] REG_ZONE_FREE   = 12'h020;
+  localparam bit [11:0] REG_ZONE_INDEX  = 12'h024;
+  localparam bit [11:0] REG_ZONE_COUNT  = 12'h028;
+  localparam bit [11:0] REG_LAST_ZONE   = 12'h02C;
+  localparam bit [11:0] REG_BAND_LIMIT1 = 12'h030;
+  localparam bit [11:0] REG_BAND_LIMIT2 = 12'h034;
+  localparam bit [11:0] REG_BAND_LIMIT3 = 12'h038;
+  localparam bit [11:0] REG_ZONE_STATE  = 12'h03C;
+
+  localparam bit [31:0] BAND1 = 32'd64;
+  localparam bit [31:0] BAND2 = 32'd512;
+  localparam bit [31:0] BAND3 = 32'd4096;
+
+  // Ports
+  logic         clk;
+  logic         rst_n;
+  logic         reg_clk;
+  logic         reg_rst_n;
+  logic         host_req_valid;
+  logic         host_req_ready;
+  logic [63:0]  host_req_cmd;
+  logic [255:0] host_req_data;
+  logic         host_rsp_valid;
+  logic         host_rsp_ready;
+  logic [31:0]  host_rsp_data;
+  logic         dram_wr_valid;
+  logic         dram_wr_ready;
+  logic [15:0]  dram_wr_addr;
+  logic [255:0] dram_wr_data;
+  logic         dram_rd_valid;
+  logic         dram_rd_ready;
+  logic [12:0]  dram_rd_addr;
+  logic         dram_rdata_valid;
+  logic         dram_rdata_ready;
+  logic [255:0] dram_rdata;
+  logic         media_wr_valid;
+  logic         media_wr_first;
+  logic         media_wr_last;
+  logic [127:0] media_wr_data;
+  logic         media_credit;
+  logic         media_credit_ready;
+  logic         media_ack_valid;
+  logic [7:0]   media_ack_page;
+  logic         reg_req;
+  logic         reg_ack;
+  logic         reg_write;
+  logic [11:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+  logic         scan_en;
+  logic [8:0]   scan_in;
+  logic [8:0]   scan_out;
+
+  logic [63:0]  cycle;
+
+  wab_top dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .reg_clk            (reg_clk),
+    .reg_rst_n          (reg_rst_n),
+    .host_req_valid     (host_req_valid),
+    .host_req_ready     (host_req_ready),
+    .host_req_cmd       (host_req_cmd),
+    .host_req_data      (host_req_data),
+    .host_rsp_valid     (host_rsp_valid),
+    .host_rsp_ready     (host_rsp_ready),
+    .host_rsp_data      (host_rsp_data),
+    .dram_wr_valid      (dram_wr_valid),
+    .dram_wr_ready      (dram_wr_ready),
+    .dram_wr_addr       (dram_wr_addr),
+    .dram_wr_data       (dram_wr_data),
+    .dram_rd_valid      (dram_rd_valid),
+    .dram_rd_ready      (dram_rd_ready),
+    .dram_rd_addr       (dram_rd_addr),
+    .dram_rdata_valid   (dram_rdata_valid),
+    .dram_rdata_ready   (dram_rdata_ready),
+    .dram_rdata         (dram_rdata),
+    .media_wr_valid     (media_wr_valid),
+    .media_wr_first     (media_wr_first),
+    .media_wr_last      (media_wr_last),
+    .media_wr_data      (media_wr_data),
+    .media_credit       (media_credit),
+    .media_credit_ready (media_credit_ready),
+    .media_ack_valid    (media_ack_valid),
+    .media_ack_page     (media_ack_page),
+    .reg_req            (reg_req),
+    .reg_ack            (reg_ack),
+    .reg_write          (reg_write),
+    .reg_addr           (reg_addr),
+    .reg_wdata          (reg_wdata),
+    .reg_rdata          (reg_rdata),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  wab_host_agent u_host (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cycle          (cycle),
+    .host_req_valid (host_req_valid),
+    .host_req_ready (host_req_ready),
+    .host_req_cmd   (host_req_cmd),
+    .host_req_data  (host_req_data),
+    .host_rsp_valid (host_rsp_valid),
+    .host_rsp_ready (host_rsp_ready),
+    .host_rsp_data  (host_rsp_data)
+  );
+
+  wab_dram_model u_dram (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .cycle            (cycle),
+    .dram_wr_valid    (dram_wr_valid),
+    .dram_wr_ready    (dram_wr_ready),
+    .dram_wr_addr     (dram_wr_addr),
+    .dram_wr_data     (dram_wr_data),
+    .dram_rd_valid    (dram_rd_valid),
+    .dram_rd_ready    (dram_rd_ready),
+    .dram_rd_addr     (dram_rd_addr),
+    .dram_rdata_valid (dram_rdata_valid),
+    .dram_rdata_ready (dram_rdata_ready),
+    .dram_rdata       (dram_rdata)
+  );
+
+  wab_media_model u_media (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .cycle              (cycle),
+    .media_wr_valid     (media_wr_valid),
+    .media_wr_first     (media_wr_first),
+    .media_wr_last      (media_wr_last),
+    .media_wr_data      (media_wr_data),
+    .media_credit       (media_credit),
+    .media_credit_ready (media_credit_ready),
+    .media_ack_valid    (media_ack_valid),
+    .media_ack_page     (media_ack_page)
+  );
+
+  wab_reg_agent u_reg (
+    .reg_clk   (reg_clk),
+    .cycle     (cycle),
+    .reg_rst_n (reg_rst_n),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // Clocks
+  real period_ns;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The register clock starts off phase so that its edges drift against clk
+  initial begin
+    reg_clk = 1'b0;
+    #3.3;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  initial cycle = '0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Test state
+  string       test_name;
+  int unsigned seed;
+  wab_rng      rng;
+  longint      watchdog_cycles;
+  int          zone_cursor;
+  bit          traffic_stop;
+  bit          traffic_running;
+  bit          firmware_stop;
+  bit          firmware_running;
+  bit [29:0]   hot_lines [$];
+  bit [29:0]   pool_lines [$];
+
+  // Reset and port monitor
+  bit          reset_low;
+  longint      fall_edge;
+  longint      rise_edge;
+  bit          ready_seen;
+  longint      ready_edge;
+  longint      first_accept_edge;
+
+  // Throughput window
+  bit          measuring;
+  longint      window_start;
+  longint      window_end;
+  int          window_beats;
+  int          window_pages;
+
+  // Register read across a core reset
+  wab_reg_request reset_request;
+
+  // Destage reads seen on the port, for the tests that wait on them
+
+  initial begin
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    reset_low = 1'b1;
+    fall_edge = 1;
+    rise_edge = -1;
+    ready_seen = 0;
+    ready_edge = -1;
+    first_accept_edge = -1;
+    measuring = 0;
+    window_start = 0;
+    window_end = 0;
+    window_beats = 0;
+    window_pages = 0;
+    traffic_stop = 0;
+    traffic_running = 0;
+    reset_request = null;
+    firmware_stop = 0;
+    firmware_running = 0;
+    zone_cursor = 0;
+    watchdog_cycles = 200000;
+    env = new();
+    model = new();
+  end
+
+  always @(posedge clk) begin
+    longint now;
+    now = longint'(cycle);
+
+    if (!rst_n) begin
+      if (!reset_low)
+        fall_edge = now;
+      reset_low = 1;
+      rise_edge = -1;
+      ready_seen = 0;
+      env.core_running = 0;
+    end else if (reset_low) begin
+      reset_low = 0;
+      rise_edge = now;
+      env.reset_rise_cycle = now;
+    end
+
+    if (rst_n && rise_edge >= 0 && now >= fall_edge + 6 && !ready_seen && host_req_ready === 1'b1) begin
+      ready_seen = 1;
+      ready_edge = now;
+      env.core_running = 1;
+      if (now - rise_edge < 144)
+        bench_error($sformatf("host_req_ready rose %0d cycles after rst_n, before the tag init could end", now - rise_edge));
+      else
+        bench_note($sformatf("ready %0d cycles after rst_n rose", now - rise_edge));
+    end
+
+    // Quiet ports from six edges after rst_n falls (two synchronizer flops, the
+    // stretched reset register, the output register and margin) until ready
+    if (now >= fall_edge + 6 && !ready_seen) begin
+      if (host_req_ready !== 1'b0)
+        bench_error($sformatf("host_req_ready %b during reset or tag init", host_req_ready));
+      if (host_rsp_valid !== 1'b0 || dram_wr_valid !== 1'b0 || dram_rd_valid !== 1'b0 || media_wr_valid !== 1'b0)
+        bench_error("a valid output is high during reset or tag init");
+      if (rise_edge < 0 || now <= rise_edge + 16) begin
+        if (dram_rdata_ready !== 1'b0)
+          bench_error("dram_rdata_ready high during reset");
+        if (media_credit_ready !== 1'b0)
+          bench_error("media_credit_ready high during reset");
+      end
+    end
+    if (ready_seen && first_accept_edge < 0 && host_req_valid && host_req_ready)
+      first_accept_edge = now;
+
+    // Known values once reset has acted
+    if (now >= 8 && rst_n) begin
+      if ($isunknown({host_req_ready, host_rsp_valid, dram_wr_valid, dram_rd_valid, dram_rdata_ready,
+                      media_wr_valid, media_credit_ready}))
+        bench_error("a control output is unknown");
+      if (host_rsp_valid === 1'b1 && $isunknown(host_rsp_data))
+        bench_error("host_rsp_data unknown while valid");
+      if (dram_wr_valid === 1'b1 && $isunknown({dram_wr_addr, dram_wr_data}))
+        bench_error("DRAM write beat unknown while valid");
+      if (dram_rd_valid === 1'b1 && $isunknown(dram_rd_addr))
+        bench_error("dram_rd_addr unknown while valid");
+      if (media_wr_valid === 1'b1 && $isunknown({media_wr_first, media_wr_last}))
+        bench_error("media_wr_first or media_wr_last unknown while valid");
+    end
+
+    // Throughput window
+    if (measuring && host_req_valid && host_req_ready && host_req_cmd[63]) begin
+      if (window_beats == 0)
+        window_start = now;
+      window_end = now;
+      window_beats++;
+    end
+    if (measuring && window_beats > 0 && media_wr_valid && media_wr_first)
+      window_pages++;
+
+    model.tick(now);
+
+    if (now > watchdog_cycles) begin
+      $display("BENCH FAIL: watchdog at cycle %0d in test %s", now, test_name);
+      $finish;
+    end
+  end
+
+  // Register acknowledge known after the register reset
+  int reg_edges_high;
+
+  initial reg_edges_high = 0;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n)
+      reg_edges_high = 0;
+    else if (reg_edges_high < 100)
+      reg_edges_high++;
+    if (reg_edges_high > 3 && $isunknown(reg_ack))
+      bench_error("reg_ack unknown");
+    if (reg_edges_high > 3 && reg_ack === 1'b1 && $isunknown(reg_rdata))
+      bench_error("reg_rdata unknown while reg_ack is high");
+  end
+
+  // Waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ready(int limit);
+    int waited;
+    waited = 0;
+    while (!ready_seen && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!ready_seen)
+      bench_error("host_req_ready never rose after reset");
+  endtask
+
+  task automatic wait_idle(int limit, string what);
+    int waited;
+    waited = 0;
+    while ((env.host_queue.size() > 0 || env.host_busy || env.outstanding > 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (env.host_queue.size() > 0 || env.outstanding > 0)
+      bench_error($sformatf("%s: %0d requests still outstanding after %0d cycles", what, env.outstanding + env.host_queue.size(), limit));
+  endtask
+
+  // Register access through the register agent
+  task automatic reg_access(bit write, bit [11:0] address, bit [31:0] wdata, bit check,
+                            output bit [31:0] rdata, output bit done);
+    wab_reg_request request;
+    request = new(write, address, wdata, check);
+    env.reg_queue.push_back(request);
+    while (!request.finished)
+      @(posedge reg_clk);
+    rdata = request.rdata;
+    done = request.done;
+  endtask
+
+  task automatic reg_write_task(bit [11:0] address, bit [31:0] value);
+    bit [31:0] unused;
+    bit done;
+    reg_access(1'b1, address, value, 1'b1, unused, done);
+  endtask
+
+  task automatic reg_read_task(bit [11:0] address, output bit [31:0] value);
+    bit done;
+    reg_access(1'b0, address, '0, 1'b1, value, done);
+  endtask
+
+  task automatic reg_read_unchecked(bit [11:0] address, output bit [31:0] value);
+    bit done;
+    reg_access(1'b0, address, '0, 1'b0, value, done);
+  endtask
+
+  task automatic set_threshold(int threshold);
+    reg_write_task(REG_CONTROL, 32'(threshold));
+  endtask
+
+  // Zone table: counts spread over the four bands, zones not in band order
+  function automatic bit [9:0] table_zone(int index);
+    return 10'((index * 97 + 13) % 1024);
+  endfunction
+
+  function automatic bit [31:0] table_count(int index);
+    int band;
+    band = (index * 5 + 2) % 4;
+    case (band)
+      0: return 32'(3 + (index * 13) % 50);
+      1: return (index % 5 == 0) ? BAND1 : BAND1 + 32'((index * 17) % 300);
+      2: return (index % 5 == 0) ? BAND2 : BAND2 + 32'((index * 29) % 2000);
+      default: return BAND3 + 32'((index * 31) % 5000);
+    endcase
+  endfunction
+
+  task automatic load_zones(int count);
+    int first;
+    first = zone_cursor;
+    zone_cursor += count;
+    for (int i = first; i < first + count; i++) begin
+      reg_write_task(REG_ZONE_INDEX, 32'(table_zone(i)));
+      reg_write_task(REG_ZONE_COUNT, table_count(i));
+    end
+    for (int i = first; i < first + count; i++)
+      reg_write_task(REG_ZONE_FREE, 32'(table_zone(i)));
+  endtask
+
+  // Firmware start-up after every core reset
+  task automatic startup(int zones, int threshold);
+    bit [31:0] value;
+    wait_ready(2000);
+    reg_read_task(REG_ID, value);
+    reg_read_unchecked(REG_STATUS, value);
+    if (value !== 32'h0000_00F1)
+      bench_error($sformatf("STATUS 0x%08h after init, expected 0x000000F1", value));
+    reg_write_task(REG_BAND_LIMIT1, BAND1);
+    reg_write_task(REG_BAND_LIMIT2, BAND2);
+    reg_write_task(REG_BAND_LIMIT3, BAND3);
+    load_zones(zones);
+    set_threshold(threshold);
+    bench_note($sformatf("firmware start-up done: %0d zones free, threshold %0d", zones, threshold));
+  endtask
+
+  // Keep zones available while pages flow
+  task automatic top_up_zones();
+    bit [31:0] value;
+    reg_read_unchecked(REG_ZONE_FREE, value);
+    if (value < 12)
+      load_zones(8);
+  endtask
+
+  task automatic firmware_loop();
+    firmware_running = 1;
+    firmware_stop = 0;
+    while (!firmware_stop) begin
+      wait_cycles(1500);
+      if (!firmware_stop)
+        top_up_zones();
+    end
+    firmware_running = 0;
+  endtask
+
+  task automatic stop_firmware();
+    firmware_stop = 1;
+    while (firmware_running)
+      @(posedge clk);
+  endtask
+
+  // Request building
+  function automatic bit [37:0] line_addr(bit [29:0] line, bit [1:0] sector);
+    return {line, sector, 6'b0};
+  endfunction
+
+  function automatic bit [29:0] make_line(bit [19:0] tag, bit [7:0] set, bit [1:0] slice);
+    return {tag, set, slice};
+  endfunction
+
+  function automatic wab_request write_request(bit [29:0] line, bit [1:0] sector);
+    return env.make_request(1'b1, line_addr(line, sector), rng.data256(), rng.data256());
+  endfunction
+
+  function automatic wab_request read_request(bit [29:0] line, bit [1:0] sector);
+    return env.make_request(1'b0, line_addr(line, sector), '0, '0);
+  endfunction
+
+  task automatic push_write(bit [29:0] line, bit [1:0] sector);
+    env.push(write_request(line, sector));
+  endtask
+
+  task automatic push_read(bit [29:0] line, bit [1:0] sector);
+    env.push(read_request(line, sector));
+  endtask
+
+  // Random traffic over a pool with crowded sets
+  task automatic build_pool(int random_lines);
+    hot_lines.delete();
+    pool_lines.delete();
+    // Eleven lines compete for the eight ways of one set, three more share its tag row
+    for (int slice = 0; slice < 4; slice++) begin
+      bit [7:0] set;
+      set = 8'(rng.range(0, 255));
+      for (int k = 0; k < 14; k++)
+        hot_lines.push_back(make_line(20'(rng.next()), (k < 11) ? set : set ^ 8'd1, slice[1:0]));
+    end
+    for (int i = 0; i < random_lines; i++)
+      pool_lines.push_back(make_line(20'(rng.next()), 8'(rng.range(0, 255)), 2'(rng.range(0, 3))));
+  endtask
+
+  task automatic random_traffic(int requests, int write_percent);
+    traffic_running = 1;
+    for (int i = 0; i < requests && !traffic_stop; i++) begin
+      bit [29:0] line;
+      bit [1:0] sector;
+      while (env.host_queue.size() >= 4 && !traffic_stop)
+        @(posedge clk);
+      if (traffic_stop)
+        break;
+      if (rng.percent(15))
+        line = hot_lines[rng.range(0, hot_lines.size() - 1)];
+      else
+        line = pool_lines[rng.range(0, pool_lines.size() - 1)];
+      sector = 2'(rng.range(0, 3));
+      if (rng.percent(write_percent)) begin
+        push_write(line, sector);
+      end else if (rng.percent(10)) begin
+        push_read(make_line(20'(rng.next()), 8'(rng.range(0, 255)), 2'(rng.range(0, 3))), sector);
+      end else begin
+        push_read(line, sector);
+      end
+    end
+    traffic_running = 0;
+  endtask
+
+  // Flush every dirty line and check the idle state
+  task automatic drain(string where);
+    bit [31:0] value;
+    int polls;
+    int low;
+    int high;
+    wait_idle(60000, where);
+    env.defaults();
+    env.release_all_acks(longint'(cycle) + 2);
+    set_threshold(0);
+    polls = 0;
+    value = 1;
+    while (value != 0 && polls < 120) begin
+      bit [31:0] free;
+      wait_cycles(400);
+      reg_read_unchecked(REG_ZONE_FREE, free);
+      if (free < 8)
+        load_zones(8);
+      reg_read_unchecked(REG_DIRTY_LINES, value);
+      polls++;
+    end
+    if (value != 0) begin
+      bench_error($sformatf("%s: DIRTY_LINES still %0d after the flush", where, value));
+      return;
+    end
+    wait_cycles(200);
+    while (env.credits_owed > 0 || env.credits_due > 0)
+      @(posedge clk);
+    wait_cycles(8);
+    model.check_idle(where);
+    model.dirty_bounds(low, high);
+    if (low != 0)
+      bench_error($sformatf("%s: DIRTY_LINES is 0 but %0d lines must be dirty", where, low));
+    model.all_clean();
+    reg_read_unchecked(REG_PAGES_SENT, value);
+    if (value != model.pages_sent)
+      bench_error($sformatf("%s: PAGES_SENT %0d, %0d pages seen", where, value, model.pages_sent));
+    reg_read_unchecked(REG_PAGES_ACKED, value);
+    if (value != model.pages_acked)
+      bench_error($sformatf("%s: PAGES_ACKED %0d, %0d acknowledges given", where, value, model.pages_acked));
+    reg_read_unchecked(REG_CREDITS, value);
+    if (value != 32'(env.credits_held))
+      bench_error($sformatf("%s: CREDITS %0d, %0d held", where, value, env.credits_held));
+    reg_read_task(REG_ZONE_FREE, value);
+    reg_read_task(REG_LAST_ZONE, value);
+    bench_note($sformatf("%s: drained; %0d writes (%0d hits), %0d reads (%0d hits), %0d pages, %0d lines destaged, %0d evictions",
+                         where, model.writes_done, model.write_hits, model.reads_done, model.read_hits,
+                         model.pages_sent, model.lines_destaged, model.evictions));
+  endtask
+
+  // Read back every line of a list and expect misses after a flush
+  task automatic read_back(bit [29:0] lines [$]);
+    foreach (lines[i])
+      push_read(lines[i], 2'(i % 4));
+    wait_idle(20000, "read back");
+  endtask
+
+  // Core reset pulse of a given length, with every neighbour reset too
+  task automatic core_reset_pulse(int length);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    model.reset_core(longint'(cycle));
+    env.core_reset();
+    env.quiet_until = longint'(cycle) + length + 6;
+    traffic_stop = 1;
+    repeat (length) @(posedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    bit [29:0] lines [$];
+    int writes;
+    real cycles_per_write;
+    watchdog_cycles = 120000;
+    startup(48, 7);
+    fork
+      firmware_loop();
+    join_none
+
+    // Working set: 128 lines, 32 a slice
+    for (int i = 0; i < 128; i++)
+      lines.push_back(make_line(20'(rng.next()), 8'((i * 37 + 5) % 256), 2'(i % 4)));
+    bench_note("workload: writing the working set");
+    foreach (lines[i])
+      for (int s = 0; s < 4; s++)
+        push_write(lines[i], 2'(s));
+    wait_idle(20000, "working set");
+
+    // Destage running before the window opens
+    set_threshold(1);
+    while (model.pages_sent == 0 && cycle < 60000)
+      @(posedge clk);
+    bench_note("workload: destage running, rewriting at full rate");
+
+    writes = 2400;
+    measuring = 1;
+    window_beats = 0;
+    window_pages = 0;
+    for (int i = 0; i < writes; i++)
+      push_write(lines[rng.range(0, lines.size() - 1)], 2'(rng.range(0, 3)));
+    while (window_beats < 2 * writes && cycle < 100000)
+      @(posedge clk);
+    measuring = 0;
+    wait_idle(20000, "rewrite");
+    stop_firmware();
+    cycles_per_write = real'(window_end - window_start + 1) / (real'(window_beats) / 2.0);
+    bench_note($sformatf("workload: %0d writes in %0d cycles, %0d pages", window_beats / 2, window_end - window_start + 1, window_pages));
+    $display("FIGURE cycles_per_write %0.3f", cycles_per_write);
+    $display("FIGURE destage_pages %0d", window_pages);
+    drain("workload");
+  endtask
+
+  task automatic test_latency();
+    wab_request request;
+    bit [29:0] line;
+    watchdog_cycles = 60000;
+    startup(8, 7);
+    for (int slice = 0; slice < 4; slice++) begin
+      line = make_line(20'(rng.next()), 8'(rng.range(0, 255)), slice[1:0]);
+      for (int step = 0; step < 5; step++) begin
+        wait_idle(2000, "latency");
+        wait_cycles(40);
+        case (step)
+          0: request = write_request(line, 2'd0);
+          1: request = write_request(line, 2'd1);
+          2: request = read_request(line, 2'd1);
+          3: request = read_request(line, 2'd3);
+          default: request = read_request(make_line(20'(rng.next()), 8'(rng.range(0, 255)), slice[1:0]), 2'd2);
+        endcase
+        request.measure = 1;
+        env.push(request);
+      end
+    end
+    wait_idle(2000, "latency");
+    bench_note($sformatf("latency: %0d writes and %0d reads measured", model.write_samples, model.read_samples));
+    if (model.write_samples != 8 || model.read_samples != 12)
+      bench_error("latency: not every marked request was measured");
+    $display("FIGURE write_latency_cycles %0d", model.max_write_latency);
+    $display("FIGURE read_latency_cycles %0d", model.max_read_latency);
+    if (model.max_write_latency > 9)
+      bench_error($sformatf("write latency %0d cycles, limit 9", model.max_write_latency));
+    if (model.max_read_latency > 9)
+      bench_error($sformatf("read latency %0d cycles, limit 9", model.max_read_latency));
+    drain("latency");
+  endtask
+
+  task automatic test_random();
+    watchdog_cycles = 150000;
+    startup(48, 2);
+    env.busy_ports();
+    build_pool(96);
+    fork
+      firmware_loop();
+    join_none
+    for (int phase = 0; phase < 4; phase++) begin
+      random_traffic(350, 60);
+      wait_idle(30000, "random phase");
+      set_threshold(rng.range(0, 3));
+    end
+    stop_firmware();
+    drain("random");
+    read_back(pool_lines);
+    drain("random read back");
+  endtask
+
+  // DR-1: back-to-back writes to one line and to both sets of one tag row
+  task automatic hazard_rows();
+    bit [29:0] line;
+    bit [29:0] even;
+    bit [29:0] odd;
+    bench_note("hazards: back-to-back writes to one line and to one tag row");
+    for (int slice = 0; slice < 4; slice++) begin
+      line = make_line(20'(rng.next()), 8'(rng.range(0, 255)), slice[1:0]);
+      for (int s = 0; s < 4; s++)
+        push_write(line, 2'(s));
+      push_write(line, 2'd0);
+      push_write(line, 2'd0);
+      push_read(line, 2'd0);
+      push_write(line, 2'd0);
+      push_read(line, 2'd0);
+      even = make_line(20'(rng.next()), 8'(rng.range(0, 127) * 2), slice[1:0]);
+      odd = make_line(20'(rng.next()), even[9:2] + 8'd1, slice[1:0]);
+      for (int k = 0; k < 6; k++) begin
+        push_write(even, 2'(k % 4));
+        push_write(odd, 2'(k % 4));
+      end
+      for (int k = 0; k < 4; k++) begin
+        push_write(even, 2'(k));
+        push_read(odd, 2'(k));
+        push_write(make_line(20'(rng.next()), even[9:2], slice[1:0]), 2'(k));
+        push_read(even, 2'(k));
+      end
+    end
+    wait_idle(5000, "tag row hazards");
+  endtask
+
+  // DR-4: writes right behind the nomination of their line, DRAM writes slow
+  task automatic hazard_nomination();
+    bit [29:0] line;
+    bit [29:0] other;
+    bench_note("hazards: rewrites of a line under destage with slow DRAM writes");
+    set_threshold(1);
+    env.wr_ready_percent = 25;
+    env.ack_delay_min = 20;
+    env.ack_delay_max = 200;
+    line = make_line(20'(rng.next()), 8'd33, 2'd1);
+    other = make_line(20'(rng.next()), 8'd33, 2'd1);
+    for (int i = 0; i < 600; i++) begin
+      while (env.host_queue.size() >= 2)
+        @(posedge clk);
+      push_write(line, 2'(i % 2));
+      if (i % 5 == 0)
+        push_write(other, 2'd0);
+      if (i % 7 == 0)
+        push_read(line, 2'(i % 2));
+    end
+    wait_idle(20000, "nomination hazard");
+    env.wr_ready_percent = 100;
+    wait_cycles(2000);
+    push_read(line, 2'd0);
+    push_read(line, 2'd1);
+    wait_idle(2000, "nomination read back");
+  endtask
+
+  // DR-5: read hit, acknowledge, then a write miss to the same set
+  task automatic hazard_read_hit();
+    bit [29:0] victim;
+    bit [29:0] fresh;
+    bit [29:0] others [$];
+    int page;
+    longint start;
+    bench_note("hazards: read hit followed by a write miss to the same set");
+    env.defaults();
+    env.ack_manual = 1;
+    set_threshold(1);
+    victim = make_line(20'(rng.next()), 8'd200, 2'd2);
+    push_write(victim, 2'd0);
+    wait_idle(2000, "read hit victim");
+    start = longint'(cycle);
+    page = -1;
+    while (page < 0 && longint'(cycle) < start + 6000) begin
+      @(posedge clk);
+      page = env.find_page(victim);
+    end
+    if (page < 0) begin
+      bench_error("read hit hazard: the victim line was never destaged");
+      return;
+    end
+    set_threshold(7);
+    for (int k = 0; k < 7; k++) begin
+      others.push_back(make_line(20'(rng.next()), 8'd200, 2'd2));
+      push_write(others[k], 2'(k % 4));
+    end
+    wait_idle(2000, "read hit set");
+    env.rsp_hold = 1;
+    push_read(victim, 2'd0);
+    wait_cycles(12);
+    if (!env.release_ack(env.page_log[page].number, longint'(cycle) + 2))
+      bench_error("read hit hazard: the victim's page was not held");
+    // Hold the response for more than two sweep passes
+    fresh = make_line(20'(rng.next()), 8'd200, 2'd2);
+    push_write(fresh, 2'd0);
+    wait_cycles(700);
+    env.rsp_hold = 0;
+    wait_idle(8000, "read hit then write miss");
+    env.ack_manual = 0;
+    env.release_all_acks(longint'(cycle) + 2);
+  endtask
+
+  // Host write and acknowledge of the same line at one edge
+  task automatic hazard_write_with_ack();
+    bit [29:0] line;
+    int page;
+    longint edge_at;
+    wab_request request;
+    bit matched;
+    bench_note("hazards: host write and acknowledge of its line at one edge");
+    env.defaults();
+    env.ack_manual = 1;
+    set_threshold(1);
+    matched = 0;
+    for (int attempt = 0; attempt < 4 && !matched; attempt++) begin
+      line = make_line(20'(rng.next()), 8'(40 + attempt), 2'd3);
+      push_write(line, 2'd2);
+      wait_idle(2000, "write with acknowledge");
+      page = -1;
+      edge_at = longint'(cycle);
+      while (page < 0 && longint'(cycle) < edge_at + 6000) begin
+        @(posedge clk);
+        page = env.find_page(line);
+      end
+      if (page < 0) begin
+        bench_error("write with acknowledge: the line was never destaged");
+        return;
+      end
+      wait_cycles(20);
+      edge_at = longint'(cycle) + 6;
+      request = write_request(line, 2'd2);
+      request.not_before = edge_at;
+      env.push(request);
+      void'(env.release_ack(env.page_log[page].number, edge_at));
+      wait_idle(2000, "write with acknowledge");
+      matched = request.accept_cycle == edge_at;
+      if (!matched)
+        bench_note($sformatf("write taken at %0d, acknowledge at %0d; trying again", request.accept_cycle, edge_at));
+    end
+    if (!matched)
+      bench_error("write with acknowledge: never lined the two up");
+    wait_cycles(300);
+    push_read(line, 2'd2);
+    wait_idle(2000, "write with acknowledge read");
+    env.ack_manual = 0;
+    env.release_all_acks(longint'(cycle) + 2);
+  endtask
+
+  // Destage read cycle of a fresh line, the phase reference of its slice's sweep
+  task automatic sweep_probe(bit [1:0] slice, bit [7:0] set, output longint read_cycle);
+    bit [29:0] probe;
+    longint start;
+    probe = make_line(20'(rng.next()), set, slice);
+    push_write(probe, 2'd0);
+    wait_idle(2000, "sweep probe");
+    start = longint'(cycle);
+    read_cycle = -1;
+    while (read_cycle < 0 && longint'(cycle) < start + 1500) begin
+      @(posedge clk);
+      if (model.line_slot.exists(probe) && model.slot_inflight[model.line_slot[probe]])
+        read_cycle = model.slot_read_cycle[model.line_slot[probe]];
+    end
+    if (read_cycle < 0)
+      bench_error("sweep probe: the probe line was never destaged");
+  endtask
+
+  task automatic wait_for_page(bit [29:0] line, int limit);
+    longint start;
+    start = longint'(cycle);
+    while (env.find_page(line) < 0 && longint'(cycle) < start + limit)
+      @(posedge clk);
+    if (env.find_page(line) < 0)
+      bench_error($sformatf("%s was never sent in a page", model.line_text(line)));
+  endtask
+
+  // Read hit just before a sweep visit of its set, response held, then a write
+  // miss to the set: the hit way ages only once the host has the response.
+  task automatic model_hit_aging();
+    bit [29:0] others [$];
+    bit [29:0] current;
+    bit [29:0] fresh;
+    wab_request read;
+    longint read_cycle;
+    longint target;
+    bench_note("model cases: read-hit way aged while its response travels");
+    env.defaults();
+    env.ack_manual = 1;
+    set_threshold(1);
+    for (int k = 0; k < 7; k++) begin
+      others.push_back(make_line(20'(rng.next()), 8'd90, 2'd1));
+      push_write(others[k], 2'(k % 4));
+    end
+    wait_idle(2000, "hit aging set");
+    foreach (others[k])
+      wait_for_page(others[k], 4000);
+    current = make_line(20'(rng.next()), 8'd90, 2'd1);
+    push_write(current, 2'd0);
+    wait_idle(2000, "hit aging line");
+    wait_for_page(current, 4000);
+    for (int attempt = 0; attempt < 5; attempt++) begin
+      // Visits of the set come whole passes after the one that nominated the line
+      read_cycle = model.slot_read_cycle[model.line_slot[current]];
+      target = read_cycle - 7 - 2 * attempt;
+      while (target < longint'(cycle) + 30)
+        target += 256;
+      read = read_request(current, 2'd0);
+      read.not_before = target;
+      env.push(read);
+      while (longint'(cycle) < target - 2)
+        @(posedge clk);
+      env.rsp_hold = 1;
+      wait_cycles(14);
+      if (!env.release_ack(env.page_log[env.find_page(current)].number, longint'(cycle) + 2))
+        bench_error("hit aging: the line's page was not held");
+      fresh = make_line(20'(rng.next()), 8'd90, 2'd1);
+      push_write(fresh, 2'd0);
+      wait_cycles(100);
+      env.rsp_hold = 0;
+      wait_idle(4000, "hit aging write");
+      current = fresh;
+      wait_for_page(current, 4000);
+    end
+    env.ack_manual = 0;
+    env.release_all_acks(longint'(cycle) + 2);
+  endtask
+
+  // Write one cycle behind the nomination of its line, DRAM writes held so that
+  // the destage read can overtake it
+  task automatic model_nomination_match();
+    bit [29:0] line;
+    wab_request write;
+    longint read_cycle;
+    longint target;
+    bit [7:0] probe_set;
+    bench_note("model cases: write one cycle behind the nomination of its line");
+    env.defaults();
+    env.ack_manual = 1;
+    set_threshold(1);
+    for (int attempt = 2; attempt < 10; attempt++) begin
+      probe_set = 8'(17 * attempt);
+      sweep_probe(2'd0, probe_set, read_cycle);
+      line = make_line(20'(rng.next()), probe_set + 8'd64, 2'd0);
+      push_write(line, 2'd0);
+      wait_idle(500, "nomination line");
+      target = read_cycle + 65 - 2 - attempt;
+      if (target < longint'(cycle) + 8)
+        bench_error("nomination match: no time left before the visit");
+      write = write_request(line, 2'd0);
+      write.not_before = target;
+      env.push(write);
+      while (longint'(cycle) < target - 1)
+        @(posedge clk);
+      env.wr_hold = 1;
+      wait_cycles(60);
+      env.wr_hold = 0;
+      wait_idle(2000, "nomination write");
+      wait_for_page(line, 4000);
+      env.release_all_acks(longint'(cycle) + 2);
+      wait_cycles(200);
+      push_read(line, 2'd0);
+      wait_idle(2000, "nomination read");
+    end
+    env.ack_manual = 0;
+  endtask
+
+  // Host writes two slots behind sweep visits of the same tag row
+  task automatic model_row_forward();
+    bit [29:0] even [$];
+    bit [29:0] odd [$];
+    wab_request write;
+    longint read_cycle;
+    longint target;
+    bench_note("model cases: tag row written and read at one edge");
+    env.defaults();
+    env.ack_manual = 1;
+    set_threshold(1);
+    sweep_probe(2'd3, 8'd2, read_cycle);
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      bit [7:0] set;
+      set = 8'(40 + 16 * attempt);
+      even.push_back(make_line(20'(rng.next()), set, 2'd3));
+      odd.push_back(make_line(20'(rng.next()), set + 8'd1, 2'd3));
+      // Each earlier attempt put two lookups into the slice; the offset covers
+      // the unknown delay from a sweep visit to its destage read
+      target = read_cycle + longint'(set - 8'd2) + 2 * attempt - attempt;
+      write = write_request(even[attempt], 2'(attempt % 4));
+      write.not_before = target;
+      env.push(write);
+      write = write_request(odd[attempt], 2'(attempt % 4));
+      write.not_before = target + 2;
+      env.push(write);
+    end
+    wait_idle(4000, "row forward");
+    foreach (even[i]) begin
+      push_write(even[i], 2'((i + 1) % 4));
+      push_write(odd[i], 2'((i + 1) % 4));
+    end
+    wait_idle(4000, "row forward check");
+    env.ack_manual = 0;
+    env.release_all_acks(longint'(cycle) + 2);
+  endtask
+
+  task automatic test_model_cases();
+    watchdog_cycles = 150000;
+    startup(32, 7);
+    model_row_forward();
+    model_nomination_match();
+    model_hit_aging();
+    drain("model cases");
+  endtask
+
+  task automatic test_hazards();
+    watchdog_cycles = 150000;
+    startup(40, 7);
+    hazard_rows();
+    hazard_nomination();
+    hazard_read_hit();
+    hazard_write_with_ack();
+    drain("hazards");
+  endtask
+
+  // DR-2: nine writes to one set, the ninth held until an acknowledge frees a way
+  task automatic full_set(bit [1:0] slice, bit [7:0] set);
+    bit [29:0] lines [$];
+    wab_request ninth;
+    int acked;
+    bench_note($sformatf("full set: nine lines to slice %0d set %0d", slice, set));
+    for (int k = 0; k < 9; k++)
+      lines.push_back(line_of(38'(k) * 38'h40000 + {20'b0, set, slice, 8'b0} + 38'h10_0000_0000));
+    for (int k = 0; k < 8; k++)
+      push_write(lines[k], 2'(k % 4));
+    wait_idle(2000, "eight ways");
+    acked = model.pages_acked;
+    ninth = write_request(lines[8], 2'd1);
+    env.push(ninth);
+    for (int k = 0; k < 6; k++)
+      push_read(make_line(20'(rng.next()), 8'(k), 2'(k % 4)), 2'd0);
+    wait_cycles(300);
+    if (ninth.dram_beats != 0)
+      bench_error("full set: the ninth write was not held");
+    set_threshold(2);
+    wait_idle(30000, "full set");
+    if (model.pages_acked == acked)
+      bench_error("full set: the ninth write completed without an acknowledge");
+    push_read(lines[8], 2'd1);
+    wait_idle(2000, "full set read");
+  endtask
+
+  // Held write staged while a destage read of its set waits for DRAM (protocol model case)
+  task automatic read_waits_on_set(bit [1:0] slice, bit [7:0] set);
+    bit [29:0] lines [$];
+    bit [29:0] line_a;
+    bit [29:0] line_b;
+    bit [29:0] line_c;
+    wab_request held;
+    longint start;
+    bench_note($sformatf("full set: held write behind a waiting destage read, slice %0d set %0d", slice, set));
+    for (int k = 0; k < 6; k++) begin
+      lines.push_back(make_line(20'(rng.next()), set, slice));
+      push_write(lines[k], 2'(k % 4));
+    end
+    line_a = make_line(20'(rng.next()), set, slice);
+    line_b = make_line(20'(rng.next()), set, slice);
+    line_c = make_line(20'(rng.next()), set, slice);
+    wait_idle(2000, "six ways");
+    env.rd_hold = 1;
+    set_threshold(1);
+    push_write(line_a, 2'd1);
+    wait_idle(2000, "line A");
+    start = longint'(cycle);
+    while (!dram_rd_valid && longint'(cycle) < start + 3000)
+      @(posedge clk);
+    wait_cycles(600);
+    push_read(line_a, 2'd1);
+    wait_idle(2000, "read of line A");
+    push_write(line_c, 2'd0);
+    wait_idle(2000, "line C");
+    held = write_request(line_b, 2'd0);
+    env.push(held);
+    wait_cycles(300);
+    if (held.dram_beats != 0)
+      bench_error("read waits on set: the write of line B was not held");
+    env.rd_hold = 0;
+    wait_idle(30000, "read waits on set");
+  endtask
+
+  task automatic test_fullset();
+    watchdog_cycles = 120000;
+    startup(24, 7);
+    full_set(2'd2, 8'd77);
+    drain("full set");
+    set_threshold(7);
+    read_waits_on_set(2'd3, 8'd150);
+    drain("read waits on set");
+  endtask
+
+  // Threshold 0 with 20 dirty lines in one slice
+  task automatic test_flush();
+    bit [29:0] lines [$];
+    int pages_before;
+    int total;
+    int largest;
+    watchdog_cycles = 100000;
+    startup(24, 7);
+    for (int i = 0; i < 20; i++) begin
+      lines.push_back(make_line(20'(rng.next()), 8'(i * 11 + 3), 2'd1));
+      push_write(lines[i], 2'(i % 4));
+      if (i % 3 == 0)
+        push_write(lines[i], 2'((i + 1) % 4));
+      push_read(lines[i], 2'(i % 4));
+    end
+    wait_idle(4000, "flush lines");
+    pages_before = env.page_log.size();
+    drain("flush");
+    total = 0;
+    largest = 0;
+    for (int i = pages_before; i < env.page_log.size(); i++) begin
+      total += env.page_log[i].count;
+      if (env.page_log[i].count > largest)
+        largest = env.page_log[i].count;
+      bench_note($sformatf("flush page 0x%02h: %0d lines, zone %0d", env.page_log[i].number, env.page_log[i].count, env.page_log[i].zone));
+    end
+    if (total != 20)
+      bench_error($sformatf("flush: %0d lines destaged, expected 20", total));
+    if (largest != 16)
+      bench_error($sformatf("flush: largest page holds %0d lines, expected a full page of 16", largest));
+    read_back(lines);
+  endtask
+
+  // Core reset alone, in mid-traffic, with reads, credits and acknowledges outstanding
+  task automatic core_reset_case(int length);
+    bit [31:0] value;
+    bit done;
+    longint start;
+    wab_request first;
+    bench_note($sformatf("core reset: %0d-cycle pulse in mid-traffic", length));
+    env.busy_ports();
+    env.read_latency_min = 30;
+    env.read_latency_max = 60;
+    env.credit_delay_min = 20;
+    env.credit_delay_max = 60;
+    env.ack_delay_min = 150;
+    env.ack_delay_max = 400;
+    traffic_stop = 0;
+    fork
+      random_traffic(100000, 70);
+    join_none
+    start = longint'(cycle);
+    while (!(env.dram_reads_pending > 0 && env.credits_due > 0 && model.pages_out.size() > 0)
+           && longint'(cycle) < start + 20000)
+      @(posedge clk);
+    if (longint'(cycle) >= start + 20000)
+      bench_error("core reset: never had a read, credits and an acknowledge outstanding together");
+    else
+      bench_note($sformatf("core reset: %0d DRAM reads, %0d credits, %0d pages outstanding",
+                           env.dram_reads_pending, env.credits_due + env.credits_owed, model.pages_out.size()));
+    reset_request = new(1'b0, REG_CONTROL, '0, 1'b1);
+    fork
+      begin
+        @(posedge reg_clk);
+        @(posedge reg_clk);
+        env.reg_queue.push_back(reset_request);
+      end
+    join_none
+    @(posedge reg_clk);
+    core_reset_pulse(length);
+    while (traffic_running)
+      @(posedge clk);
+    env.defaults();
+    first = write_request(make_line(20'(rng.next()), 8'd9, 2'd0), 2'd0);
+    env.push(first);
+    wait_ready(1000);
+    wait_idle(1000, "first request after reset");
+    if (first.accept_cycle != ready_edge)
+      bench_error($sformatf("first request taken at %0d, ready rose at %0d", first.accept_cycle, ready_edge));
+    while (!reset_request.finished)
+      @(posedge clk);
+    if (!reset_request.done || reset_request.rdata != CONTROL_RESET)
+      bench_error($sformatf("CONTROL read across the core reset gave 0x%08h", reset_request.rdata));
+    if (reset_request.finish_cycle < env.reset_rise_cycle + 16)
+      bench_error("register access made during the core reset was acknowledged before the reset ended");
+  endtask
+
+  task automatic test_core_reset();
+    watchdog_cycles = 150000;
+    startup(24, 1);
+    build_pool(64);
+    core_reset_case(1);
+    startup(24, 1);
+    core_reset_case(2);
+    startup(24, 2);
+    traffic_stop = 0;
+    env.busy_ports();
+    fork
+      firmware_loop();
+    join_none
+    random_traffic(600, 60);
+    stop_firmware();
+    drain("core reset");
+  endtask
+
+  // Register reset alone, in mid-access, with core traffic running
+  task automatic test_reg_reset();
+    bit [31:0] value;
+    bit [31:0] previous;
+    wab_reg_request cut;
+    wab_reg_request first;
+    watchdog_cycles = 150000;
+    startup(32, 2);
+    build_pool(64);
+    env.busy_ports();
+    traffic_stop = 0;
+    fork
+      random_traffic(3000, 60);
+    join_none
+    for (int round = 0; round < 8; round++) begin
+      bit write;
+      write = round % 2 == 0;
+      reg_read_task(REG_CONTROL, previous);
+      // Reset in mid-access, then an access at the edge that ends it
+      cut = new(write, write ? REG_CONTROL : REG_ID, 32'(round % 4), 1'b1);
+      first = new(1'b0, REG_ID, '0, 1'b1);
+      env.reg_reset_after = 1 + round % 4;
+      env.reg_reset_length = 1 + round % 3;
+      env.reg_queue.push_back(cut);
+      env.reg_queue.push_back(first);
+      while (!first.finished)
+        @(posedge reg_clk);
+      if (cut.done)
+        bench_note("register reset came after the access had ended");
+      if (!first.done || first.rdata != ID_VALUE)
+        bench_error($sformatf("first access after the register reset read 0x%08h", first.rdata));
+      reg_read_unchecked(REG_CONTROL, value);
+      if (value != previous && !(write && value == 32'(round % 4)))
+        bench_error($sformatf("CONTROL 0x%08h after a cut write, neither old nor new", value));
+      model.threshold = value[2:0];
+      top_up_zones();
+      wait_cycles(rng.range(50, 400));
+    end
+    while (traffic_running) begin
+      wait_cycles(1500);
+      top_up_zones();
+    end
+    drain("register reset");
+  endtask
+
+  // Pages wait for credits and for free zones
+  task automatic test_credits();
+    bit [31:0] value;
+    bit [29:0] lines [$];
+    longint start;
+    watchdog_cycles = 150000;
+    env.initial_credits = 0;
+    startup(0, 7);
+    for (int i = 0; i < 24; i++) begin
+      lines.push_back(make_line(20'(rng.next()), 8'(i * 7), 2'(i % 4)));
+      push_write(lines[i], 2'(i % 4));
+    end
+    wait_idle(4000, "credit lines");
+    set_threshold(0);
+
+    // No credit and no zone
+    wait_cycles(2000);
+    if (model.pages_sent != 0)
+      bench_error("a page went out with no credit and no free zone");
+    reg_read_unchecked(REG_CREDITS, value);
+    if (value != 0)
+      bench_error($sformatf("CREDITS %0d with none returned", value));
+    reg_read_unchecked(REG_DIRTY_LINES, value);
+    if (value != 24)
+      bench_error($sformatf("DIRTY_LINES %0d while pages wait, expected 24", value));
+
+    // Credits but still no zone
+    env.credits_owed = 64;
+    wait_cycles(1500);
+    reg_read_unchecked(REG_CREDITS, value);
+    if (value != 64)
+      bench_error($sformatf("CREDITS %0d after 64 returned", value));
+    if (model.pages_sent != 0)
+      bench_error("a page went out with no free zone");
+
+    // One zone: one page
+    load_zones(1);
+    start = longint'(cycle);
+    while (model.pages_sent == 0 && longint'(cycle) < start + 3000)
+      @(posedge clk);
+    wait_cycles(1500);
+    if (model.pages_sent != 1)
+      bench_error($sformatf("%0d pages sent with one zone freed", model.pages_sent));
+
+    // Zones but no credit: a page stops where its credits run out
+    env.credit_hold = 1;
+    load_zones(3);
+    wait_cycles(1500);
+    reg_read_unchecked(REG_CREDITS, value);
+    if (value != 32'(env.credits_held))
+      bench_error($sformatf("CREDITS %0d, %0d held", value, env.credits_held));
+    env.credit_hold = 0;
+
+    // Zones freed while pages wait for the allocator
+    for (int i = 0; i < 6; i++) begin
+      load_zones(1);
+      wait_cycles(rng.range(0, 300));
+    end
+    drain("credits");
+  endtask
+
+  // Every register, reset values, access types and the band order
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit [11:0] listed [15];
+    bit [11:0] unlisted [6];
+    int zones [8];
+    int counts [8];
+    int band_order [8];
+    bit [29:0] line;
+    int order [$];
+    watchdog_cycles = 150000;
+    listed = '{REG_ID, REG_CONTROL, REG_STATUS, REG_DIRTY_LINES, REG_PAGES_SENT, REG_PAGES_ACKED, REG_CREDITS,
+               REG_ZONE_FREE, REG_ZONE_INDEX, REG_ZONE_COUNT, REG_LAST_ZONE, REG_BAND_LIMIT1, REG_BAND_LIMIT2,
+               REG_BAND_LIMIT3, REG_ZONE_STATE};
+    unlisted = '{12'h01C, 12'h040, 12'h044, 12'h100, 12'h800, 12'hFFC};
+    zones = '{5, 3, 9, 7, 2, 1000, 4, 600};
+    counts = '{25, 35, 5, 10, 9, 31, 19, 29};
+    band_order = '{2, 9, 4, 7, 5, 600, 3, 1000};
+    wait_ready(2000);
+    while (env.credits_owed > 0)
+      @(posedge clk);
+    wait_cycles(20);
+
+    // Reset values
+    bench_note("registers: reset values");
+    for (int i = 0; i < 15; i++) begin
+      if (listed[i] == REG_ZONE_COUNT)
+        continue;
+      reg_read_unchecked(listed[i], value);
+      case (listed[i])
+        REG_ID: expected = ID_VALUE;
+        REG_CONTROL: expected = CONTROL_RESET;
+        REG_STATUS: expected = 32'h0000_00F1;
+        REG_CREDITS: expected = 32'd64;
+        REG_BAND_LIMIT1, REG_BAND_LIMIT2, REG_BAND_LIMIT3: expected = 32'hFFFF_FFFF;
+        default: expected = 32'h0;
+      endcase
+      if (value !== expected)
+        bench_error($sformatf("register 0x%03h resets to 0x%08h, expected 0x%08h", listed[i], value, expected));
+    end
+
+    // Unlisted addresses and ignored address bits
+    bench_note("registers: unlisted addresses and byte offsets");
+    foreach (unlisted[i]) begin
+      bit [11:0] address;
+      address = unlisted[i];
+      reg_write_task(address, 32'hA5A5_5A5A);
+      reg_read_unchecked(address, value);
+      if (value != 0)
+        bench_error($sformatf("unlisted register 0x%03h reads 0x%08h", address, value));
+    end
+    reg_read_unchecked(12'h001, value);
+    if (value != ID_VALUE)
+      bench_error($sformatf("address 0x001 reads 0x%08h, expected the ID", value));
+    reg_read_unchecked(12'h007, value);
+    if (value != CONTROL_RESET)
+      bench_error($sformatf("address 0x007 reads 0x%08h, expected CONTROL", value));
+
+    // Read-only registers ignore writes
+    bench_note("registers: access types");
+    foreach (listed[i]) begin
+      if (listed[i] inside {REG_ID, REG_STATUS, REG_DIRTY_LINES, REG_PAGES_SENT, REG_PAGES_ACKED, REG_CREDITS,
+                            REG_LAST_ZONE, REG_ZONE_STATE}) begin
+        reg_read_unchecked(listed[i], expected);
+        reg_write_task(listed[i], ~expected);
+        reg_read_unchecked(listed[i], value);
+        if (value != expected)
+          bench_error($sformatf("read-only register 0x%03h changed from 0x%08h to 0x%08h", listed[i], expected, value));
+      end
+    end
+    reg_write_task(REG_CONTROL, 32'hFFFF_FFFF);
+    reg_read_task(REG_CONTROL, value);
+    reg_write_task(REG_CONTROL, 32'h0000_0005);
+    reg_read_task(REG_CONTROL, value);
+    reg_write_task(REG_ZONE_INDEX, 32'hFFFF_FFFF);
+    reg_read_task(REG_ZONE_INDEX, value);
+    reg_read_task(REG_ZONE_STATE, value);
+    reg_write_task(REG_ZONE_INDEX, 32'h0000_0155);
+    reg_read_task(REG_ZONE_INDEX, value);
+    for (int b = 0; b < 3; b++) begin
+      reg_write_task(REG_BAND_LIMIT1 + 12'(4 * b), 32'h8000_0001 + 32'(b));
+      reg_read_task(REG_BAND_LIMIT1 + 12'(4 * b), value);
+    end
+    reg_write_task(REG_ZONE_INDEX, 32'd77);
+    reg_write_task(REG_ZONE_COUNT, 32'h1234_5678);
+    reg_read_task(REG_ZONE_COUNT, value);
+    reg_read_task(REG_ZONE_STATE, value);
+
+    // Band order: limits 10, 20, 30 and zones loaded out of order
+    bench_note("registers: zone bands and allocation order");
+    reg_write_task(REG_BAND_LIMIT1, 32'd10);
+    reg_write_task(REG_BAND_LIMIT2, 32'd20);
+    reg_write_task(REG_BAND_LIMIT3, 32'd30);
+    foreach (zones[i]) begin
+      reg_write_task(REG_ZONE_INDEX, 32'(zones[i]));
+      reg_write_task(REG_ZONE_COUNT, 32'(counts[i]));
+      reg_read_task(REG_ZONE_STATE, value);
+    end
+    // A changed limit leaves banded zones where they are
+    reg_write_task(REG_BAND_LIMIT1, 32'd0);
+    foreach (zones[i]) begin
+      reg_write_task(REG_ZONE_FREE, 32'(zones[i]));
+      reg_write_task(REG_ZONE_INDEX, 32'(zones[i]));
+      reg_read_task(REG_ZONE_STATE, value);
+    end
+    reg_write_task(REG_BAND_LIMIT1, 32'd10);
+    reg_read_task(REG_ZONE_FREE, value);
+
+    // One page at a time, each to the next zone in band order
+    set_threshold(0);
+    for (int p = 0; p < 8; p++) begin
+      int previous;
+      previous = model.pages_acked;
+      line = make_line(20'(rng.next()), 8'(p * 3), 2'(p % 4));
+      push_write(line, 2'(p % 4));
+      wait_idle(2000, "band order");
+      while (model.pages_acked == previous && cycle < watchdog_cycles - 2000)
+        @(posedge clk);
+      order.push_back(int'(model.last_zone));
+      reg_read_task(REG_LAST_ZONE, value);
+      reg_read_task(REG_ZONE_FREE, value);
+      reg_write_task(REG_ZONE_INDEX, 32'(model.last_zone));
+      reg_read_task(REG_ZONE_STATE, value);
+      reg_read_task(REG_ZONE_COUNT, value);
+    end
+    bench_note($sformatf("registers: zones taken in order %p", order));
+    foreach (band_order[i])
+      if (order.size() != 8 || order[i] != band_order[i])
+        bench_error($sformatf("zones taken in order %p, expected band order %p", order, band_order));
+
+    // An acknowledge of a page not outstanding is ignored
+    begin
+      bit [7:0] stray;
+      bit [31:0] acked;
+      stray = 8'hC5;
+      while (model.page_outstanding(stray))
+        stray++;
+      reg_read_unchecked(REG_PAGES_ACKED, acked);
+      env.ack_release.push_back('{number: stray, due: longint'(cycle) + 2});
+      wait_cycles(100);
+      reg_read_unchecked(REG_PAGES_ACKED, value);
+      if (value != acked)
+        bench_error("PAGES_ACKED counted an acknowledge of a page not outstanding");
+    end
+
+    // Status, counters and credits when idle
+    drain("registers");
+    reg_read_unchecked(REG_STATUS, value);
+    if (value != 32'h0000_00F1)
+      bench_error($sformatf("STATUS 0x%08h", value));
+  endtask
+
+  // Run
+  initial begin : main
+    #0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng = new(64'(seed) * 64'd2654435761 + 64'd17);
+    trace = $test$plusargs("trace");
+    bench_note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
+
+    // Power-on reset; the register agent releases its own
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b1;
+
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "random":     test_random();
+      "hazards":    test_hazards();
+      "model_cases": test_model_cases();
+      "fullset":    test_fullset();
+      "flush":      test_flush();
+      "core_reset": test_core_reset();
+      "reg_reset":  test_reg_reset();
+      "credits":    test_credits();
+      "registers":  test_registers();
+      default:      bench_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    bench_note($sformatf("register accesses %0d, slowest %0d reg_clk cycles", u_reg.accesses, u_reg.worst_cycles));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule
