@@ -24,7 +24,7 @@ place: slice-place top-place
 
 # Bench runs in the simulator
 SIM_FILES = $(BUILD)/sim/files.f
-BENCH_RUNS := workload latency random:1 random:2 hazards full_set flush core_reset reg_reset credits registers
+BENCH_RUNS := workload latency random:1 random:2 hazards model_cases fullset flush core_reset reg_reset credits registers
 
 $(SIM_FILES): designs/wab_top.json
 	@mkdir -p $(dir $@)

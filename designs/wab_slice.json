@@ -41,10 +41,10 @@
       "rtl/top/wab_station.sv",
       "rtl/top/wab_top.sv",
       "rtl/top/wab_zone_alloc.sv",
-      "tb/wab_tb_pkg.sv",
       "tb/wab_ref_model.sv",
-      "tb/wab_dram_model.sv",
+      "tb/wab_tb_pkg.sv",
       "tb/wab_host_agent.sv",
+      "tb/wab_dram_model.sv",
       "tb/wab_media_model.sv",
       "tb/wab_reg_agent.sv",
       "tb/wab_tb.sv"
@@ -58,7 +58,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=hazards",
-      "+test=full_set",
+      "+test=model_cases",
+      "+test=fullset",
       "+test=flush",
       "+test=core_reset",
       "+test=reg_reset",

@@ -53,10 +53,10 @@
   "bench": {
     "top": "wab_tb",
     "files": [
-      "tb/wab_tb_pkg.sv",
       "tb/wab_ref_model.sv",
-      "tb/wab_dram_model.sv",
+      "tb/wab_tb_pkg.sv",
       "tb/wab_host_agent.sv",
+      "tb/wab_dram_model.sv",
       "tb/wab_media_model.sv",
       "tb/wab_reg_agent.sv",
       "tb/wab_tb.sv"
@@ -70,7 +70,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=hazards",
-      "+test=full_set",
+      "+test=model_cases",
+      "+test=fullset",
       "+test=flush",
       "+test=core_reset",
       "+test=reg_reset",

@@ -32,7 +32,7 @@ concrete cases through it step by step, and the table keeps the result.
      - A part-filled page is closed when a sweep pass ends without a nomination
        or when a write is held for lack of a way. Unused entries have an empty
        sector mask.
-     - ``test=full_set``, ``test=flush``
+     - ``test=fullset``, ``test=flush``
    * - DR-3
      - Sixteen line entries fill the four descriptor beats and leave no room for
        the zone, the slice or a page number for the acknowledge.
@@ -114,7 +114,7 @@ concrete cases through it step by step, and the table keeps the result.
      - A destage read waits only for earlier staged writes to the same slot that
        DRAM has not yet accepted. The slice sends the read no earlier than the
        results of the lookups ahead of the nomination.
-     - ``test=full_set``, the destage model
+     - ``test=fullset``, the destage model
    * - R2-2
      - A way reused for a new line still holds the old line's data in the sectors
        that the new line has not written. A read of such a sector hits and returns

@@ -636,7 +636,7 @@ DRAM write and media page with the reference model. Its runs are the following.
        timing, seeds 1 and 2.
    * - ``test=hazards``
      - Every case of the interface description, section Where requests meet.
-   * - ``test=full_set``
+   * - ``test=fullset``
      - Nine writes to one set, a write held for lack of a way and its release.
    * - ``test=flush``
      - Threshold 0 with a dirty count that is not a multiple of 16.

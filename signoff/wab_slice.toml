@@ -24,6 +24,14 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 
+# Memories of the top, which the bench around the slice needs
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+
 # Port budget 1: half the period on each side of every slice port
 [[timing.port]]
 name = "*"
