@@ -635,7 +635,13 @@ DRAM write and media page with the reference model. Its runs are the following.
      - Random traffic on few sets with random ready, credit and acknowledge
        timing, seeds 1 and 2.
    * - ``test=hazards``
-     - Every case of the interface description, section Where requests meet.
+     - Back-to-back writes to one line and to both sets of one tag row (DR-1), a
+       write right behind its line's nomination with DRAM writes delayed (DR-4),
+       a read hit followed by a write miss to its set with the response held
+       (DR-5), and a host write meeting the acknowledge of its line.
+   * - ``test=model_cases``
+     - The counterexamples of the protocol models, each repeated over a range
+       of offsets from the sweep position.
    * - ``test=fullset``
      - Nine writes to one set, a write held for lack of a way and its release.
    * - ``test=flush``
@@ -646,6 +652,7 @@ DRAM write and media page with the reference model. Its runs are the following.
    * - ``test=reg_reset``
      - ``reg_rst_n`` during an access, and an access in the first cycle after it.
    * - ``test=credits``
-     - Credit return around a core reset and at the counter's limit.
+     - No credit and no free zone, a single zone, and credits running out in the
+       middle of a page.
    * - ``test=registers``
      - Every register, zone allocation and wear bands.
