@@ -1,0 +1,18 @@
+#!/usr/bin/env bash
+# Checks of every landing
+set -uo pipefail
+
+# Run each step, then report
+passed=0
+failed=0
+for step in ci-function ci-flow ci-equiv ci-early; do
+  echo "=== $step"
+  if make --no-print-directory "$step"; then
+    passed=$((passed + 1))
+  else
+    echo "=== $step failed"
+    failed=$((failed + 1))
+  fi
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
