@@ -51,6 +51,11 @@ module wab_media_arbiter (
   logic            credit_in;
   logic            ack_in_valid;
   logic [7:0]      ack_in_page;
+  logic [5:0]      page_sequence;
+  logic [255:0]    page_outstanding;
+  logic            ack_known;
+  logic            ack_taken;
+  logic [7:0]      ack_taken_page;
 
   logic            waiting;
   logic [1:0]      grant_slice;
@@ -149,6 +154,9 @@ module wab_media_arbiter (
       page_slice <= grant_slice;
       page_zone  <= zone_next;
     end
+    if (beat && beat_first) begin
+      page_sequence <= beat_data[15:10];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -186,29 +194,51 @@ module wab_media_arbiter (
     end
   end
 
-  // Acknowledges, routed by the slice in the page number
+  // Mark each page from its last beat until its acknowledge, by page number
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      page_outstanding <= '0;
+    end else begin
+      for (int p = 0; p < 256; p++) begin
+        if (beat && beat_last && {page_slice, page_sequence} == 8'(p)) begin
+          page_outstanding[p] <= 1'b1;
+        end else if (ack_in_valid && ack_in_page == 8'(p)) begin
+          page_outstanding[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Take only acknowledges of outstanding pages, one cycle after the port, so that a duplicate or stray
+  // acknowledge never reaches a slice or the count
+  assign ack_known = page_outstanding[ack_in_page];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_in_valid <= 1'b0;
+      ack_taken    <= 1'b0;
       pages_acked  <= '0;
     end else begin
       ack_in_valid <= media_ack_valid;
-      if (ack_in_valid) begin
+      ack_taken    <= ack_in_valid & ack_known;
+      if (ack_taken) begin
         pages_acked <= pages_acked + 32'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    ack_in_page <= media_ack_page;
+    ack_in_page    <= media_ack_page;
+    ack_taken_page <= ack_in_page;
   end
 
+  // Route the acknowledge by the slice in the page number
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      ack_valid[s] = ack_in_valid && ack_in_page[7:6] == 2'(s);
+      ack_valid[s] = ack_taken && ack_taken_page[7:6] == 2'(s);
     end
   end
 
-  assign ack_page = ack_in_page[5:0];
+  assign ack_page = ack_taken_page[5:0];
 
 endmodule

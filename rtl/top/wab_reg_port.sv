@@ -64,8 +64,18 @@ module wab_reg_port (
     ACK
   } state_t;
 
+  typedef enum logic [2:0] {
+    PORT_IDLE,
+    PORT_REQUEST,
+    PORT_ACK,
+    PORT_RELEASE,
+    PORT_DRAIN
+  } port_state_t;
+
+  port_state_t port_state;
+  logic [1:0]  drain_wait;
+  logic        ack_hidden;
   logic        request_forward;
-  logic        settled;
   logic        ack_sync;
   logic        ack_reg;
   logic        request_core;
@@ -76,27 +86,71 @@ module wab_reg_port (
   logic [9:0]  zone_index;
   logic [13:0] dirty_total;
 
-  // Forward the request only once the acknowledge of an access ended by a register reset has dropped
+  // Hold the request to the core until the core acknowledges it, and release it once the host lowers reg_req.
+  // A reg_req that falls before the acknowledge, or rises before reg_ack has fallen, comes from a register
+  // reset that the synchronizer has not passed on yet, and ends the access at once.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_sync_n) begin
+      port_state      <= PORT_DRAIN;
+      drain_wait      <= '0;
       request_forward <= 1'b0;
-      settled         <= 1'b0;
       ack_reg         <= 1'b0;
     end else begin
-      settled         <= settled | ~ack_sync;
-      request_forward <= reg_req & settled;
-      ack_reg         <= ack_sync & settled;
+      case (port_state)
+        PORT_IDLE: begin
+          if (reg_req && !ack_sync) begin
+            request_forward <= 1'b1;
+            port_state      <= PORT_REQUEST;
+          end
+        end
+        PORT_REQUEST: begin
+          if (!reg_req) begin
+            request_forward <= 1'b0;
+            drain_wait      <= '0;
+            port_state      <= PORT_DRAIN;
+          end else if (ack_sync) begin
+            ack_reg    <= 1'b1;
+            port_state <= PORT_ACK;
+          end
+        end
+        PORT_ACK: begin
+          if (!reg_req) begin
+            request_forward <= 1'b0;
+            port_state      <= PORT_RELEASE;
+          end
+        end
+        PORT_RELEASE: begin
+          if (reg_req) begin
+            ack_reg    <= 1'b0;
+            drain_wait <= '0;
+            port_state <= PORT_DRAIN;
+          end else if (!ack_sync) begin
+            ack_reg    <= 1'b0;
+            port_state <= PORT_IDLE;
+          end
+        end
+        default: begin
+          // Trust a low acknowledge only two cycles after the request fell. The core answers a request within
+          // one reg_clk cycle, so an acknowledge of the ended access has risen and fallen by then.
+          drain_wait <= {drain_wait[0], 1'b1};
+          if (drain_wait[1] && !ack_sync) begin
+            port_state <= PORT_IDLE;
+          end
+        end
+      endcase
     end
   end
 
   always_ff @(posedge reg_clk) begin
-    if (ack_sync && settled && !ack_reg) begin
+    if (port_state == PORT_REQUEST && reg_req && ack_sync) begin
       reg_rdata <= read_data;
     end
   end
 
-  // Drop the acknowledge as soon as the reset pin falls, ahead of its synchronizer
-  assign reg_ack = ack_reg & reg_rst_n & reg_rst_sync_n;
+  // Drop the acknowledge as soon as the reset pin falls, ahead of its synchronizer, and hide it from a
+  // reg_req raised again before it fell
+  assign ack_hidden = port_state == PORT_RELEASE && reg_req;
+  assign reg_ack    = ack_reg & ~ack_hidden & reg_rst_n & reg_rst_sync_n;
 
   wab_sync2 u_ack_sync (
     .clk (reg_clk),

@@ -185,9 +185,11 @@ module wab_zone_alloc (
     end
   end
 
-  // Start a pick ahead of a register operation
+  // Start a pick ahead of a register operation. A new search waits for the last probe of the previous one,
+  // which would otherwise mark a result valid without loading its zone.
   assign start_op     = state == IDLE && (zone_take || op_valid);
-  assign start_search = state == IDLE && !start_op && !searching && !result_valid && free_zones != 11'd0;
+  assign start_search = state == IDLE && !start_op && !searching && !probe_valid && !result_valid
+                        && free_zones != 11'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
