@@ -432,6 +432,12 @@ Where requests meet
      - the written sector stays dirty after the acknowledge
    * - host write and media acknowledge of that line in one cycle
      - the written sector stays dirty
+   * - host write waiting in its slice behind a held write while its line's
+       page is acknowledged
+     - the acknowledge comes first, because a write takes effect at its lookup in
+       the slice, and a slice's lookups keep their order; the write then finds the
+       line clean, or gone if the held write took its way, and is placed like any
+       other write
    * - write miss with no allocatable way
      - that slice's lookups wait, its filling page is closed and sent, and the
        write proceeds once a way becomes allocatable

@@ -804,9 +804,11 @@ package wab_ref_pkg;
           key = sector_key(page.line[i], s[1:0]);
           ack_seen[key] = now;
           media_data[key] = page.data[i][s];
-          if (last_accept.exists(key) && last_accept[key] > page.read_cycle[i])
-            slot_sector[slot][s] = SECTOR_DIRTY;
-          else if (pending_writes.exists(key) && pending_writes[key] > 0)
+          // A write still queued in its slice may be looked up after the clear,
+          // and then it finds the line clean or gone, so the sector is undecided.
+          if (pending_writes.exists(key) && pending_writes[key] > 0)
+            slot_sector[slot][s] = SECTOR_EITHER;
+          else if (last_accept.exists(key) && last_accept[key] > page.read_cycle[i])
             slot_sector[slot][s] = SECTOR_DIRTY;
           else if (!latest_data.exists(key) || latest_data[key] != page.data[i][s])
             slot_sector[slot][s] = SECTOR_DIRTY;
