@@ -267,7 +267,10 @@ module wab_zone_alloc (
   assign op_rdata = kind == OP_STATE_READ ? {29'd0, zone_state} : count;
 
   // Read the count row, then write it back with one count replaced
-  assign ram_enable = state == READ || state == WRITE;
+  // Keep reading the row until it is written back. The SRAM's read data is
+  // undefined after a cycle without its enable, and the write merges the other
+  // three counts of the row from it.
+  assign ram_enable = state == READ || state == LANE || state == INCREMENT || state == BAND || state == WRITE;
   assign ram_write  = state == WRITE;
   assign ram_lane   = ram_rd_data[32 * zone[1:0] +: 32];
 
