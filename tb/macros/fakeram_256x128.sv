@@ -12,12 +12,16 @@ module fakeram_256x128 (
   logic [127:0] rows [256];
 
   // Return the old row on a write, where the read data is undefined
+  // Invert the read data after a cycle without enable, where the macro's output
+  // is undefined, so that any use of it shows up
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= rows[addr_in];
       if (we_in) begin
         rows[addr_in] <= wd_in;
       end
+    end else begin
+      rd_out <= ~rd_out;
     end
   end
 

@@ -10,12 +10,16 @@ module fakeram_256x64 (
 
   logic [63:0] memory [256];
 
+  // Invert the read data after a cycle without enable, where the macro's output
+  // is undefined, so that any use of it shows up
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
       rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= ~rd_out;
     end
   end
 
