@@ -131,8 +131,8 @@ concrete cases through it step by step, and the table keeps the result.
      - A slice raises no age while one of its read-hit responses waits for the
        host, by ``lk_age_hold`` from the top and an 8-cycle local hold after each
        read hit in L1.
-     - ``test=hazards`` with ``host_rsp_ready`` held low, ``test=random``
-       (seeds 1 and 2)
+     - ``test=hazards`` with ``host_rsp_ready`` held low, ``test=model_cases``,
+       the destage model, ``test=random`` (seeds 1 and 2)
    * - R2-4
      - The media controller leaves reset with ``rst_n`` and returns its credits
        while the top's stretched reset still holds the counter, so the credits
