@@ -42,22 +42,31 @@ SLICE_DIR := $(BUILD)/slice
 SLICE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 SLICE_MACROS := fakeregfile_128x64 fakeram_256x64
 SLICE_LIBS_SS = $(CELL_LIBS_SS) $(SLICE_MACRO_LIBS)
+SLICE_LIBS_FF = $(CELL_LIBS_FF) $(SLICE_MACRO_LIBS)
 SLICE_MACRO_LIBS := $(foreach macro,$(SLICE_MACROS),$(KIT_LIB)/$(macro).lib)
 SLICE_LEFS := $(foreach macro,$(SLICE_MACROS),$(KIT_LEF)/$(macro).lef)
 SLICE_SDC := constraints/wab_slice.func.sdc
 SLICE_SCRIPTS := $(FLOW_DIR)/slice
 SLICE_PLACE_DENSITY ?= 0.5
 
+# Clock inverters stay on the clock. Repairs took them for the scan enable
+# tree, where the scan tracer does not know them.
+SLICE_DONT_USE_CELLS = $(DONT_USE_CELLS) CKINVDC*
+
 slice_env = DESIGN_NAME=$(SLICE) RESULTS_DIR=$(SLICE_DIR) REPORTS_DIR=$(SLICE_DIR)/reports \
     NETLIST=$(SLICE_DIR)/synth/$(SLICE).v SDC_FILE=$(SLICE_SDC) LIB_FILES="$(SLICE_LIBS_SS)" \
-    ADDITIONAL_LEFS="$(SLICE_LEFS)" PLACE_DENSITY=$(SLICE_PLACE_DENSITY)
+    LIB_FILES_FF="$(SLICE_LIBS_FF)" ADDITIONAL_LEFS="$(SLICE_LEFS)" PLACE_DENSITY=$(SLICE_PLACE_DENSITY) \
+    DONT_USE_CELLS="$(SLICE_DONT_USE_CELLS)"
 
 PICTURES := runs/pictures
-.PHONY: slice-synth slice-floorplan slice-place slice-views
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views
 
 slice-synth: $(SLICE_DIR)/synth.done
 slice-floorplan: $(SLICE_DIR)/floorplan.done
 slice-place: $(SLICE_DIR)/place.done
+slice-cts: $(SLICE_DIR)/cts.done
+slice-route: $(SLICE_DIR)/route.done
+slice-final: $(SLICE_DIR)/final.done
 slice-views: $(SLICE_DIR)/views.done
 
 $(SLICE_DIR)/synth.sum: always
@@ -74,7 +83,7 @@ $(SLICE_DIR)/synth.done: $(SLICE_DIR)/synth.sum
 	@touch $@
 
 $(SLICE_DIR)/floorplan.sum: $(SLICE_DIR)/synth.done always
-	$(call update_sum,$@,$(SLICE_LIBS_SS) $(SLICE_LEFS) $(DONT_USE_CELLS),$(SLICE_DIR)/synth/$(SLICE).v $(SLICE_SDC) \
+	$(call update_sum,$@,$(SLICE_LIBS_SS) $(SLICE_LEFS) $(SLICE_DONT_USE_CELLS),$(SLICE_DIR)/synth/$(SLICE).v $(SLICE_SDC) \
 	    $(addprefix $(SLICE_SCRIPTS)/,read.tcl floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl))
 
 $(SLICE_DIR)/floorplan.done: $(SLICE_DIR)/floorplan.sum
@@ -84,7 +93,7 @@ $(SLICE_DIR)/floorplan.done: $(SLICE_DIR)/floorplan.sum
 	@touch $@
 
 $(SLICE_DIR)/place.sum: $(SLICE_DIR)/floorplan.done always
-	$(call update_sum,$@,$(SLICE_LIBS_SS) $(DONT_USE_CELLS) $(SLICE_PLACE_DENSITY),$(SLICE_DIR)/floorplan.odb $(SLICE_SDC) \
+	$(call update_sum,$@,$(SLICE_LIBS_SS) $(SLICE_DONT_USE_CELLS) $(SLICE_PLACE_DENSITY),$(SLICE_DIR)/floorplan.odb $(SLICE_SDC) \
 	    $(addprefix $(SLICE_SCRIPTS)/,place.tcl scan_stitch.tcl))
 
 $(SLICE_DIR)/place.done: $(SLICE_DIR)/place.sum
@@ -98,13 +107,85 @@ $(SLICE_DIR)/place.done: $(SLICE_DIR)/place.sum
 	$(call run_viewer,$(SLICE_SCRIPTS)/picture.tcl,$(SLICE_DIR)/logs/picture.log)
 	@touch $@
 
-# Views for the top: an abstract and one timing model a corner
-# The models are written without the driving cells of the ports, which would
-# otherwise be counted into every arc.
+# Clock tree and repair
+# The tree is bounded in skew. Each macro is clocked ahead of the registers
+# around it by the lead, through a buffer of its own from a tap of the tree.
+# Hold is repaired after the tree and again on global routes, where it keeps
+# its margin for flat timing at the top.
+SLICE_CTS_MAX_SKEW ?= 30
+SLICE_SETUP_MARGIN ?= 10
+SLICE_CTS_HOLD_MARGIN ?= 4
+SLICE_HOLD_MARGIN ?= 13
+SLICE_HOLD_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+SLICE_MACRO_CLOCK_LEAD ?= 50
+SLICE_MACRO_CLOCK_BUFFER ?= BUFx24_ASAP7_75t_R
+SLICE_MACRO_CLOCK_SIZES ?= BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+SLICE_MACRO_TAP_REACH ?= 70
+SLICE_MACRO_TAP_TRIALS ?= 8
+SLICE_SCAN_ORDER_STEP ?= 4
+SLICE_CTS_SETTINGS = CTS_MAX_SKEW=$(SLICE_CTS_MAX_SKEW) SETUP_MARGIN=$(SLICE_SETUP_MARGIN) \
+    HOLD_MARGIN=$(SLICE_CTS_HOLD_MARGIN) HOLD_CELLS="$(SLICE_HOLD_CELLS)" \
+    MACRO_CLOCK_LEAD=$(SLICE_MACRO_CLOCK_LEAD) MACRO_CLOCK_BUFFER=$(SLICE_MACRO_CLOCK_BUFFER) \
+    MACRO_CLOCK_SIZES="$(SLICE_MACRO_CLOCK_SIZES)" MACRO_TAP_REACH=$(SLICE_MACRO_TAP_REACH) \
+    MACRO_TAP_TRIALS=$(SLICE_MACRO_TAP_TRIALS) SCAN_ORDER_STEP=$(SLICE_SCAN_ORDER_STEP)
+SLICE_ROUTE_SETTINGS = SETUP_MARGIN=$(SLICE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HOLD_MARGIN) \
+    HOLD_CELLS="$(SLICE_HOLD_CELLS)"
+
+$(SLICE_DIR)/cts.sum: $(SLICE_DIR)/place.done always
+	$(call update_sum,$@,$(SLICE_LIBS_SS) $(SLICE_LIBS_FF) $(SLICE_DONT_USE_CELLS) $(SLICE_CTS_SETTINGS),$(SLICE_DIR)/place.odb $(SLICE_SDC) \
+	    $(addprefix $(SLICE_SCRIPTS)/,cts.tcl scan_order.tcl macro_clock.tcl clock_arrivals.tcl utilization.tcl))
+
+$(SLICE_DIR)/cts.done: $(SLICE_DIR)/cts.sum
+	@echo "slice: clock tree"
+	@$(slice_env) $(SLICE_CTS_SETTINGS) $(call run_layout,$(SLICE_SCRIPTS)/cts.tcl,$(SLICE_DIR)/logs/cts.log)
+	@grep -E "^(cts|macro clock):|^tns|^wns|^worst slack" $(SLICE_DIR)/logs/cts.log || true
+	@touch $@
+
+# Routing and fill
+$(SLICE_DIR)/route.sum: $(SLICE_DIR)/cts.done always
+	$(call update_sum,$@,$(SLICE_LIBS_SS) $(SLICE_LIBS_FF) $(SLICE_DONT_USE_CELLS) $(SLICE_ROUTE_SETTINGS),$(SLICE_DIR)/cts.odb $(SLICE_SDC) $(SLICE_SCRIPTS)/route.tcl)
+
+$(SLICE_DIR)/route.done: $(SLICE_DIR)/route.sum
+	@echo "slice: routing"
+	@$(slice_env) $(SLICE_ROUTE_SETTINGS) $(call run_layout,$(SLICE_SCRIPTS)/route.tcl,$(SLICE_DIR)/logs/route.log)
+	@grep -E "^route:|^Total .*%|^worst slack" $(SLICE_DIR)/logs/route.log || true
+	@touch $@
+
+# Final layout, netlist, parasitics and GDS
+# The fake macros of the kit have no layout, so they stay empty in the GDS.
+SLICE_FINAL := $(SLICE_DIR)/final
+KIT_GDS := $(foreach flavor,$(FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+SLICE_GDS_EMPTY := fake.*
+
+$(SLICE_DIR)/final.sum: $(SLICE_DIR)/route.done always
+	$(call update_sum,$@,$(SLICE_LIBS_SS) $(SLICE_LIBS_FF) $(KIT_GDS) $(SLICE_GDS_EMPTY),$(SLICE_DIR)/route.odb $(SLICE_SDC) \
+	    $(addprefix $(SLICE_SCRIPTS)/,final.tcl clock_arrivals.tcl utilization.tcl gds.py))
+
+$(SLICE_DIR)/final.done: $(SLICE_DIR)/final.sum
+	@echo "slice: final views"
+	@$(slice_env) $(call run_layout,$(SLICE_SCRIPTS)/final.tcl,$(SLICE_DIR)/logs/final.log)
+	@grep -E "^final:|^tns|^wns|^worst slack" $(SLICE_DIR)/logs/final.log || true
+	@echo "slice: GDS"
+	@klayout -zz -r $(SLICE_SCRIPTS)/gds.py -rd def_file=$(SLICE_FINAL)/$(SLICE).def -rd gds_file=$(SLICE_FINAL)/$(SLICE).gds \
+	    -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(SLICE_LEFS)" -rd cell_gds="$(KIT_GDS)" \
+	    -rd allow_empty='$(SLICE_GDS_EMPTY)' > $(SLICE_DIR)/logs/gds.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/gds.log; exit 1; }
+	@grep -E "^gds:" $(SLICE_DIR)/logs/gds.log
+	@echo "slice: picture"
+	@mkdir -p $(PICTURES)
+	@TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(SLICE_LEFS)" PICTURE_DEF=$(SLICE_FINAL)/$(SLICE).def \
+	PICTURE_WIDTH=520 PICTURE_FILE=$(PICTURES)/wab_slice_routed.png PICTURE_WIRES=1 \
+	$(call run_viewer,$(SLICE_SCRIPTS)/picture.tcl,$(SLICE_DIR)/logs/picture_routed.log)
+	@touch $@
+
+# Views for the top: an abstract, one timing model a corner, the netlist and
+# the parasitics. The models are written without the driving cells of the
+# ports, which would otherwise be counted into every arc.
 SLICE_VIEWS := $(SLICE_DIR)/views
 
-$(SLICE_DIR)/views.sum: $(SLICE_DIR)/place.done always
-	$(call update_sum,$@,$(CELL_LIBS_SS) $(CELL_LIBS_TT) $(CELL_LIBS_FF),$(SLICE_DIR)/place.odb $(SLICE_SDC) $(SLICE_SCRIPTS)/views.tcl)
+$(SLICE_DIR)/views.sum: $(SLICE_DIR)/final.done always
+	$(call update_sum,$@,$(CELL_LIBS_SS) $(CELL_LIBS_TT) $(CELL_LIBS_FF),$(SLICE_FINAL)/$(SLICE).odb \
+	    $(foreach corner,ss tt ff,$(SLICE_FINAL)/$(SLICE)_$(corner).spef) $(SLICE_SDC) $(SLICE_SCRIPTS)/views.tcl)
 
 $(SLICE_DIR)/views.done: $(SLICE_DIR)/views.sum
 	@mkdir -p $(SLICE_VIEWS)
@@ -115,7 +196,10 @@ $(SLICE_DIR)/views.done: $(SLICE_DIR)/views.sum
 	    $(slice_env) VIEWS_DIR=$(SLICE_VIEWS) VIEW_CORNER=$$corner \
 	    VIEW_SDC=$(SLICE_VIEWS)/$(SLICE).views.sdc LIB_FILES="$$libs $(SLICE_MACRO_LIBS)" \
 	    $(call run_layout,$(SLICE_SCRIPTS)/views.tcl,$(SLICE_DIR)/logs/views_$$corner.log) || exit 1; \
+	    cp $(SLICE_FINAL)/$(SLICE)_$$corner.spef $(SLICE_VIEWS)/; \
 	done
+	@cp $(SLICE_FINAL)/$(SLICE).v $(SLICE_VIEWS)/
+	@grep -hE "^views:" $(SLICE_DIR)/logs/views_*.log
 	@touch $@
 
 # Top
@@ -143,3 +227,6 @@ $(TOP_DIR)/synth.done: $(TOP_DIR)/synth.sum
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
 	$(call synthesize,$(TOP_DIR)/logs/synth.log)
 	@touch $@
+
+# Equivalence checks
+include $(TOOLS_DIR)/equiv.mk

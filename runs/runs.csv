@@ -16,3 +16,7 @@ top-04,2026-12-21,top,check,,,,,,,,floorplan check on two damaged copies of the 
 top-05,2026-12-21,top,place,-0.061,-0.112,-0.023,0,,19911,3430.1,slice views of a 123.606 x 90.720 slice; die 319.356 x 186.912; three paths into u_reg_port.dirty_total miss through a 14-stage ripple adder of the four slices' dirty counts; static drop estimate 0.85% on VDD and 0.91% on VSS with 40 mW a slice
 top-06,2026-12-21,top,place,0.030,0.000,-0.023,0,,19603,3402.8,current top netlist (16969 cells); worst paths in u_zone_alloc.count; static drop estimate 1.72% on VDD and 1.85% on VSS at one clock gate on a row end beside the zone SRAM before the tree (0.54% at the slice pins)
 top-07,2026-12-21,top,place,0.073,0.000,-0.023,0,,19917,3422.0,top netlist of 17174 cells; static drop estimate 1.50% on VDD and 1.44% on VSS at the same clock gate as top-06 (u_zone_alloc.u_array_gate.u_icg) before the tree; check passes 24 of 24
+synth-01,2026-12-21,slice,synth,,,,,,13807,,trial synthesis at 16/32/48 tracker entries: 10301/12111/13807 cells; 48 taken as nearest to the 24000 estimate
+slice-09,2026-12-21,slice,place,-0.004,-0.004,0.006,0,,15682,2644.6,east channel 6.48 um and a buffer at every port (365 BUFx3): outline 123.066 x 90.720 at 52.2% placed of 5065.2 um2 (ideal clocks); macros on the 0.048 um M4 track grid
+slice-10,2026-12-21,slice,route,,,,0,0,,,tag register file pins: off-track macros stopped detailed routing (DRT-0073) and on-track ones left 1881 markers against their supply stripes; M5 kept off the open 0.1 um strip at each pin edge gives 0 markers
+slice-11,2026-12-21,slice,final,0.056,0.000,0.009,0,0,17323,2829.4,clock tree bounded at 30 ps skew; macros clocked 46 to 64 ps early at SS by own buffers; chains reordered by clock; 1359 hold buffers with 13 ps margin on global routes; sign-off layout and timing checks pass with setup 0.068 and hold 0.007 ns

@@ -53,10 +53,10 @@ puts "floorplan: [llength $tag_rfs] tag register files, [llength $page_rams] pag
 # pin sides of neighbouring pairs share one channel. The strip west of the
 # first pair holds the port logic and the first pin channel.
 set halo 1.0
-set west_strip 11.34
+set west_strip 11.88
 set tag_channel 11.88
 set ram_channel 14.04
-set east_channel 5.94
+set east_channel 6.48
 set rf_w 8.36
 set rf_h 33.6
 set ram_w 16.72
@@ -91,11 +91,20 @@ initialize_floorplan -die_area [list 0 0 $die_w $die_h] \
     -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# Macro pins must lie on the M4 tracks, which run every 0.048 um from the
+# die's origin, and their edges must meet M5 tracks, so every macro corner
+# stands on that grid.
+set track 0.048
+proc on_track {value} {
+    expr {floor($value / $::track + 1e-6) * $::track}
+}
+
 # Place the tag register files near the north edge
 set top [expr {$margin + $core_h}]
 set x [expr {$margin + $west_strip}]
-set y [expr {$top - $rf_h}]
+set y [on_track [expr {$top - $rf_h}]]
 foreach {west_facing east_facing} $tag_rfs {
+    set x [on_track $x]
     place_macro -macro_name [$west_facing getName] -location [list $x $y] -orientation R0 -exact
     place_macro -macro_name [$east_facing getName] -location [list [expr {$x + $rf_w}] $y] -orientation MY -exact
     set x [expr {$x + 2 * $rf_w + $tag_channel}]
@@ -103,14 +112,30 @@ foreach {west_facing east_facing} $tag_rfs {
 
 # Place the page SRAMs near the south edge
 set x [expr {$margin + $west_strip}]
-set y $margin
+set y [on_track [expr {$margin + $track}]]
 foreach {west_facing east_facing} $page_rams {
+    set x [on_track $x]
     place_macro -macro_name [$west_facing getName] -location [list $x $y] -orientation R0 -exact
     place_macro -macro_name [$east_facing getName] -location [list [expr {$x + $ram_w}] $y] -orientation MY -exact
     set x [expr {$x + 2 * $ram_w + $ram_channel}]
 }
 foreach inst [concat $tag_rfs $page_rams] {
     $inst setPlacementStatus FIRM
+}
+
+# Keep M5 off the pin edges of the tag register files
+# Their M4 obstruction leaves 0.1 um along the pin edge open, and vias dropped
+# there onto the pins from M5 break the spacing to the supply stripes inside.
+# Pins are then entered on M4 from the channel.
+set m5 [[$db getTech] findLayer M5]
+set edge [expr {round(0.1 * $dbu)}]
+foreach inst $tag_rfs {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $edge}] [$box yMax]
+    } else {
+        odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $edge}] [$box yMin] [$box xMax] [$box yMax]
+    }
 }
 
 # Cut rows and insert taps

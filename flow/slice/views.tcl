@@ -5,18 +5,20 @@ set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
 file mkdir $views
 
-# Read the placed slice at one corner
+# Read the routed slice at one corner
 # One corner a session, so that each view takes only its own delays.
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
-read_db $results/place.odb
+read_db $results/final/wab_slice.odb
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $results/final/wab_slice_$corner.spef
 
 # Write the timing model
 write_timing_model -library_name wab_slice_$corner -cell_name wab_slice $views/wab_slice_$corner.lib
+report_clock_latency
 puts "views: wrote $views/wab_slice_$corner.lib"
 
 # Write the abstract once
