@@ -48,8 +48,8 @@ ci:
 
 ci-function:
 	@echo "ci: function of the slice and the top"
-	signoff run signoff/wab_slice.toml --only lock,design,bench --out $(BUILD)/ci/slice-function -j $(SIGNOFF_JOBS)
-	signoff run signoff/wab_top.toml --only lock,design,bench --out $(BUILD)/ci/top-function -j $(SIGNOFF_JOBS)
+	signoff run signoff/wab_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/slice-function -j $(SIGNOFF_JOBS)
+	signoff run signoff/wab_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top-function -j $(SIGNOFF_JOBS)
 
 ci-flow: slice-place top-synth
 	@echo "ci: floorplan and placement targets"
