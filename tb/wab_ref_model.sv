@@ -121,6 +121,8 @@ package wab_ref_pkg;
     longint      dram_beat1_cycle;
     bit [12:0]   slot;
     bit          expect_hit;
+    bit          responded;
+    bit          rsp_hit;
 
     bit            read_forced;
     sector_state_e read_state;
@@ -144,6 +146,8 @@ package wab_ref_pkg;
       dram_beat1_cycle = 0;
       slot = '0;
       expect_hit = 0;
+      responded = 0;
+      rsp_hit = 0;
       read_forced = 0;
       read_state = SECTOR_CLEAN;
       read_written = 0;
@@ -415,6 +419,8 @@ package wab_ref_pkg;
       key = sector_key(line, sector);
       hit = response[22];
       slot = response[12:0];
+      request.responded = 1;
+      request.rsp_hit = hit;
       if (response[31:24] != request.tag)
         bench_error($sformatf("response tag 0x%02h, expected 0x%02h (responses out of order?)", response[31:24], request.tag));
       if (response[23] != request.write)

@@ -29,6 +29,9 @@ module wab_tb;
   localparam bit [31:0] BAND2 = 32'd512;
   localparam bit [31:0] BAND3 = 32'd4096;
 
+  // Tracker entries of each slice, as built
+  localparam int TRACKER_ENTRIES = 48;
+
   // Ports
   logic         clk;
   logic         rst_n;
@@ -221,6 +224,15 @@ module wab_tb;
   wab_reg_request reset_request;
 
   // Destage reads seen on the port, for the tests that wait on them
+  int          slice_reads [4];
+
+  initial
+    foreach (slice_reads[i])
+      slice_reads[i] = 0;
+
+  always @(posedge clk)
+    if (rst_n && dram_rd_valid === 1'b1 && dram_rd_ready === 1'b1)
+      slice_reads[dram_rd_addr[12:11]]++;
 
   initial begin
     rst_n = 1'b0;
@@ -869,12 +881,12 @@ module wab_tb;
       bench_error("sweep probe: the probe line was never destaged");
   endtask
 
-  task automatic wait_for_page(bit [29:0] line, int limit);
+  task automatic wait_for_page(bit [29:0] line, int limit, int first_page = 0);
     longint start;
     start = longint'(cycle);
-    while (env.find_page(line) < 0 && longint'(cycle) < start + limit)
+    while (env.find_page(line) < first_page && longint'(cycle) < start + limit)
       @(posedge clk);
-    if (env.find_page(line) < 0)
+    if (env.find_page(line) < first_page)
       bench_error($sformatf("%s was never sent in a page", model.line_text(line)));
   endtask
 
@@ -929,28 +941,68 @@ module wab_tb;
     env.release_all_acks(longint'(cycle) + 2);
   endtask
 
-  // Write one cycle behind the nomination of its line, DRAM writes held so that
-  // the destage read can overtake it
-  task automatic model_nomination_match();
+  // Write one cycle behind the nomination of a line in way 4, DRAM writes held so
+  // that the destage read can overtake it. The write goes to that line, or to
+  // the clean line in way 6 of the set, which must leave the nominated line alone.
+  task automatic model_nomination_match(bit neighbour);
     bit [29:0] line;
+    bit [29:0] targets [8];
+    bit [29:0] neighbours [8];
+    bit [7:0] probe_sets [8];
     wab_request write;
+    wab_request check;
     longint read_cycle;
+    longint line_read_cycle;
     longint target;
-    bit [7:0] probe_set;
-    bench_note("model cases: write one cycle behind the nomination of its line");
+    longint start;
+    bit [31:0] value;
+    bit behind;
+    int behind_count;
+    int first_page;
+    bench_note($sformatf("model cases: write one cycle behind the nomination of a line, to %s",
+                         neighbour ? "another way of its set" : "the line"));
+    behind_count = 0;
     env.defaults();
-    env.ack_manual = 1;
     set_threshold(1);
+    fork
+      firmware_loop();
+    join_none
+
+    // Clean lines in ways 0 to 6 of each set
+    for (int k = 0; k < 8; k++) begin
+      probe_sets[k] = 8'(17 * (k + (neighbour ? 10 : 2)));
+      for (int way = 0; way < 7; way++) begin
+        line = make_line(20'(rng.next()), probe_sets[k] + 8'd64, 2'd0);
+        if (way == 4)
+          targets[k] = line;
+        if (way == 6)
+          neighbours[k] = line;
+        push_write(line, 2'(way % 4));
+      end
+    end
+    wait_idle(2000, "nomination sets");
+    start = longint'(cycle);
+    value = 1;
+    while (value != 0 && longint'(cycle) < start + 10000) begin
+      wait_cycles(300);
+      reg_read_unchecked(REG_DIRTY_LINES, value);
+    end
+    if (value != 0)
+      bench_error($sformatf("nomination match: DIRTY_LINES still %0d before the attempts", value));
+    env.ack_manual = 1;
+
     for (int attempt = 2; attempt < 10; attempt++) begin
-      probe_set = 8'(17 * attempt);
-      sweep_probe(2'd0, probe_set, read_cycle);
-      line = make_line(20'(rng.next()), probe_set + 8'd64, 2'd0);
+      sweep_probe(2'd0, probe_sets[attempt - 2], read_cycle);
+      line = targets[attempt - 2];
+      first_page = env.page_log.size();
       push_write(line, 2'd0);
       wait_idle(500, "nomination line");
-      target = read_cycle + 65 - 2 - attempt;
+      // The line is written after the probe's visit, so its set's visit in this
+      // pass finds age 0, and the nomination comes one pass of 256 visits later.
+      target = read_cycle + 256 + 65 - 2 - attempt;
       if (target < longint'(cycle) + 8)
         bench_error("nomination match: no time left before the visit");
-      write = write_request(line, 2'd0);
+      write = write_request(neighbour ? neighbours[attempt - 2] : line, 2'd0);
       write.not_before = target;
       env.push(write);
       while (longint'(cycle) < target - 1)
@@ -959,12 +1011,30 @@ module wab_tb;
       wait_cycles(60);
       env.wr_hold = 0;
       wait_idle(2000, "nomination write");
-      wait_for_page(line, 4000);
+      wait_for_page(line, 4000, first_page);
+
+      // A read within a pass of the write means the line was nominated ahead of
+      // the write's lookup, since that lookup would have reset its age.
+      line_read_cycle = model.line_slot.exists(line) ? model.slot_read_cycle[model.line_slot[line]] : -1;
+      behind = line_read_cycle >= 0 && line_read_cycle < write.accept_cycle + 200;
+      if (behind)
+        behind_count++;
       env.release_all_acks(longint'(cycle) + 2);
       wait_cycles(200);
-      push_read(line, 2'd0);
+      check = read_request(line, 2'd0);
+      env.push(check);
       wait_idle(2000, "nomination read");
+      if (!neighbour && behind && !check.rsp_hit)
+        bench_error($sformatf("nomination match: %s written at %0d after its nomination (read at %0d) is clean after the acknowledge",
+                              model.line_text(line), write.accept_cycle, line_read_cycle));
+      if (neighbour && check.rsp_hit)
+        bench_error($sformatf("nomination match: %s is still dirty after its acknowledge, though only another way of its set was written",
+                              model.line_text(line)));
     end
+    bench_note($sformatf("model cases: %0d of 8 writes came after the nomination of the line", behind_count));
+    if (behind_count == 0)
+      bench_error("nomination match: no write came after the nomination of the line");
+    stop_firmware();
     env.ack_manual = 0;
   endtask
 
@@ -1009,9 +1079,221 @@ module wab_tb;
     watchdog_cycles = 150000;
     startup(32, 7);
     model_row_forward();
-    model_nomination_match();
+    model_nomination_match(0);
+    model_nomination_match(1);
     model_hit_aging();
     drain("model cases");
+  endtask
+
+  // Lines of one slice in held pages, in the order their entries were taken
+  typedef bit [29:0] line_list_t [$];
+
+  function automatic line_list_t held_lines(int first_page, bit [1:0] slice);
+    line_list_t order;
+    for (int p = first_page; p < env.page_log.size(); p++)
+      if (env.page_log[p].number[7:6] == slice)
+        for (int i = 0; i < env.page_log[p].count; i++)
+          order.push_back(env.page_log[p].line[i]);
+    return order;
+  endfunction
+
+  // Every tracker entry in use, tracked lines rewritten, clears in shuffled order
+  task automatic hazard_tracker_fill();
+    localparam int EXTRA = 8;
+    bit [29:0] lines [4][$];
+    line_list_t held [4];
+    bit [3:0]  written [bit [29:0]];
+    bit [3:0]  rewritten [bit [29:0]];
+    bit [3:0]  expect_dirty [bit [29:0]];
+    bit [1:0]  first_sector [bit [29:0]];
+    bit [7:0]  page_numbers [4][$];
+    wab_request checks [$];
+    int        first_page;
+    int        reads_before [4];
+    int        acks_before;
+    int        pages_held;
+    int        dirty_expected;
+    longint    first_cycle;
+    longint    start;
+    bit [31:0] value;
+    bit        full;
+
+    bench_note("hazards: every tracker entry in use, tracked lines rewritten");
+    env.defaults();
+    env.ack_manual = 1;
+    set_threshold(7);
+    reg_read_unchecked(REG_ZONE_FREE, value);
+    if (value < 16)
+      load_zones(16 - int'(value));
+    fork
+      firmware_loop();
+    join_none
+    first_page = env.page_log.size();
+    foreach (reads_before[s])
+      reads_before[s] = slice_reads[s];
+
+    // Two or three sectors of each line, so that every mask leaves one sector unwritten later
+    first_cycle = longint'(cycle);
+    for (int i = 0; i < TRACKER_ENTRIES + EXTRA; i++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        bit [29:0] line;
+        bit [1:0] sa;
+        bit [1:0] sb;
+        line = make_line(20'(rng.next()), 8'((i * 37 + 11 * slice + 5) % 256), slice[1:0]);
+        sa = 2'(i % 4);
+        sb = 2'(sa + 2'(1 + (i / 4) % 3));
+        lines[slice].push_back(line);
+        first_sector[line] = sa;
+        written[line] = (4'b1 << sa) | (4'b1 << sb);
+        rewritten[line] = '0;
+        push_write(line, sa);
+        push_write(line, sb);
+        if (i % 5 == 0) begin
+          bit [1:0] sc;
+          sc = 2'(sb + 2'd1);
+          if (sc == sa)
+            sc = 2'(sc + 2'd1);
+          push_write(line, sc);
+          written[line] |= 4'b1 << sc;
+        end
+      end
+    end
+    wait_idle(8000, "tracker lines");
+
+    // No line can have aged to 7 before the threshold drops, so every nomination comes after its writes
+    set_threshold(1);
+    if (longint'(cycle) - first_cycle >= 6 * 256)
+      bench_error($sformatf("tracker fill: lines took %0d cycles, too long to rule out an early nomination", longint'(cycle) - first_cycle));
+
+    // Three pages a slice, then no free entry
+    start = longint'(cycle);
+    full = 0;
+    while (!full && longint'(cycle) < start + 20000) begin
+      wait_cycles(50);
+      full = 1;
+      for (int slice = 0; slice < 4; slice++) begin
+        held[slice] = held_lines(first_page, slice[1:0]);
+        if (held[slice].size() < TRACKER_ENTRIES)
+          full = 0;
+      end
+    end
+    wait_cycles(1000);
+    for (int slice = 0; slice < 4; slice++) begin
+      int count;
+      held[slice] = held_lines(first_page, slice[1:0]);
+      count = held[slice].size();
+      bench_note($sformatf("tracker fill: slice %0d holds %0d lines in unacknowledged pages after %0d destage reads",
+                           slice, count, slice_reads[slice] - reads_before[slice]));
+      if (count != TRACKER_ENTRIES)
+        bench_error($sformatf("tracker fill: slice %0d has %0d lines awaiting acknowledge, expected %0d", slice, count, TRACKER_ENTRIES));
+      if (slice_reads[slice] - reads_before[slice] != TRACKER_ENTRIES)
+        bench_error($sformatf("tracker fill: slice %0d made %0d destage reads with %0d tracker entries",
+                              slice, slice_reads[slice] - reads_before[slice], TRACKER_ENTRIES));
+    end
+    reg_read_unchecked(REG_DIRTY_LINES, value);
+    if (value != 32'(4 * (TRACKER_ENTRIES + EXTRA)))
+      bench_error($sformatf("tracker fill: DIRTY_LINES %0d, expected %0d", value, 4 * (TRACKER_ENTRIES + EXTRA)));
+
+    // Rewrite one masked sector of three lines in four, by entry; some also get a new sector
+    bench_note("hazards: rewriting lines held by high and low tracker entries");
+    for (int slice = 0; slice < 4; slice++) begin
+      foreach (held[slice][e]) begin
+        bit [29:0] line;
+        bit [1:0] sector;
+        line = held[slice][e];
+        if (!written.exists(line)) begin
+          bench_error($sformatf("tracker fill: %s in a page was never written by this test", model.line_text(line)));
+          continue;
+        end
+        if (e % 4 != 3) begin
+          push_write(line, first_sector[line]);
+          rewritten[line] |= 4'b1 << first_sector[line];
+        end
+        if (e % 6 == 1) begin
+          sector = first_sector[line];
+          for (int k = 3; k >= 0; k--)
+            if (!written[line][k] && !rewritten[line][k])
+              sector = 2'(k);
+          push_write(line, sector);
+          rewritten[line] |= 4'b1 << sector;
+        end
+        for (int k = 0; k < 4; k++)
+          if (written[line][k] && !rewritten[line][k]) begin
+            push_read(line, 2'(k));
+            break;
+          end
+      end
+    end
+    wait_idle(8000, "tracker rewrites");
+
+    // Acknowledge the pages out of order, some back to back
+    set_threshold(7);
+    foreach (env.ack_held[i])
+      page_numbers[env.ack_held[i].number[7:6]].push_back(env.ack_held[i].number);
+    acks_before = env.acks_sent;
+    pages_held = env.ack_held.size();
+    for (int slice = 0; slice < 4; slice++) begin
+      int count;
+      int order [$];
+      count = page_numbers[slice].size();
+      // Newest page first in two slices, so that the high entries clear alone
+      for (int r = 0; r < count; r++)
+        case (slice)
+          0, 3: order.push_back((r + count - 1) % count);
+          1: order.push_back((r + 1) % count);
+          default: order.push_back((r % 2 == 0) ? r / 2 : count - 1 - r / 2);
+        endcase
+      foreach (order[r])
+        void'(env.release_ack(page_numbers[slice][order[r]], longint'(cycle) + 4 + 90 * r + ((r % 2 == 1) ? slice : 23 * slice)));
+    end
+    start = longint'(cycle);
+    while (env.acks_sent < acks_before + pages_held && longint'(cycle) < start + 3000)
+      @(posedge clk);
+    if (env.acks_sent < acks_before + pages_held)
+      bench_error("tracker fill: the held pages were not all acknowledged");
+    wait_cycles(ACK_SETTLE_CYCLES + 40);
+
+    // Held lines keep exactly the sectors written while tracked, the others keep all theirs
+    dirty_expected = 0;
+    for (int slice = 0; slice < 4; slice++)
+      foreach (lines[slice][i]) begin
+        bit [29:0] line;
+        line = lines[slice][i];
+        expect_dirty[line] = written[line] | rewritten[line];
+        foreach (held[slice][e])
+          if (held[slice][e] == line)
+            expect_dirty[line] = rewritten[line];
+        if (expect_dirty[line] != 0)
+          dirty_expected++;
+      end
+    reg_read_unchecked(REG_DIRTY_LINES, value);
+    if (value != 32'(dirty_expected))
+      bench_error($sformatf("tracker fill: DIRTY_LINES %0d after the acknowledges, expected %0d", value, dirty_expected));
+    for (int slice = 0; slice < 4; slice++)
+      foreach (lines[slice][i]) begin
+        bit [29:0] line;
+        line = lines[slice][i];
+        for (int k = 0; k < 4; k++)
+          if ((written[line] | rewritten[line]) & (4'b1 << k)) begin
+            checks.push_back(read_request(line, 2'(k)));
+            env.push(checks[checks.size() - 1]);
+          end
+      end
+    wait_idle(8000, "tracker read back");
+    foreach (checks[i]) begin
+      bit [29:0] line;
+      bit [1:0] sector;
+      line = line_of(checks[i].addr);
+      sector = sector_of(checks[i].addr);
+      if (!checks[i].responded)
+        bench_error($sformatf("tracker fill: read of %s sector %0d got no response", model.line_text(line), sector));
+      else if (checks[i].rsp_hit && !expect_dirty[line][sector])
+        bench_error($sformatf("tracker fill: read of %s sector %0d hit, the sector should be clean", model.line_text(line), sector));
+      else if (!checks[i].rsp_hit && expect_dirty[line][sector])
+        bench_error($sformatf("tracker fill: read of %s sector %0d missed, the sector should be dirty", model.line_text(line), sector));
+    end
+    stop_firmware();
+    drain("tracker fill");
   endtask
 
   task automatic test_hazards();
@@ -1022,6 +1304,7 @@ module wab_tb;
     hazard_read_hit();
     hazard_write_with_ack();
     drain("hazards");
+    hazard_tracker_fill();
   endtask
 
   // DR-2: nine writes to one set, the ninth held until an acknowledge frees a way
@@ -1047,6 +1330,10 @@ module wab_tb;
     wait_idle(30000, "full set");
     if (model.pages_acked == acked)
       bench_error("full set: the ninth write completed without an acknowledge");
+
+    // Every way of the set reaches the threshold, the last way too
+    for (int k = 0; k < 8; k++)
+      wait_for_page(lines[k], 3000);
     push_read(lines[8], 2'd1);
     wait_idle(2000, "full set read");
   endtask
