@@ -15,7 +15,7 @@ top_env = DESIGN_NAME=$(TOP) RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/repor
     TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(TOP_LEFS)" \
     DONT_USE_CELLS="$(DONT_USE_CELLS)" PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 
-TOP_FLOORPLAN_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,setup.tcl lefs.tcl common.tcl floorplan.tcl pins.tcl pdn.tcl)
+TOP_FLOORPLAN_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,setup.tcl lefs.tcl common.tcl floorplan.tcl scan_swap.tcl pins.tcl pdn.tcl)
 
 .PHONY: top-floorplan top-place check-floorplan-top check-floorplan-slice
 
@@ -38,7 +38,7 @@ $(TOP_DIR)/floorplan.done: $(TOP_DIR)/floorplan.sum
 # Placement of the spine
 $(TOP_DIR)/place.sum: $(TOP_DIR)/floorplan.done always
 	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(DONT_USE_CELLS) $(TOP_PLACE_DENSITY),$(TOP_DIR)/floorplan.odb $(TOP_SDC) \
-	    $(TOP_SLICE_LIB) $(addprefix $(TOP_SCRIPTS)/,setup.tcl lefs.tcl place.tcl))
+	    $(TOP_SLICE_LIB) $(addprefix $(TOP_SCRIPTS)/,setup.tcl lefs.tcl place.tcl scan_stitch.tcl))
 
 $(TOP_DIR)/place.done: $(TOP_DIR)/place.sum
 	@echo "top: placement"
@@ -63,3 +63,100 @@ check-floorplan-slice: $(SLICE_DIR)/place.done
 	FLOORPLAN_FLOW="$(wildcard $(SLICE_SCRIPTS)/*.tcl)" FLOORPLAN_LEFS="$(TECH_LEF) $(SC_LEF) $(SLICE_LEFS)" \
 	$(call run_viewer,scripts/check_floorplan.tcl,$(SLICE_DIR)/logs/check_floorplan.log); \
 	status=$$?; grep -E "^(PASS|FAIL|floorplan check)" $(SLICE_DIR)/logs/check_floorplan.log; exit $$status
+
+# Both corners for the clock tree, routing and the final views
+TOP_SLICE_LIB_FF ?= $(SLICE_VIEWS)/$(SLICE)_ff.lib
+TOP_LIBS_FF = $(CELL_LIBS_FF) $(foreach macro,$(TOP_MACROS),$(KIT_LIB)/$(macro).lib) $(TOP_SLICE_LIB_FF)
+top_corner_env = $(top_env) LIB_FILES_FF="$(TOP_LIBS_FF)"
+
+# Clock tree and repair
+# The trunk runs from the clk pin to the die centre, where four like branches
+# go to the slice clock pins and one to the spine's tree. Each SRAM is clocked
+# ahead of the registers beside its pins by the lead, through a buffer of its
+# own. Hold keeps a margin for the slices' own variation. Every input port
+# needs hold cells, since its budget counts from the mean arrival, early, and
+# the register that it reaches takes the clock late, about 400 ps into the
+# tree, so the cap on hold buffers is raised.
+TOP_CTS_MAX_SKEW ?= 30
+TOP_SETUP_MARGIN ?= 10
+TOP_HOLD_MARGIN ?= 8
+TOP_HOLD_BUFFER_PERCENT ?= 50
+TOP_CTS_SETTINGS = CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+    HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
+    CTS_TRUNK_BUFFER=BUFx16f_ASAP7_75t_R CTS_BRANCH_BUFFER=BUFx16f_ASAP7_75t_R CTS_DELAY_BUFFER=BUFx2_ASAP7_75t_R \
+    CTS_BALANCE_STEPS=16 CTS_REGISTER_STEPS=24 CTS_BALANCE_TOLERANCE=10 \
+    SRAM_CLOCK_LEAD=50 SRAM_CLOCK_BUFFER=BUFx12f_ASAP7_75t_R SRAM_CLOCK_REACH=15 SRAM_TAP_REACH=80 \
+    SRAM_TAP_TRIALS=8 SRAM_BUFFER_DELAY=30
+TOP_CORNER_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,lefs.tcl corners.tcl)
+
+.PHONY: top-cts top-route top-final
+top-cts: $(TOP_DIR)/cts.done
+top-route: $(TOP_DIR)/route.done
+top-final: $(TOP_DIR)/final.done
+
+# Shift mode gets a hold repair of its own after the tree, from its own
+# constraints, with a wider hold margin on the crossings from clk to reg_clk.
+TOP_SHIFT_SDC := constraints/wab_top.shift.sdc
+TOP_SHIFT_CROSSING_MARGIN ?= 60
+
+$(TOP_DIR)/cts.sum: $(TOP_DIR)/place.done always
+	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LIBS_FF) $(DONT_USE_CELLS) $(TOP_CTS_SETTINGS) $(TOP_SHIFT_CROSSING_MARGIN),$(TOP_DIR)/place.odb $(TOP_SDC) \
+	    $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SHIFT_SDC) $(TOP_CORNER_SCRIPTS) \
+	    $(addprefix $(TOP_SCRIPTS)/,common.tcl cts.tcl sram_clock.tcl shift_hold.tcl))
+
+$(TOP_DIR)/cts.done: $(TOP_DIR)/cts.sum
+	@echo "top: clock tree"
+	@$(top_corner_env) $(TOP_CTS_SETTINGS) $(call run_layout,$(TOP_SCRIPTS)/cts.tcl,$(TOP_DIR)/logs/cts.log)
+	@grep -E "^(cts|sram clock):" $(TOP_DIR)/logs/cts.log || true
+	@echo "top: hold in shift mode"
+	@$(top_corner_env) $(TOP_CTS_SETTINGS) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) SHIFT_CROSSING_MARGIN=$(TOP_SHIFT_CROSSING_MARGIN) \
+	    $(call run_layout,$(TOP_SCRIPTS)/shift_hold.tcl,$(TOP_DIR)/logs/shift_hold.log)
+	@grep -E "^shift hold:" $(TOP_DIR)/logs/shift_hold.log || true
+	@touch $@
+
+# Routing and fill
+# The global routes get the same repair margins as the tree.
+TOP_ROUTE_SETTINGS = SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT)
+
+$(TOP_DIR)/route.sum: $(TOP_DIR)/cts.done always
+	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LIBS_FF) $(DONT_USE_CELLS) $(TOP_ROUTE_SETTINGS),$(TOP_DIR)/cts.odb $(TOP_SDC) \
+	    $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_CORNER_SCRIPTS) $(TOP_SCRIPTS)/route.tcl)
+
+$(TOP_DIR)/route.done: $(TOP_DIR)/route.sum
+	@echo "top: routing"
+	@$(top_corner_env) $(TOP_ROUTE_SETTINGS) $(call run_layout,$(TOP_SCRIPTS)/route.tcl,$(TOP_DIR)/logs/route.log)
+	@grep -E "^route:|^Total .*%" $(TOP_DIR)/logs/route.log || true
+	@touch $@
+
+# Final layout, netlist, parasitics, GDS and picture
+# The kit's register files and SRAMs have no layout and stay empty. So do the
+# slices until their own GDS exists. The GDS step gets absolute LEF paths,
+# because the DEF reader looks for relative ones beside the DEF, and a macro
+# it misses is placed as an empty cell with no size, so that a mirrored slice
+# lands outside the die.
+TOP_FINAL := $(TOP_DIR)/final
+SLICE_GDS := $(SLICE_DIR)/final/$(SLICE).gds
+TOP_KIT_GDS := $(foreach flavor,$(FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+TOP_LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+TOP_GDS_CELLS = $(TOP_KIT_GDS) $(wildcard $(SLICE_GDS))
+TOP_GDS_EMPTY = $(if $(wildcard $(SLICE_GDS)),fake.*,fake.*|$(SLICE))
+
+$(TOP_DIR)/final.sum: $(TOP_DIR)/route.done always
+	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LIBS_FF) $(TOP_KIT_GDS) $(TOP_GDS_EMPTY),$(TOP_DIR)/route.odb $(TOP_SDC) \
+	    $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(wildcard $(SLICE_GDS)) $(TOP_CORNER_SCRIPTS) \
+	    $(addprefix $(TOP_SCRIPTS)/,final.tcl gds.py picture.tcl))
+
+$(TOP_DIR)/final.done: $(TOP_DIR)/final.sum
+	@echo "top: final views"
+	@$(top_corner_env) $(call run_layout,$(TOP_SCRIPTS)/final.tcl,$(TOP_DIR)/logs/final.log)
+	@grep -E "^final:" $(TOP_DIR)/logs/final.log || true
+	@echo "top: GDS"
+	@klayout -zz -r $(TOP_SCRIPTS)/gds.py -rd def_file=$(TOP_FINAL)/$(TOP).def -rd gds_file=$(TOP_FINAL)/$(TOP).gds \
+	    -rd tech_file=$(TOP_LAYER_TECH) -rd lef_files="$(abspath $(TECH_LEF) $(SC_LEF) $(TOP_LEFS))" -rd cell_gds="$(abspath $(TOP_GDS_CELLS))" \
+	    -rd allow_empty='$(TOP_GDS_EMPTY)' > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	@grep -E "^gds:" $(TOP_DIR)/logs/gds.log
+	@echo "top: picture"
+	@mkdir -p $(PICTURES)
+	@$(top_env) PICTURE_DEF=$(TOP_FINAL)/$(TOP).def PICTURE_WIDTH=480 PICTURE_FILE=$(PICTURES)/$(TOP)_routed.png \
+	$(call run_viewer,$(TOP_SCRIPTS)/picture.tcl,$(TOP_DIR)/logs/picture_routed.log)
+	@touch $@

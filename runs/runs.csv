@@ -20,3 +20,5 @@ synth-01,2026-12-21,slice,synth,,,,,,13807,,trial synthesis at 16/32/48 tracker 
 slice-09,2026-12-21,slice,place,-0.004,-0.004,0.006,0,,15682,2644.6,east channel 6.48 um and a buffer at every port (365 BUFx3): outline 123.066 x 90.720 at 52.2% placed of 5065.2 um2 (ideal clocks); macros on the 0.048 um M4 track grid
 slice-10,2026-12-21,slice,route,,,,0,0,,,tag register file pins: off-track macros stopped detailed routing (DRT-0073) and on-track ones left 1881 markers against their supply stripes; M5 kept off the open 0.1 um strip at each pin edge gives 0 markers
 slice-11,2026-12-21,slice,final,0.056,0.000,0.009,0,0,17323,2829.4,clock tree bounded at 30 ps skew; macros clocked 46 to 64 ps early at SS by own buffers; chains reordered by clock; 1359 hold buffers with 13 ps margin on global routes; sign-off layout and timing checks pass with setup 0.068 and hold 0.007 ns
+top-08,2026-12-21,top,final,0.093,0.000,0.008,0,0,24948,4500.1,first routed top on routed slice views: scan swap and 9 chains (8 through the top and 4 slices with 32 lockup latches and chain 8 of reg_clk flops); trunk to the die centre with 4 slice branches and the spine tree balanced to the slices' insertion; SRAMs clocked early; pins kept off M5 straps (62 router markers to 0); sign-off failed on 273 unbuffered ports and hold in shift mode (-0.192 ns on the register port)
+top-09,2026-12-21,top,final,0.045,0.000,0.007,0,0,29680,4933.3,ports buffered; reg_clk tree levelled with its crossing partners on clk by 15 delay buffers; shift-mode hold repair with 60 ps more margin from clk to reg_clk; 7283 hold buffers; sign-off placement macros grid routing slack clocks electrical sdc constrained exceptions pass with setup 0.069 and hold 0.008 ns

@@ -18,6 +18,9 @@ read_constraints
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+# Swap flops for scan flops
+source [file join [file dirname [info script]] scan_swap.tcl]
+
 # Find the slices and the spine SRAMs
 set slices [instances_of wab_slice]
 set staging [instances_of fakeregfile_64x64]
@@ -191,11 +194,11 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -
 # Route top signals on M2 to M7
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Place the pins
-source [file join [file dirname [info script]] pins.tcl]
-
 # Build the power grid
 source [file join [file dirname [info script]] pdn.tcl]
+
+# Place the pins clear of the grid
+source [file join [file dirname [info script]] pins.tcl]
 
 # Save the floorplan
 write_db $build/floorplan.odb

@@ -4,17 +4,24 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build/floorplan.odb
 read_constraints
 
+# Place the spine cells
+# Timing drives the stations toward their slice pins and the port registers
+# toward their edge. The spine is sparse, so the density target only bounds
+# local clumps.
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Stitch the scan chains by place
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # Stop on gaps in the constraints
 check_setup -verbose > $reports/place_check_setup.rpt
 if {[file size $reports/place_check_setup.rpt] > 0} {
     error "constraint gaps, listed in $reports/place_check_setup.rpt"
 }
 
-# Place the spine cells
-# Timing drives the stations toward their slice pins and the port registers
-# toward their edge. The spine is sparse, so the density target only bounds
-# local clumps.
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Buffer the ports
+# Every port that switches meets a buffer and nothing else.
+buffer_ports
 estimate_parasitics -placement
 
 # Repair slew, load and fanout

@@ -1,0 +1,44 @@
+# wab_top routing
+
+source [file join [file dirname [info script]] corners.tcl]
+read_db $build/cts.odb
+read_constraints 1
+
+# Global route
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+    puts [format "route: %s on global routes, wns %.1f ps, tns %.1f ps, worst hold %.1f ps" $corner \
+        [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+
+# Repair on the global routes
+# The routed clock differs from its estimate, so hold is repaired again, and
+# the changed nets are routed anew.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+    puts [format "route: %s after repair, wns %.1f ps, tns %.1f ps, worst hold %.1f ps" $corner \
+        [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+
+# Detailed route
+# The monitor keep-out stays clear on M1 to M5 by the obstructions of the floorplan.
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set file [open $reports/route_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $file]]
+close $file
+puts "route: $markers markers after detailed routing"
+
+# Fill the rows
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# Save
+write_db $build/route.odb
+write_def $build/route.def
