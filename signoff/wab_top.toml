@@ -52,6 +52,11 @@ input_ns = [0.0, 0.588]
 output_ns = [0.0, 0.588]
 
 # Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold each scan chain's data for half a period where it enters a slice"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
