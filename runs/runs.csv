@@ -22,3 +22,4 @@ slice-10,2026-12-21,slice,route,,,,0,0,,,tag register file pins: off-track macro
 slice-11,2026-12-21,slice,final,0.056,0.000,0.009,0,0,17323,2829.4,clock tree bounded at 30 ps skew; macros clocked 46 to 64 ps early at SS by own buffers; chains reordered by clock; 1359 hold buffers with 13 ps margin on global routes; sign-off layout and timing checks pass with setup 0.068 and hold 0.007 ns
 top-08,2026-12-21,top,final,0.093,0.000,0.008,0,0,24948,4500.1,first routed top on routed slice views: scan swap and 9 chains (8 through the top and 4 slices with 32 lockup latches and chain 8 of reg_clk flops); trunk to the die centre with 4 slice branches and the spine tree balanced to the slices' insertion; SRAMs clocked early; pins kept off M5 straps (62 router markers to 0); sign-off failed on 273 unbuffered ports and hold in shift mode (-0.192 ns on the register port)
 top-09,2026-12-21,top,final,0.045,0.000,0.007,0,0,29680,4933.3,ports buffered; reg_clk tree levelled with its crossing partners on clk by 15 delay buffers; shift-mode hold repair with 60 ps more margin from clk to reg_clk; 7283 hold buffers; sign-off placement macros grid routing slack clocks electrical sdc constrained exceptions pass with setup 0.069 and hold 0.008 ns
+signoff-01,2026-12-21,slice,signoff,0.068,0.000,0.007,0,0,17323,2829.4,whole sign-off of the routed slice at commit 3c2fe82: 26 checks pass; mutants 25 of 30 (open); record not yet written; IR 0.88%; power 79.8 mW
