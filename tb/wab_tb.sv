@@ -301,6 +301,13 @@ module wab_tb;
           bench_error("media_credit_ready high during reset");
       end
     end
+    // Readies low from the fourth edge after rst_n falls: the core is in reset
+    // after three, and each ready is a register cleared by that reset
+    if (now >= fall_edge + 4 && (rise_edge < 0 || now <= rise_edge + 16)) begin
+      if (host_req_ready !== 1'b0 || dram_rdata_ready !== 1'b0 || media_credit_ready !== 1'b0)
+        bench_error($sformatf("ready high %0d cycles after rst_n fell (host %b, DRAM read data %b, credit %b)",
+                              now - fall_edge, host_req_ready, dram_rdata_ready, media_credit_ready));
+    end
     if (ready_seen && first_accept_edge < 0 && host_req_valid && host_req_ready)
       first_accept_edge = now;
 
@@ -443,11 +450,26 @@ module wab_tb;
   // Firmware start-up after every core reset
   task automatic startup(int zones, int threshold);
     bit [31:0] value;
+    int low;
+    int high;
     wait_ready(2000);
     reg_read_task(REG_ID, value);
     reg_read_unchecked(REG_STATUS, value);
     if (value !== 32'h0000_00F1)
       bench_error($sformatf("STATUS 0x%08h after init, expected 0x000000F1", value));
+
+    // Check that the reset left no line and no page behind: only lines written
+    // since ready rose are dirty, and the page counts start again from 0
+    model.dirty_bounds(low, high);
+    reg_read_unchecked(REG_DIRTY_LINES, value);
+    if (value < 32'(low) || value > 32'(high))
+      bench_error($sformatf("DIRTY_LINES %0d after init, expected %0d to %0d", value, low, high));
+    reg_read_unchecked(REG_PAGES_SENT, value);
+    if (value !== 32'(model.pages_sent))
+      bench_error($sformatf("PAGES_SENT %0d after init, %0d pages seen", value, model.pages_sent));
+    reg_read_unchecked(REG_PAGES_ACKED, value);
+    if (value !== 32'(model.pages_acked))
+      bench_error($sformatf("PAGES_ACKED %0d after init, %0d acknowledges given", value, model.pages_acked));
     reg_write_task(REG_BAND_LIMIT1, BAND1);
     reg_write_task(REG_BAND_LIMIT2, BAND2);
     reg_write_task(REG_BAND_LIMIT3, BAND3);
@@ -941,14 +963,60 @@ module wab_tb;
     env.release_all_acks(longint'(cycle) + 2);
   endtask
 
+  // Offset of the write that came one cycle after a nomination
+  int nomination_attempt = -1;
+
+  // Hold tracker entries of slice 0 with lines whose pages stay unacknowledged
+  task automatic nomination_fill(int count, bit [7:0] probe_sets [12]);
+    bit [29:0] fillers [$];
+    bit [7:0] set;
+    bit [31:0] value;
+    longint start;
+    int next;
+
+    // Release held pages until no line is dirty, so that every entry is free
+    start = longint'(cycle);
+    value = 1;
+    while (value != 0 && longint'(cycle) < start + 10000) begin
+      env.release_all_acks(longint'(cycle) + 2);
+      wait_cycles(300);
+      reg_read_unchecked(REG_DIRTY_LINES, value);
+    end
+    if (value != 0)
+      bench_error($sformatf("nomination fill: DIRTY_LINES still %0d with every page released", value));
+
+    next = 0;
+    while (fillers.size() < count) begin
+      bit clash;
+      set = 8'(7 * next + 3);
+      next++;
+      clash = 0;
+      for (int k = 0; k < 12; k++)
+        if (set == probe_sets[k] || set == probe_sets[k] + 8'd64)
+          clash = 1;
+      if (!clash)
+        fillers.push_back(make_line(20'(rng.next()), set, 2'd0));
+    end
+    foreach (fillers[i])
+      push_write(fillers[i], 2'(i % 4));
+    wait_idle(2000, "nomination fill");
+    foreach (fillers[i])
+      wait_for_page(fillers[i], 4000);
+  endtask
+
   // Write one cycle behind the nomination of a line in way 4, DRAM writes held so
   // that the destage read can overtake it. The write goes to that line, or to
   // the clean line in way 6 of the set, which must leave the nominated line alone.
   task automatic model_nomination_match(bit neighbour);
     bit [29:0] line;
-    bit [29:0] targets [8];
-    bit [29:0] neighbours [8];
-    bit [7:0] probe_sets [8];
+    bit [29:0] targets [12];
+    bit [29:0] neighbours [12];
+    bit [7:0] probe_sets [12];
+    int fills [$];
+    int attempt;
+    int exact_attempt;
+    longint lead;
+    longint best_lead;
     wab_request write;
     wab_request check;
     longint read_cycle;
@@ -968,9 +1036,17 @@ module wab_tb;
       firmware_loop();
     join_none
 
-    // Clean lines in ways 0 to 6 of each set
-    for (int k = 0; k < 8; k++) begin
-      probe_sets[k] = 8'(17 * (k + (neighbour ? 10 : 2)));
+    // Entries 0 to fill-1 held by other lines, so that the probe takes entry
+    // fill and the nominated line entry fill+1
+    if (neighbour)
+      fills = '{17, 14, 13, 15};
+    else
+      fills = '{27, 13};
+
+    // Clean lines in ways 0 to 6 of each set, more sets for the rounds with
+    // the tracker partly filled
+    for (int k = 0; k < 8 + fills.size(); k++) begin
+      probe_sets[k] = 8'(17 * (k + (k < 8 ? (neighbour ? 10 : 2) : (neighbour ? 20 : 18))));
       for (int way = 0; way < 7; way++) begin
         line = make_line(20'(rng.next()), probe_sets[k] + 8'd64, 2'd0);
         if (way == 4)
@@ -991,9 +1067,24 @@ module wab_tb;
       bench_error($sformatf("nomination match: DIRTY_LINES still %0d before the attempts", value));
     env.ack_manual = 1;
 
-    for (int attempt = 2; attempt < 10; attempt++) begin
-      sweep_probe(2'd0, probe_sets[attempt - 2], read_cycle);
-      line = targets[attempt - 2];
+    exact_attempt = -1;
+    best_lead = -1;
+
+    for (int round = 0; round < 8 + fills.size(); round++) begin
+      if (round >= 8) begin
+        // The write to the other way never resets the line's age, so that call
+        // takes its offset from the call that writes the line
+        if (!neighbour)
+          nomination_attempt = exact_attempt;
+        attempt = nomination_attempt;
+        if (attempt < 0)
+          break;
+        nomination_fill(fills[round - 8], probe_sets);
+      end else begin
+        attempt = round + 2;
+      end
+      sweep_probe(2'd0, probe_sets[round], read_cycle);
+      line = targets[round];
       first_page = env.page_log.size();
       push_write(line, 2'd0);
       wait_idle(500, "nomination line");
@@ -1002,7 +1093,7 @@ module wab_tb;
       target = read_cycle + 256 + 65 - 2 - attempt;
       if (target < longint'(cycle) + 8)
         bench_error("nomination match: no time left before the visit");
-      write = write_request(neighbour ? neighbours[attempt - 2] : line, 2'd0);
+      write = write_request(neighbour ? neighbours[round] : line, 2'd0);
       write.not_before = target;
       env.push(write);
       while (longint'(cycle) < target - 1)
@@ -1017,8 +1108,18 @@ module wab_tb;
       // the write's lookup, since that lookup would have reset its age.
       line_read_cycle = model.line_slot.exists(line) ? model.slot_read_cycle[model.line_slot[line]] : -1;
       behind = line_read_cycle >= 0 && line_read_cycle < write.accept_cycle + 200;
-      if (behind)
+      lead = line_read_cycle - write.accept_cycle;
+      if (behind && round < 8) begin
         behind_count++;
+        // Keep the offset of the earliest write that still came after the nomination
+        if (lead > best_lead) begin
+          best_lead = lead;
+          exact_attempt = attempt;
+        end
+      end
+      if (round >= 8)
+        bench_note($sformatf("model cases: write %0d cycles ahead of the destage read with %0d entries held (%s)",
+                             lead, fills[round - 8], behind ? "after the nomination" : "before the nomination"));
       env.release_all_acks(longint'(cycle) + 2);
       wait_cycles(200);
       check = read_request(line, 2'd0);
@@ -1036,6 +1137,7 @@ module wab_tb;
       bench_error("nomination match: no write came after the nomination of the line");
     stop_firmware();
     env.ack_manual = 0;
+    env.release_all_acks(longint'(cycle) + 2);
   endtask
 
   // Host writes two slots behind sweep visits of the same tag row
@@ -1392,7 +1494,7 @@ module wab_tb;
     int pages_before;
     int total;
     int largest;
-    watchdog_cycles = 100000;
+    watchdog_cycles = 200000;
     startup(24, 7);
     for (int i = 0; i < 20; i++) begin
       lines.push_back(make_line(20'(rng.next()), 8'(i * 11 + 3), 2'd1));
@@ -1417,6 +1519,39 @@ module wab_tb;
     if (largest != 16)
       bench_error($sformatf("flush: largest page holds %0d lines, expected a full page of 16", largest));
     read_back(lines);
+    page_sequence_run();
+  endtask
+
+  // Send 48 full pages from slice 2, so that every page number up to 0xAF goes
+  // out and each acknowledge must find its own page
+  task automatic page_sequence_run();
+    int slice_pages;
+    longint start;
+    bench_note("flush: 48 pages from slice 2");
+    env.defaults();
+    set_threshold(0);
+    fork
+      firmware_loop();
+    join_none
+    for (int n = 0; n < 48 * 16; n++) begin
+      while (env.host_queue.size() >= 8)
+        @(posedge clk);
+      push_write(make_line(20'(rng.next()), 8'(n), 2'd2), 2'(n % 4));
+    end
+    wait_idle(20000, "slice 2 pages");
+    start = longint'(cycle);
+    slice_pages = 0;
+    while (slice_pages < 48 && longint'(cycle) < start + 60000) begin
+      wait_cycles(100);
+      slice_pages = 0;
+      foreach (env.page_log[i])
+        if (env.page_log[i].number[7:6] == 2'd2)
+          slice_pages++;
+    end
+    if (slice_pages < 48)
+      bench_error($sformatf("flush: only %0d pages from slice 2", slice_pages));
+    stop_firmware();
+    drain("slice 2 pages");
   endtask
 
   // Core reset alone, in mid-traffic, with reads, credits and acknowledges outstanding
