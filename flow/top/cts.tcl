@@ -31,13 +31,15 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $sram_clocks] SRAMs taken off the tree"
 
-# Add a clock buffer at a place, driving a new net of its name
+# Add a clock buffer at a place, driving a new net named after it
+# The net takes a suffix, because a netlist reader refuses a cell and a wire of
+# one name.
 proc clock_buffer {name master x y {input ""}} {
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
     if {$input ne ""} {
         [$inst findITerm A] connect $input
     }
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2.0)}] [expr {round($y)}]

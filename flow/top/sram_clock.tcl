@@ -42,7 +42,7 @@ proc box_arrival {box corner} {
 # Ungated nets of the spine's tree, each with its driver's place and arrival
 proc spine_taps {corner} {
     set taps {}
-    set queue [list [$::block findNet clock_spine]]
+    set queue [list [$::block findNet clock_spine_out]]
     while {[llength $queue] > 0} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
