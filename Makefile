@@ -8,9 +8,10 @@ SIGNOFF_JOBS ?= 8
 
 include $(FLOW_DIR)/flow.mk
 include $(FLOW_DIR)/top.mk
+include $(FLOW_DIR)/flat.mk
 include scripts/checks.mk
 
-.PHONY: all ci ci-function ci-flow ci-equiv ci-early model sim place help
+.PHONY: all ci ci-function ci-flow ci-equiv ci-early model sim place signoff help
 
 all: place
 
@@ -19,8 +20,19 @@ help:
 	@echo "make sim         every bench run in the simulator"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make place       both levels through placement"
+	@echo "make signoff     both levels to GDS and views, the project's checks, and the whole sign-off of each level"
 
 place: slice-place top-place
+
+# Whole sign-off of both levels
+# The slice is signed off first, since the top's check of its levels reads
+# the slice's run.
+signoff: slice-final slice-views top-final
+	@status=0; \
+	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
+	signoff run signoff/wab_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/wab_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
 
 # Bench runs in the simulator
 SIM_FILES = $(BUILD)/sim/files.f
