@@ -638,7 +638,9 @@ DRAM write and media page with the reference model. Its runs are the following.
      - Back-to-back writes to one line and to both sets of one tag row (DR-1), a
        write right behind its line's nomination with DRAM writes delayed (DR-4),
        a read hit followed by a write miss to its set with the response held
-       (DR-5), and a host write meeting the acknowledge of its line.
+       (DR-5), a host write meeting the acknowledge of its line, and every
+       slice's tracker filled to all 48 entries with rewrites of tracked lines
+       and acknowledges out of order.
    * - ``test=model_cases``
      - The counterexamples of the protocol models, each repeated over a range
        of offsets from the sweep position.
@@ -656,3 +658,31 @@ DRAM write and media page with the reference model. Its runs are the following.
        middle of a page.
    * - ``test=registers``
      - Every register, zone allocation and wear bands.
+
+Besides the sign-off command, the project runs checks of its own. Each of them
+fails when an input is missing or cannot be read, and each was seen to fail on a
+damaged input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - What it holds
+   * - four-state reset
+     - In a four-state simulation of the top, RTL and synthesized netlist, no
+       control output is unknown after power-up, after a core reset alone and
+       after a register reset alone.
+   * - scan shift
+     - Patterns longer than every chain are shifted through each of the 8 slice
+       chains and the 9 top chains, with lengths and polarities traced from the
+       netlist.
+   * - floorplan
+     - Utilization, keep-out contents and gap, pin sides and layers, macro
+       orientations and pairs, channel widths and routing layers of both levels.
+   * - utilization and SLVT share
+     - Slice standard-cell utilization of 52% within 0.5 points, and at most 32%
+       SLVT cells at each level.
+   * - flat timing
+     - Setup and hold at SS and FF of the assembly, with each slice's parasitics
+       read by instance, per instance and per slice port group.
