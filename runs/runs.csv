@@ -26,3 +26,4 @@ signoff-01,2026-12-21,slice,signoff,0.068,0.000,0.007,0,0,17323,2829.4,whole sig
 flat-01,2026-12-21,top,flat,0.046,0.000,-0.007,,,,,flat timing of wab_top with the four routed slices as netlists and parasitics at SS and FF; copies 56.5 ps setup and 9.0 ps hold; every slice port group within budget 1 (setup 507 ps or more outside scan); hold at FF -7.4 ps on host_req_data[116] because the top SDC's mean clk arrival takes in the slices' registers flat (21.4 ps earlier); pg_ outputs need a negative hold budget (-65 ps flat)
 signoff-02,2026-12-21,slice,signoff,0.068,0.000,0.007,0,0,17323,2829.4,whole sign-off with the bench of af4772c: mutants 27 of 30 and 20 of 20 pass; only the record check fails
 signoff-03,2026-12-21,top,signoff,0.048,0.000,-0.010,0,0,29680,4933.3,whole sign-off of the routed top: 21 checks pass; equiv/rtl (slice scan_in), structure, crossings, IR 4.38% on VSS, shift hold -10 ps, levels and record fail
+signoff-04,2026-12-21,slice,signoff,0.068,0.000,0.007,0,0,17323,2829.4,whole sign-off with --record at 78aac80: SIGNOFF PASS
