@@ -81,6 +81,7 @@ module wab_reg_port (
   logic        request_core;
 
   state_t      state;
+  logic        ack_core;
   logic        aborted;
   logic [31:0] read_data;
   logic [9:0]  zone_index;
@@ -152,9 +153,11 @@ module wab_reg_port (
   assign ack_hidden = port_state == PORT_RELEASE && reg_req;
   assign reg_ack    = ack_reg & ~ack_hidden & reg_rst_n & reg_rst_sync_n;
 
+  // Feed the acknowledge synchronizer from a flop of its own, ack_core, which is high exactly in state ACK.
+  // Decoding the state bits in front of the first stage could pass a glitch across the crossing.
   wab_sync2 u_ack_sync (
     .clk (reg_clk),
-    .d   (state == ACK),
+    .d   (ack_core),
     .q   (ack_sync)
   );
 
@@ -177,6 +180,7 @@ module wab_reg_port (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= IDLE;
+      ack_core      <= 1'b0;
       aborted       <= 1'b0;
       zone_op_valid <= 1'b0;
       age_threshold <= 3'd4;
@@ -194,6 +198,7 @@ module wab_reg_port (
               state         <= ZONE;
             end else begin
               state         <= ACK;
+              ack_core      <= 1'b1;
             end
             if (reg_write && listed) begin
               case (index)
@@ -215,15 +220,18 @@ module wab_reg_port (
           if (zone_op_done) begin
             zone_op_valid <= 1'b0;
             state         <= (request_core && !aborted) ? ACK : IDLE;
+            ack_core      <= request_core && !aborted;
           end
         end
         ACK: begin
           if (!request_core) begin
-            state <= IDLE;
+            state    <= IDLE;
+            ack_core <= 1'b0;
           end
         end
         default: begin
-          state <= IDLE;
+          state    <= IDLE;
+          ack_core <= 1'b0;
         end
       endcase
     end
