@@ -197,6 +197,51 @@ foreach inst $slices {
     }
 }
 
+# Drop the buffers that placement put on the released nets
+# Timing-driven placement buffers the slice-to-slice scan nets of the
+# netlist. Once the slices' pins are released those buffers have no driver.
+proc driven {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return 1
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc drop_if_empty {net} {
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+
+set dropped 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set in_net [[$inst findITerm A] getNet]
+        if {$in_net ne "NULL" && [driven $in_net]} {
+            continue
+        }
+        set out_net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        drop_if_empty $in_net
+        drop_if_empty $out_net
+        incr dropped
+        set changed 1
+    }
+}
+puts "scan stitch: dropped $dropped buffers without a driver"
+
 # Permutations of a list
 proc permutations {items} {
     if {[llength $items] <= 1} {
