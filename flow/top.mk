@@ -95,12 +95,13 @@ top-route: $(TOP_DIR)/route.done
 top-final: $(TOP_DIR)/final.done
 
 # Shift mode gets a hold repair of its own after the tree, from its own
-# constraints, with a wider hold margin on the crossings from clk to reg_clk.
+# constraints, with wider hold margins between clk and reg_clk.
 TOP_SHIFT_SDC := constraints/wab_top.shift.sdc
 TOP_SHIFT_CROSSING_MARGIN ?= 60
+TOP_SHIFT_REGISTER_MARGIN ?= 30
 
 $(TOP_DIR)/cts.sum: $(TOP_DIR)/place.done always
-	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LIBS_FF) $(DONT_USE_CELLS) $(TOP_CTS_SETTINGS) $(TOP_SHIFT_CROSSING_MARGIN),$(TOP_DIR)/place.odb $(TOP_SDC) \
+	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LIBS_FF) $(DONT_USE_CELLS) $(TOP_CTS_SETTINGS) $(TOP_SHIFT_CROSSING_MARGIN) $(TOP_SHIFT_REGISTER_MARGIN),$(TOP_DIR)/place.odb $(TOP_SDC) \
 	    $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SHIFT_SDC) $(TOP_CORNER_SCRIPTS) \
 	    $(addprefix $(TOP_SCRIPTS)/,common.tcl cts.tcl sram_clock.tcl shift_hold.tcl))
 
@@ -110,6 +111,7 @@ $(TOP_DIR)/cts.done: $(TOP_DIR)/cts.sum
 	@grep -E "^(cts|sram clock):" $(TOP_DIR)/logs/cts.log || true
 	@echo "top: hold in shift mode"
 	@$(top_corner_env) $(TOP_CTS_SETTINGS) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) SHIFT_CROSSING_MARGIN=$(TOP_SHIFT_CROSSING_MARGIN) \
+	    SHIFT_REGISTER_MARGIN=$(TOP_SHIFT_REGISTER_MARGIN) \
 	    $(call run_layout,$(TOP_SCRIPTS)/shift_hold.tcl,$(TOP_DIR)/logs/shift_hold.log)
 	@grep -E "^shift hold:" $(TOP_DIR)/logs/shift_hold.log || true
 	@touch $@

@@ -20,6 +20,12 @@ set_propagated_clock [all_clocks]
 # that the estimate finds level is late on its reg_clk side at sign-off.
 set_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks reg_clk] \
     [expr {10 + $::env(SHIFT_CROSSING_MARGIN)}]
+
+# Widen hold from reg_clk to clk
+# The register port's inputs reach clk registers only in this mode, and
+# missed hold by 10 ps at FF on extracted wires with the plain margin.
+set_clock_uncertainty -hold -from [get_clocks reg_clk] -to [get_clocks clk] \
+    [expr {10 + $::env(SHIFT_REGISTER_MARGIN)}]
 estimate_parasitics -placement
 
 # Repair hold at both corners
