@@ -43,12 +43,14 @@ $(SIM_FILES): designs/wab_top.json
 	@python3 -c 'import json; d = json.load(open("$<")); print("\n".join(d["files"] + ["tb/macros/fakeregfile_128x64.sv", "tb/macros/fakeregfile_64x64.sv", "tb/macros/fakeram_256x64.sv", "tb/macros/fakeram_256x128.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv"] + d["bench"]["files"]))' > $@
 
 sim: $(SIM_FILES)
-	@for run in $(BENCH_RUNS); do \
+	@failed=0; for run in $(BENCH_RUNS); do \
 	    test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
-	    echo "sim: test=$$test seed=$$seed"; \
 	    $(call simulate,$(SIM_FILES),wab_tb,$$seed) +test=$$test +seed=$$seed +period_ns=1.176 > $(BUILD)/sim/$$test-$$seed.log 2>&1; \
-	    tail -1 $(BUILD)/sim/$$test-$$seed.log; \
-	done
+	    result=$$(grep -E "^BENCH (PASS|FAIL)" $(BUILD)/sim/$$test-$$seed.log | tail -1); \
+	    echo "sim: test=$$test seed=$$seed: $${result:-no verdict}"; \
+	    [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	echo "sim: $$failed runs failed"; [ $$failed -eq 0 ]
 
 # Protocol models
 model:
