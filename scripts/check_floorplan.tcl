@@ -54,6 +54,38 @@ proc layer_number {name} {
     return $number
 }
 
+# Boxes of a placed via, each with its layer
+# The placed box is the via's outline, so its origin is found from the via's
+# own bounding box.
+proc via_boxes {via placed} {
+    set outline [$via getBBox]
+    set dx [expr {[$placed xMin] - [$outline xMin]}]
+    set dy [expr {[$placed yMin] - [$outline yMin]}]
+    lmap via_box [$via getBoxes] {
+        list [[$via_box getTechLayer] getName] [list [expr {[$via_box xMin] + $dx}] [expr {[$via_box yMin] + $dy}] \
+            [expr {[$via_box xMax] + $dx}] [expr {[$via_box yMax] + $dy}]]
+    }
+}
+
+# Wire and via boxes of a routed net, each with its layer
+proc wire_boxes {wire} {
+    set boxes {}
+    $::path_iterator begin $wire
+    while {[$::path_iterator getNextPath $::path]} {
+        while {[$::path_iterator getNextShape $::path_shape]} {
+            set shape [$::path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                lappend boxes {*}[via_boxes $via $shape]
+            } else {
+                lappend boxes [list [[$shape getTechLayer] getName] [box_of $shape]]
+            }
+        }
+    }
+    return $boxes
+}
+
 # Instances that are not half of a pair. Facing pairs have MY on the left and
 # R0 on the right, pin sides toward each other across a channel; back-to-back
 # pairs have R0 on the left and MY on the right, backs together.
@@ -141,30 +173,13 @@ set wire_count 0
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
-set signal_shapes {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     incr wire_count
-    $path_iterator begin $wire
-    while {[$path_iterator getNextPath $path]} {
-        while {[$path_iterator getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                set boxes {}
-                foreach via_box [$shape getViaBoxes] {
-                    lappend boxes [list [[$via_box getTechLayer] getName] [box_of $via_box]]
-                }
-            } else {
-                set boxes [list [list [[$shape getTechLayer] getName] [box_of $shape]]]
-            }
-            foreach item $boxes {
-                lassign $item layer box
-                if {[layer_number $layer] > $top_layer} { incr high_wires }
-                lappend signal_shapes [list [$net getName] $layer $box]
-            }
-        }
+    foreach item [wire_boxes $wire] {
+        if {[layer_number [lindex $item 0]] > $top_layer} { incr high_wires }
     }
 }
 report signal_layers [expr {$high_wires == 0}] \
@@ -442,16 +457,9 @@ if {$level eq "top"} {
             foreach swire [$net getSWires] {
                 foreach wire_box [$swire getWires] {
                     if {[$wire_box isVia]} {
-                        set parts {}
                         set via [$wire_box getBlockVia]
                         if {$via eq "NULL"} { set via [$wire_box getTechVia] }
-                        foreach via_box [$via getBoxes] {
-                            set dx [expr {([$wire_box xMin] + [$wire_box xMax]) / 2}]
-                            set dy [expr {([$wire_box yMin] + [$wire_box yMax]) / 2}]
-                            lappend parts [list [[$via_box getTechLayer] getName] \
-                                [list [expr {[$via_box xMin] + $dx}] [expr {[$via_box yMin] + $dy}] \
-                                [expr {[$via_box xMax] + $dx}] [expr {[$via_box yMax] + $dy}]]]
-                        }
+                        set parts [via_boxes $via $wire_box]
                     } else {
                         set parts [list [list [[$wire_box getTechLayer] getName] [box_of $wire_box]]]
                     }
@@ -464,10 +472,15 @@ if {$level eq "top"} {
                 }
             }
         }
-        foreach item $signal_shapes {
-            lassign $item name layer box
-            if {[regexp {^(M|V)[1-5]$} $layer] && [overlaps $box $keepout]} {
-                lappend inside_shapes "$name/$layer"
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire eq "NULL"} continue
+            foreach item [wire_boxes $wire] {
+                lassign $item layer box
+                if {[regexp {^(M|V)[1-5]$} $layer] && [overlaps $box $keepout]} {
+                    lappend inside_shapes "[$net getName]/$layer"
+                }
             }
         }
         foreach bterm [$block getBTerms] {
