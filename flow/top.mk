@@ -98,7 +98,7 @@ top-final: $(TOP_DIR)/final.done
 # constraints, with wider hold margins between clk and reg_clk.
 TOP_SHIFT_SDC := constraints/wab_top.shift.sdc
 TOP_SHIFT_CROSSING_MARGIN ?= 60
-TOP_SHIFT_REGISTER_MARGIN ?= 30
+TOP_SHIFT_REGISTER_MARGIN ?= 20
 
 $(TOP_DIR)/cts.sum: $(TOP_DIR)/place.done always
 	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LIBS_FF) $(DONT_USE_CELLS) $(TOP_CTS_SETTINGS) $(TOP_SHIFT_CROSSING_MARGIN) $(TOP_SHIFT_REGISTER_MARGIN),$(TOP_DIR)/place.odb $(TOP_SDC) \

@@ -22,8 +22,10 @@ set_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks reg_clk] \
     [expr {10 + $::env(SHIFT_CROSSING_MARGIN)}]
 
 # Widen hold from reg_clk to clk
-# The register port's inputs reach clk registers only in this mode, and
-# missed hold by 10 ps at FF on extracted wires with the plain margin.
+# The register port's inputs reach clk registers only in this mode, and the
+# clk tree reads about 12 ps later at FF after routing than the estimate here.
+# The same paths carry the register reads in func, within a 1 ns budget, so
+# the margin stays small.
 set_clock_uncertainty -hold -from [get_clocks reg_clk] -to [get_clocks clk] \
     [expr {10 + $::env(SHIFT_REGISTER_MARGIN)}]
 estimate_parasitics -placement
@@ -33,7 +35,24 @@ foreach corner {ss ff} {
     puts [format "shift hold: %s before repair, worst hold %.1f ps, hold tns %.1f ps" $corner \
         [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
 }
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# Keep the new hold buffers through the func repairs of later stages
+# Func has no hold check on the register port's crossings, and its setup
+# repair after global routing took these buffers out again in top-11.
+set held 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr held
+    }
+}
+puts "shift hold: $held new buffers kept from later repair"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
