@@ -504,8 +504,11 @@ Clock tree
 
 The ``clk`` tree starts at its north pin, runs down the spine to the die's center,
 and branches symmetrically to the four slice clock pins. A separate branch feeds
-the top's registers and macros. It is balanced to the slices' internal insertion
-delay from their timing views, and flat timing confirms the balance.
+the top's registers and macros. It is balanced to the mean clock arrival at the
+slices' registers, which the slice flow writes beside its timing views for each
+corner, since the timing views give only the latest register's arrival. In flat
+timing each slice copy's mean register arrival must lie within 30 ps of the mean
+arrival at the top's registers, at SS and at FF.
 
 The macro clock pins are disconnected before clock tree synthesis and attached
 afterwards to a tap about 50 ps ahead of the registers around each macro (DR-10).
@@ -686,3 +689,13 @@ damaged input.
    * - flat timing
      - Setup and hold at SS and FF of the assembly, with each slice's parasitics
        read by instance, per instance and per slice port group.
+   * - clock across levels
+     - Arrival of ``clk`` at every register and macro of the top and of the four
+       slice copies, timed flat one corner a session. Each copy's mean register
+       arrival lies within 30 ps of the top's at SS and FF. The global register
+       skew is reported as a figure.
+   * - static drop of the top
+     - The top's grid solved as the sign-off's IR check solves it, from the
+       top's M9 pins at the sign-off's workload power, but with each slice's
+       current drawn evenly along its M6 supply pins at the pitch of its M5
+       straps, where it enters them. Each net drops at most 1.5%.

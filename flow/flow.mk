@@ -202,6 +202,23 @@ $(SLICE_DIR)/views.done: $(SLICE_DIR)/views.sum
 	@grep -hE "^views:" $(SLICE_DIR)/logs/views_*.log
 	@touch $@
 
+# Mean clock insertion of the slice's registers, one file a corner, to which
+# the top balances its own registers
+$(SLICE_DIR)/insertion.sum: $(SLICE_DIR)/views.done always
+	$(call update_sum,$@,$(CELL_LIBS_SS) $(CELL_LIBS_FF),$(SLICE_FINAL)/$(SLICE).odb \
+	    $(foreach corner,ss ff,$(SLICE_FINAL)/$(SLICE)_$(corner).spef) $(SLICE_VIEWS)/$(SLICE).views.sdc \
+	    $(addprefix $(SLICE_SCRIPTS)/,insertion.tcl clock_arrivals.tcl))
+
+$(SLICE_DIR)/insertion.done: $(SLICE_DIR)/insertion.sum
+	@for corner in ss ff; do \
+	    case $$corner in ss) libs="$(CELL_LIBS_SS)";; ff) libs="$(CELL_LIBS_FF)";; esac; \
+	    $(slice_env) VIEWS_DIR=$(SLICE_VIEWS) VIEW_CORNER=$$corner \
+	    VIEW_SDC=$(SLICE_VIEWS)/$(SLICE).views.sdc LIB_FILES="$$libs $(SLICE_MACRO_LIBS)" \
+	    $(call run_layout,$(SLICE_SCRIPTS)/insertion.tcl,$(SLICE_DIR)/logs/insertion_$$corner.log) || exit 1; \
+	done
+	@grep -hE "^insertion:" $(SLICE_DIR)/logs/insertion_*.log
+	@touch $@
+
 # Top
 # The slices enter the top's synthesis as hardened blocks, by their timing
 # model at SS, so their RTL stays out of the file list.

@@ -67,7 +67,8 @@ check-floorplan-slice: $(SLICE_DIR)/place.done
 # Both corners for the clock tree, routing and the final views
 TOP_SLICE_LIB_FF ?= $(SLICE_VIEWS)/$(SLICE)_ff.lib
 TOP_LIBS_FF = $(CELL_LIBS_FF) $(foreach macro,$(TOP_MACROS),$(KIT_LIB)/$(macro).lib) $(TOP_SLICE_LIB_FF)
-top_corner_env = $(top_env) LIB_FILES_FF="$(TOP_LIBS_FF)"
+top_corner_env = $(top_env) LIB_FILES_FF="$(TOP_LIBS_FF)" SLICE_INSERTION_DIR=$(SLICE_VIEWS)
+TOP_SLICE_INSERTION = $(foreach corner,ss ff,$(SLICE_VIEWS)/$(SLICE)_insertion_$(corner).txt)
 
 # Clock tree and repair
 # The trunk runs from the clk pin to the die centre, where four like branches
@@ -100,9 +101,9 @@ TOP_SHIFT_SDC := constraints/wab_top.shift.sdc
 TOP_SHIFT_CROSSING_MARGIN ?= 60
 TOP_SHIFT_REGISTER_MARGIN ?= 20
 
-$(TOP_DIR)/cts.sum: $(TOP_DIR)/place.done always
+$(TOP_DIR)/cts.sum: $(TOP_DIR)/place.done $(SLICE_DIR)/insertion.done always
 	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LIBS_FF) $(DONT_USE_CELLS) $(TOP_CTS_SETTINGS) $(TOP_SHIFT_CROSSING_MARGIN) $(TOP_SHIFT_REGISTER_MARGIN),$(TOP_DIR)/place.odb $(TOP_SDC) \
-	    $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SHIFT_SDC) $(TOP_CORNER_SCRIPTS) \
+	    $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SLICE_INSERTION) $(TOP_SHIFT_SDC) $(TOP_CORNER_SCRIPTS) \
 	    $(addprefix $(TOP_SCRIPTS)/,common.tcl cts.tcl sram_clock.tcl shift_hold.tcl))
 
 $(TOP_DIR)/cts.done: $(TOP_DIR)/cts.sum
@@ -144,7 +145,7 @@ TOP_GDS_CELLS = $(TOP_KIT_GDS) $(wildcard $(SLICE_GDS))
 TOP_GDS_EMPTY = $(if $(wildcard $(SLICE_GDS)),fake.*,fake.*|$(SLICE))
 
 $(TOP_DIR)/final.sum: $(TOP_DIR)/route.done always
-	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LIBS_FF) $(TOP_KIT_GDS) $(TOP_GDS_EMPTY),$(TOP_DIR)/route.odb $(TOP_SDC) \
+	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LIBS_FF) $(TOP_KIT_GDS) $(TOP_GDS_EMPTY),$(TOP_DIR)/route.odb $(TOP_SDC) $(TOP_SLICE_INSERTION) \
 	    $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(wildcard $(SLICE_GDS)) $(TOP_CORNER_SCRIPTS) \
 	    $(addprefix $(TOP_SCRIPTS)/,final.tcl gds.py picture.tcl))
 

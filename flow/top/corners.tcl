@@ -54,13 +54,12 @@ proc clock_arrival {pin corner {clock clk}} {
 # This is the latest register's, for a sharp edge at the pin. The earliest in
 # the model belongs to the slice's own SRAMs, which are clocked early.
 proc slice_insertion {corner} {
-    set variable [expr {$corner eq "ss" ? "LIB_FILES" : "LIB_FILES_FF"}]
-    set path [lsearch -inline -glob $::env($variable) *wab_slice*]
+    set path [file join $::env(SLICE_INSERTION_DIR) wab_slice_insertion_$corner.txt]
     set file [open $path]
-    set text [read $file]
+    set text [string trim [read $file]]
     close $file
-    if {![regexp {pin\("clk"\)(.*?)max_clock_tree_path(.*?)values\("([-0-9.]+)[,"]} $text -> - - value]} {
-        error "no clock tree path for clk in $path"
+    if {![string is double -strict $text]} {
+        error "no mean register insertion in $path"
     }
-    return $value
+    return $text
 }

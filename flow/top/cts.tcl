@@ -104,7 +104,7 @@ puts "cts: trunk of [llength $trunk_cells] buffers, [dict size $slice_branches] 
 read_constraints 1
 estimate_parasitics -placement
 
-# Balance the spine to the slices' own insertion delay
+# Balance the spine to the mean insertion of the slices' registers
 # The gap is the mean of the two corners, since setup binds at SS and hold at
 # FF. Delay buffers go ahead of the spine branch when its registers are early,
 # and ahead of all four slice branches alike when the slices are.
