@@ -71,8 +71,10 @@ check-slvt:
 	if [ $$status -eq 0 ]; then echo "check-slvt: PASS"; else echo "check-slvt: FAIL"; fi; exit $$status
 
 # Utilization of the slice
-# The halo is the one that the slice floorplan puts around every macro.
-UTIL_LAYOUT ?= $(SLICE_DIR)/$(CHECK_STAGE).def
+# The halo is the one that the slice floorplan puts around every macro. The
+# figure is defined after placement and its repair, ahead of the clock tree
+# and the hold buffers of later stages.
+UTIL_LAYOUT ?= $(SLICE_DIR)/place.def
 UTIL_HALO ?= 1.0
 UTIL_LEFS = $(TECH_LEF) $(foreach flavor,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(SLICE_LEFS)
 
