@@ -408,7 +408,9 @@ before the reset (DR-7).
 
 Each domain can be reset alone, with the outcome given in the interface
 description, section Resets. Register accesses cross between the domains by a
-request and acknowledge pair through two-stage synchronizers. A core reset holds
+request and acknowledge pair through two-stage synchronizers, each fed straight
+from a flop of the sending domain. The address, data and read data that they
+qualify stay unchanged from the request until the acknowledge falls. A core reset holds
 the core side, and the request, still high, is served after the reset ends. A
 register-domain reset clears the register side, which then passes no new request
 until it sees the core's acknowledge low, so an access that the core is still

@@ -27,3 +27,8 @@ flat-01,2026-12-21,top,flat,0.046,0.000,-0.007,,,,,flat timing of wab_top with t
 signoff-02,2026-12-21,slice,signoff,0.068,0.000,0.007,0,0,17323,2829.4,whole sign-off with the bench of af4772c: mutants 27 of 30 and 20 of 20 pass; only the record check fails
 signoff-03,2026-12-21,top,signoff,0.048,0.000,-0.010,0,0,29680,4933.3,whole sign-off of the routed top: 21 checks pass; equiv/rtl (slice scan_in), structure, crossings, IR 4.38% on VSS, shift hold -10 ps, levels and record fail
 signoff-04,2026-12-21,slice,signoff,0.068,0.000,0.007,0,0,17323,2829.4,whole sign-off with --record at 78aac80: SIGNOFF PASS
+top-10,2026-12-21,top,final,0.060,0.000,0.009,0,0,30185,4982.1,acknowledge synchronizer fed by its own flop; stitch drops 19 undriven placement buffers; structure crossings equiv and rtl pass; hold in shift mode -31.6 ps at FF on 75 endpoints at sign-off
+top-11,2026-12-21,top,final,0.046,0.000,0.008,0,0,30633,5022.5,shift hold margin 80 ps from reg_clk to clk: still -30.4 ps at FF; the route stage's func setup repair removes the shift hold buffers (7 on reg_wdata[12] after the tree and none after routing)
+top-12,2026-12-21,top,final,-0.008,-0.008,0.006,0,0,27255,4780.0,shift hold buffers kept dont_touch at 40 ps margin; spine balanced to the slices' mean register arrival (286.6 ps SS and 149.4 ps FF); register read path reg_addr[11] to u_reg_port.read_data[31] misses setup by 7.5 ps; flat clock balance passes
+top-13,2026-12-21,top,final,0.047,0.000,0.007,0,0,27018,4756.2,shift hold margin 20 ps; 4833 hold buffers; sign-off slack passes in func and shift at SS TT and FF; flat clock balance passes
+flat-02,2026-12-21,top,flat,0.047,0.000,-0.005,,,,,flat timing and clock arrival of top-13 with the slice of signoff-04; every slice port group within budget 1; copies 3.8 to 7.7 ps (SS) and 15.6 to 18.3 ps (FF) early against the top's mean register arrival; design hold -4.5 ps at FF on scan_in[4] from the flat mean arrival
