@@ -5,6 +5,9 @@
 
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_STAGE ?= place
+
+# A stage's database and layout; the final ones lie in a folder of their own
+check_layout = $(if $(filter final,$(CHECK_STAGE)),$(1)/final/$(2).$(3),$(1)/$(CHECK_STAGE).$(3))
 CHECK_TIMEOUT ?= 600
 CHECK_SEED ?= 1
 
@@ -62,7 +65,7 @@ check-xprop: $(FLAVOR_MODELS)
 	exit $$status
 
 # SLVT share of each level
-SLVT_LAYOUTS ?= slice=$(SLICE_DIR)/$(CHECK_STAGE).def top=$(TOP_DIR)/$(CHECK_STAGE).def
+SLVT_LAYOUTS ?= slice=$(call check_layout,$(SLICE_DIR),$(SLICE),def) top=$(call check_layout,$(TOP_DIR),$(TOP),def)
 
 check-slvt:
 	@mkdir -p $(CHECKS_DIR)
@@ -109,7 +112,7 @@ layout_netlist = test -f $(1) || { echo "$@: FAIL, $(1) is missing"; exit 1; }; 
     grep "^netlist:" $(3)
 
 SCAN_SLICE_DIR = $(CHECKS_DIR)/scan_slice
-SCAN_SLICE_DB ?= $(SLICE_DIR)/$(CHECK_STAGE).odb
+SCAN_SLICE_DB ?= $(call check_layout,$(SLICE_DIR),$(SLICE),odb)
 SCAN_SLICE_NETLIST ?=
 scan_slice_netlist = $(or $(SCAN_SLICE_NETLIST),$(SCAN_SLICE_DIR)/$(SLICE).v)
 
@@ -122,7 +125,7 @@ check-scan-slice: $(FLAVOR_MODELS)
 # The top's chains run through the slices, so the slice netlist comes along.
 # Chains 0 to 7 shift on clk and chain 8 on reg_clk, both from the shift clock.
 SCAN_TOP_DIR = $(CHECKS_DIR)/scan_top
-SCAN_TOP_DB ?= $(TOP_DIR)/$(CHECK_STAGE).odb
+SCAN_TOP_DB ?= $(call check_layout,$(TOP_DIR),$(TOP),odb)
 SCAN_TOP_NETLIST ?=
 scan_top_netlist = $(or $(SCAN_TOP_NETLIST),$(SCAN_TOP_DIR)/$(TOP).v)
 
