@@ -72,3 +72,12 @@ Clock arrival
 Each copy lies within the 30 ps bound of the specification at both corners,
 so flat-clock passes. On top-09, balanced to the timing view's latest slice
 register, the same check failed with every copy 31 to 36 ps early.
+
+Bad inputs
+----------
+
+The clock check was seen to fail on the top of top-09 (every copy 31 to 36 ps
+early), on a missing slice netlist, on a slice SPEF with one clock net taken
+out, on a table with a figure changed to ``nan`` and a row deleted, and with
+u_slice_se's clock cells derated by 1.3 (47.8 ps late at SS). With all four
+copies derated by 1.1 it passes.

@@ -32,3 +32,7 @@ top-11,2026-12-21,top,final,0.046,0.000,0.008,0,0,30633,5022.5,shift hold margin
 top-12,2026-12-21,top,final,-0.008,-0.008,0.006,0,0,27255,4780.0,shift hold buffers kept dont_touch at 40 ps margin; spine balanced to the slices' mean register arrival (286.6 ps SS and 149.4 ps FF); register read path reg_addr[11] to u_reg_port.read_data[31] misses setup by 7.5 ps; flat clock balance passes
 top-13,2026-12-21,top,final,0.047,0.000,0.007,0,0,27018,4756.2,shift hold margin 20 ps; 4833 hold buffers; sign-off slack passes in func and shift at SS TT and FF; flat clock balance passes
 flat-02,2026-12-21,top,flat,0.047,0.000,-0.005,,,,,flat timing and clock arrival of top-13 with the slice of signoff-04; every slice port group within budget 1; copies 3.8 to 7.7 ps (SS) and 15.6 to 18.3 ps (FF) early against the top's mean register arrival; design hold -4.5 ps at FF on scan_in[4] from the flat mean arrival
+signoff-05,2026-12-21,top,signoff,0.057,0.000,0.006,0,0,27018,4756.2,whole sign-off with --record of top-13 at 564bbba: 27 checks pass; ir open as a tool row (4.38% on VSS from the point load of each slice pin; own check 1.237%); levels failed since the slice's run predates the register port change
+signoff-06,2026-12-21,slice,signoff,0.068,0.000,0.007,0,0,17323,2829.4,whole sign-off with --record of the unchanged slice at 564bbba: SIGNOFF PASS with the figures of signoff-04
+ir-01,2026-12-21,top,ir,,,,,,,,own static drop check of top-13 with each slice's current spread along its M6 pins at the M5 pitch and the power of signoff-05: VDD 1.074% and VSS 1.237% at a stage register file; unspread on the top-09 layout it gives the command's 1.45% and 4.38%; fails with a slice's M7 straps removed or VSS fed from one strap
+check-02,2026-12-21,both,check,,,,,,,,floorplan check on routed DEFs: top of top-09 passes 24 of 24 (2 min 15 s); routed slice passes 9 of 10 and fails utilization at 56.3% with the tree and route-stage hold buffers; routed top copies with u_slice_ne moved 8 um north, an M3 wire in the keep-out, or a via in the keep-out and on M8 fail
