@@ -643,9 +643,11 @@ DRAM write and media page with the reference model. Its runs are the following.
      - Back-to-back writes to one line and to both sets of one tag row (DR-1), a
        write right behind its line's nomination with DRAM writes delayed (DR-4),
        a read hit followed by a write miss to its set with the response held
-       (DR-5), a host write meeting the acknowledge of its line, and every
+       (DR-5), a host write meeting the acknowledge of its line, every
        slice's tracker filled to all 48 entries with rewrites of tracked lines
-       and acknowledges out of order.
+       and acknowledges out of order, and a host write exactly one lookup slot
+       behind the nomination of its line, once in every slice and for every
+       tracker entry and way of slice 0.
    * - ``test=model_cases``
      - The counterexamples of the protocol models, each repeated over a range
        of offsets from the sweep position.

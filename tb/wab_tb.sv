@@ -234,6 +234,36 @@ module wab_tb;
     if (rst_n && dram_rd_valid === 1'b1 && dram_rd_ready === 1'b1)
       slice_reads[dram_rd_addr[12:11]]++;
 
+  // L0 slots of each slice taken by host lookups and acknowledge clears, counted
+  // at the top's ports. Every remaining slot is a sweep visit.
+  longint      slice_slots [4];
+  bit          host_second_beat;
+
+  initial begin
+    foreach (slice_slots[i])
+      slice_slots[i] = 0;
+    host_second_beat = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      host_second_beat = 0;
+    end else if (host_req_valid === 1'b1 && host_req_ready === 1'b1) begin
+      if (host_second_beat) begin
+        host_second_beat = 0;
+      end else begin
+        slice_slots[host_req_cmd[9:8]]++;
+        host_second_beat = host_req_cmd[63];
+      end
+    end
+    if (rst_n && media_ack_valid === 1'b1)
+      for (int p = env.page_log.size() - 1; p >= 0; p--)
+        if (env.page_log[p].number == media_ack_page) begin
+          slice_slots[media_ack_page[7:6]] += env.page_log[p].count;
+          break;
+        end
+  end
+
   initial begin
     rst_n = 1'b0;
     scan_en = 1'b0;
@@ -1398,6 +1428,380 @@ module wab_tb;
     drain("tracker fill");
   endtask
 
+  // Sweep phase of each slice: at host cycle h a visit takes set h - slots + phase
+  longint     sweep_phase [4];
+  wab_request timed_writes [$];
+
+  // Host cycle of the next visit to a set, from a cycle on, with no lookup beyond those counted
+  function automatic longint next_visit(int slice, bit [7:0] set, longint from, longint slots);
+    longint position;
+    position = from - slots + sweep_phase[slice];
+    return from + longint'((int'(set) - int'(position % 256) + 256) % 256);
+  endfunction
+
+  function automatic bit [7:0] set_at(int slice, longint at, longint slots);
+    return 8'((at - slots + sweep_phase[slice]) % 256);
+  endfunction
+
+  // Destage read of the line within a window, as the DRAM read port saw it
+  function automatic bit read_between(bit [29:0] line, longint first, longint last);
+    int slot;
+    if (!model.line_slot.exists(line))
+      return 0;
+    slot = model.line_slot[line];
+    return model.slot_inflight[slot] && model.slot_read_cycle[slot] >= first && model.slot_read_cycle[slot] <= last;
+  endfunction
+
+  function automatic wab_request timed_write(bit [29:0] line, bit [1:0] sector, longint at);
+    wab_request write;
+    write = write_request(line, sector);
+    write.not_before = at;
+    timed_writes.push_back(write);
+    return write;
+  endfunction
+
+  // Hand the planned writes to the host in time order; a write takes two cycles
+  function automatic void push_timed_writes();
+    timed_writes.sort(write) with (write.not_before);
+    foreach (timed_writes[i]) begin
+      if (i > 0 && timed_writes[i].not_before < timed_writes[i - 1].not_before + 2)
+        bench_error($sformatf("planned writes at %0d and %0d overlap on the host port",
+                              timed_writes[i - 1].not_before, timed_writes[i].not_before));
+      env.push(timed_writes[i]);
+    end
+    timed_writes.delete();
+  endfunction
+
+  task automatic wait_clean(int limit, string what);
+    bit [31:0] value;
+    longint start;
+    start = longint'(cycle);
+    value = 1;
+    while (value != 0 && longint'(cycle) < start + limit) begin
+      wait_cycles(200);
+      reg_read_unchecked(REG_DIRTY_LINES, value);
+    end
+    if (value != 0)
+      bench_error($sformatf("%s: DIRTY_LINES still %0d", what, value));
+    wait_cycles(100);
+  endtask
+
+  // Find the host cycle of a visit to within one slot in every slice: a write
+  // that lands on the visit or ahead of it resets the line's age and stops the
+  // nomination, the first one behind it does not.
+  task automatic sweep_calibrate(output bit found, output bit [29:0] line [4]);
+    bit [29:0] probe [4];
+    bit [7:0]  set [4];
+    longint    visit [4];
+    int        offset [4];
+    bit        before_seen [4];
+    bit        done [4];
+    wab_request write [4];
+    longint    start;
+    longint    last_visit;
+    bit        all_done;
+
+    // Rough phase from the destage read of a probe line, taken as 10 cycles after its visit
+    for (int slice = 0; slice < 4; slice++) begin
+      probe[slice] = make_line(20'(rng.next()), 8'(100 + 40 * slice), slice[1:0]);
+      push_write(probe[slice], 2'd0);
+    end
+    wait_idle(2000, "sweep calibration probes");
+    start = longint'(cycle);
+    all_done = 0;
+    while (!all_done && longint'(cycle) < start + 1200) begin
+      @(posedge clk);
+      all_done = 1;
+      foreach (probe[slice])
+        if (!read_between(probe[slice], start - 2000, start + 2000))
+          all_done = 0;
+    end
+    if (!all_done) begin
+      bench_error("sweep calibration: a probe line was never destaged");
+      found = 0;
+      return;
+    end
+    foreach (probe[slice]) begin
+      longint read_cycle;
+      read_cycle = model.slot_read_cycle[model.line_slot[probe[slice]]];
+      sweep_phase[slice] = (longint'(100 + 40 * slice) - (read_cycle - 10 - slice_slots[slice])) % 256;
+      if (sweep_phase[slice] < 0)
+        sweep_phase[slice] += 256;
+    end
+
+    // A line in a set of each slice, the visits 8 cycles apart
+    start = longint'(cycle) + 40;
+    for (int slice = 0; slice < 4; slice++) begin
+      set[slice] = set_at(slice, start + 8 * slice + 40, slice_slots[slice]);
+      line[slice] = make_line(20'(rng.next()), set[slice], slice[1:0]);
+      visit[slice] = next_visit(slice, set[slice], start, slice_slots[slice]);
+      void'(timed_write(line[slice], 2'd0, visit[slice] + 40));
+      offset[slice] = -4;
+      before_seen[slice] = 0;
+      done[slice] = 0;
+    end
+    push_timed_writes();
+    wait_idle(600, "sweep calibration lines");
+
+    // Step each write later one slot a pass until its line is nominated ahead of it
+    found = 1;
+    for (int pass = 0; pass < 9; pass++) begin
+      all_done = 1;
+      last_visit = 0;
+      for (int slice = 0; slice < 4; slice++)
+        if (!done[slice]) begin
+          all_done = 0;
+          visit[slice] = next_visit(slice, set[slice], longint'(cycle) + (pass == 0 ? 300 : 20), slice_slots[slice]);
+          write[slice] = timed_write(line[slice], 2'd0, visit[slice] + 1 + offset[slice]);
+          if (visit[slice] > last_visit)
+            last_visit = visit[slice];
+        end
+      if (all_done)
+        break;
+      push_timed_writes();
+      while (longint'(cycle) < last_visit + 120)
+        @(posedge clk);
+      for (int slice = 0; slice < 4; slice++)
+        if (!done[slice]) begin
+          if (write[slice].accept_cycle != write[slice].not_before) begin
+            bench_error($sformatf("sweep calibration: write taken at %0d, planned for %0d",
+                                  write[slice].accept_cycle, write[slice].not_before));
+            done[slice] = 1;
+            found = 0;
+          end else if (!read_between(line[slice], visit[slice] - 40, visit[slice] + 120)) begin
+            before_seen[slice] = 1;
+            offset[slice]++;
+          end else if (before_seen[slice]) begin
+            sweep_phase[slice] = (sweep_phase[slice] - offset[slice] + 256) % 256;
+            bench_note($sformatf("hazards: slice %0d sweep phase %0d, write at offset %0d is the first behind the visit",
+                                 slice, sweep_phase[slice], offset[slice]));
+            done[slice] = 1;
+          end else begin
+            bench_error($sformatf("sweep calibration: slice %0d nominated its line ahead of the earliest write", slice));
+            done[slice] = 1;
+            found = 0;
+          end
+        end
+    end
+    foreach (done[slice])
+      if (!done[slice]) begin
+        bench_error($sformatf("sweep calibration: no write landed right behind a visit in slice %0d", slice));
+        found = 0;
+      end
+  endtask
+
+  // DR-4 for every tracker entry and way: a host write in L0 right behind the
+  // visit that nominates its line. Each round fills the tracker, and the line of
+  // entry e lies in way (e + round + e / 16) % 8 of the slice's set e % 16. A
+  // destage read takes 16 cycles of the DRAM read port, which the slices share,
+  // so the rounds run in slice 0 alone, and the calibration's last write in each
+  // slice is its one case. In more slices, slice k works 4k cycles behind slice 0.
+  localparam int NOMINATION_SLICES = 1;
+  localparam int NOMINATION_SETS = 16;
+  localparam int NOMINATION_GROUPS = TRACKER_ENTRIES / NOMINATION_SETS;
+
+  bit [7:0]   nomination_sets [NOMINATION_SLICES][NOMINATION_SETS];
+  bit [29:0]  nomination_target [NOMINATION_SLICES][TRACKER_ENTRIES];
+  wab_request nomination_behind [NOMINATION_SLICES][TRACKER_ENTRIES];
+
+  // Group g is written behind its visits in pass write_pass[g], aged in the next
+  // and nominated in the pass after that
+  task automatic nomination_passes(int first_pass, int last_pass, int write_pass [NOMINATION_GROUPS], bit [1:0] sector);
+    longint cursor [NOMINATION_SLICES];
+    longint slots [NOMINATION_SLICES];
+    foreach (cursor[slice]) begin
+      cursor[slice] = longint'(cycle) + 40;
+      slots[slice] = slice_slots[slice];
+    end
+    for (int pass = first_pass; pass <= last_pass; pass++)
+      for (int j = 0; j < NOMINATION_SETS; j++)
+        for (int slice = 0; slice < NOMINATION_SLICES; slice++) begin
+          longint visit;
+          visit = next_visit(slice, nomination_sets[slice][j], cursor[slice], slots[slice]);
+          cursor[slice] = visit + 1;
+          for (int g = 0; g < NOMINATION_GROUPS; g++)
+            if (pass == write_pass[g] + 2) begin
+              nomination_behind[slice][NOMINATION_SETS * g + j] =
+                timed_write(nomination_target[slice][NOMINATION_SETS * g + j], sector, visit + 1);
+              slots[slice]++;
+              cursor[slice] = visit + 2;
+            end
+          for (int g = 0; g < NOMINATION_GROUPS; g++)
+            if (pass == write_pass[g]) begin
+              void'(timed_write(nomination_target[slice][NOMINATION_SETS * g + j], sector, cursor[slice] + 1));
+              slots[slice]++;
+              cursor[slice] += 2;
+            end
+        end
+    push_timed_writes();
+    wait_idle(6000, "nomination entries writes");
+  endtask
+
+  // Wait until every slice in use has held pages of this round
+  task automatic wait_held_pages(int count, int limit);
+    longint start;
+    bit enough;
+    start = longint'(cycle);
+    enough = 0;
+    while (!enough && longint'(cycle) < start + limit) begin
+      int held [4];
+      @(posedge clk);
+      foreach (held[slice])
+        held[slice] = slice < NOMINATION_SLICES ? 0 : count;
+      foreach (env.ack_held[i])
+        held[env.ack_held[i].number[7:6]]++;
+      enough = 1;
+      foreach (held[slice])
+        if (held[slice] < count)
+          enough = 0;
+    end
+    if (!enough)
+      bench_error($sformatf("nomination entries: fewer than %0d pages sent in some slice", count));
+  endtask
+
+  task automatic hazard_nomination_entries();
+    bit [29:0]  grid [NOMINATION_SLICES][NOMINATION_SETS][8];
+    bit [29:0]  calibration_line [4];
+    int         write_pass [NOMINATION_GROUPS];
+    int         first_page;
+    int         round_page;
+    bit [31:0]  value;
+    bit         found;
+    bit [1:0]   sector;
+    int         errors_before;
+
+    bench_note("hazards: writes right behind the nomination of their line, every tracker entry and way");
+    env.defaults();
+    set_threshold(1);
+    fork
+      firmware_loop();
+    join_none
+
+    env.ack_manual = 1;
+    first_page = env.page_log.size();
+    sweep_calibrate(found, calibration_line);
+    env.ack_manual = 0;
+    env.release_all_acks(longint'(cycle) + 2);
+    if (!found) begin
+      stop_firmware();
+      return;
+    end
+    wait_clean(6000, "sweep calibration");
+
+    // The last calibration write in each slice came right behind the nomination
+    foreach (calibration_line[slice]) begin
+      int sent;
+      sent = 0;
+      for (int p = first_page; p < env.page_log.size(); p++)
+        for (int i = 0; i < env.page_log[p].count; i++)
+          if (env.page_log[p].line[i] == calibration_line[slice] && env.page_log[p].mask[i][0])
+            sent++;
+      if (sent < 2)
+        bench_error($sformatf("nomination entries: %s, written right behind its nomination, was not destaged again",
+                              model.line_text(calibration_line[slice])));
+    end
+
+    // Sets 16 apart, each slice's visits 4 cycles after the previous slice's
+    for (int slice = 0; slice < NOMINATION_SLICES; slice++)
+      for (int j = 0; j < NOMINATION_SETS; j++)
+        nomination_sets[slice][j] = set_at(slice, longint'(cycle) + 16 * j + 4 * slice, slice_slots[slice]);
+
+    // Eight clean lines in every set, which take its ways from older clean lines
+    for (int j = 0; j < NOMINATION_SETS; j++)
+      for (int k = 0; k < 8; k++)
+        for (int slice = 0; slice < NOMINATION_SLICES; slice++) begin
+          grid[slice][j][k] = make_line(20'(rng.next()), nomination_sets[slice][j], slice[1:0]);
+          push_write(grid[slice][j][k], 2'(k));
+        end
+    wait_idle(6000, "nomination entries lines");
+    wait_clean(20000, "nomination entries lines");
+    for (int slice = 0; slice < NOMINATION_SLICES; slice++)
+      for (int j = 0; j < NOMINATION_SETS; j++) begin
+        bit [29:0] by_way [8];
+        for (int k = 0; k < 8; k++) begin
+          if (!model.line_slot.exists(grid[slice][j][k]))
+            bench_error($sformatf("nomination entries: %s has no way", model.line_text(grid[slice][j][k])));
+          else
+            by_way[model.line_slot[grid[slice][j][k]] % 8] = grid[slice][j][k];
+        end
+        for (int way = 0; way < 8; way++)
+          grid[slice][j][way] = by_way[way];
+      end
+
+    for (int round = 0; round < 8; round++) begin
+      errors_before = error_count;
+      sector = 2'(round % 4);
+      for (int slice = 0; slice < NOMINATION_SLICES; slice++)
+        for (int e = 0; e < TRACKER_ENTRIES; e++)
+          nomination_target[slice][e] = grid[slice][e % NOMINATION_SETS][(e + round + e / NOMINATION_SETS) % 8];
+      env.ack_manual = 1;
+      first_page = env.page_log.size();
+
+      // The third group is written once every slice has sent its first page, so
+      // that a buffer is free for its own
+      write_pass = '{0, 1, 4};
+      nomination_passes(0, 3, write_pass, sector);
+      wait_held_pages(1, 4000);
+      write_pass = '{-4, -3, 0};
+      nomination_passes(0, 2, write_pass, sector);
+      wait_cycles(200);
+
+      // Every line nominated at the planned visit, in entry order
+      for (int slice = 0; slice < NOMINATION_SLICES; slice++)
+        for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+          wab_request write;
+          write = nomination_behind[slice][e];
+          if (write.accept_cycle != write.not_before)
+            bench_error($sformatf("nomination entries: write for entry %0d of slice %0d taken at %0d, planned for %0d",
+                                  e, slice, write.accept_cycle, write.not_before));
+          else if (!read_between(nomination_target[slice][e], write.not_before - 20, write.not_before + 300))
+            bench_error($sformatf("nomination entries: %s (entry %0d) was not nominated at the visit ahead of its write",
+                                  model.line_text(nomination_target[slice][e]), e));
+        end
+      wait_held_pages(NOMINATION_GROUPS, 6000);
+      round_page = env.page_log.size();
+      for (int slice = 0; slice < NOMINATION_SLICES; slice++) begin
+        int index;
+        index = 0;
+        for (int p = first_page; p < round_page; p++)
+          if (env.page_log[p].number[7:6] == slice)
+            for (int i = 0; i < env.page_log[p].count; i++) begin
+              if (index >= TRACKER_ENTRIES || env.page_log[p].line[i] != nomination_target[slice][index])
+                bench_error($sformatf("nomination entries: page line %0d of slice %0d is %s, not the line of entry %0d",
+                                      index, slice, model.line_text(env.page_log[p].line[i]), index));
+              index++;
+            end
+        if (index != TRACKER_ENTRIES)
+          bench_error($sformatf("nomination entries: %0d lines of slice %0d in pages, expected %0d", index, slice, TRACKER_ENTRIES));
+      end
+
+      // The acknowledge keeps every sector written behind the nomination dirty
+      env.ack_manual = 0;
+      env.release_all_acks(longint'(cycle) + 2);
+      wait_cycles(ACK_SETTLE_CYCLES + 40);
+      reg_read_unchecked(REG_DIRTY_LINES, value);
+      if (value != 32'(NOMINATION_SLICES * TRACKER_ENTRIES))
+        bench_error($sformatf("nomination entries: DIRTY_LINES %0d after the acknowledges, expected %0d",
+                              value, NOMINATION_SLICES * TRACKER_ENTRIES));
+      wait_clean(12000, "nomination entries");
+      for (int slice = 0; slice < NOMINATION_SLICES; slice++)
+        for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+          bit again;
+          again = 0;
+          for (int p = round_page; p < env.page_log.size(); p++)
+            for (int i = 0; i < env.page_log[p].count; i++)
+              if (env.page_log[p].line[i] == nomination_target[slice][e] && env.page_log[p].mask[i][sector])
+                again = 1;
+          if (!again)
+            bench_error($sformatf("nomination entries: %s in entry %0d, way %0d, written right behind its nomination, was not destaged again",
+                                  model.line_text(nomination_target[slice][e]), e, model.line_slot[nomination_target[slice][e]] % 8));
+        end
+      bench_note($sformatf("hazards: round %0d, %0d lines written right behind their nomination%s",
+                           round, NOMINATION_SLICES * TRACKER_ENTRIES, error_count == errors_before ? "" : ", with errors"));
+    end
+    stop_firmware();
+  endtask
+
   task automatic test_hazards();
     watchdog_cycles = 150000;
     startup(40, 7);
@@ -1407,6 +1811,8 @@ module wab_tb;
     hazard_write_with_ack();
     drain("hazards");
     hazard_tracker_fill();
+    hazard_nomination_entries();
+    drain("nomination entries");
   endtask
 
   // DR-2: nine writes to one set, the ninth held until an acknowledge frees a way
