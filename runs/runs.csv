@@ -37,3 +37,4 @@ signoff-06,2026-12-21,slice,signoff,0.068,0.000,0.007,0,0,17323,2829.4,whole sig
 ir-01,2026-12-21,top,ir,,,,,,,,own static drop check of top-13 with each slice's current spread along its M6 pins at the M5 pitch and the power of signoff-05: VDD 1.074% and VSS 1.237% at a stage register file; unspread on the top-09 layout it gives the command's 1.45% and 4.38%; fails with a slice's M7 straps removed or VSS fed from one strap
 check-02,2026-12-21,both,check,,,,,,,,floorplan check on routed DEFs: top of top-09 passes 24 of 24 (2 min 15 s); routed slice passes 9 of 10 and fails utilization at 56.3% with the tree and route-stage hold buffers; routed top copies with u_slice_ne moved 8 um north, an M3 wire in the keep-out, or a via in the keep-out and on M8 fail
 signoff-07,2026-12-21,top,signoff,0.057,0.000,0.006,0,0,27018,4756.2,whole sign-off with --record of top-13 at 7f22736 after signoff-06: SIGNOFF OPEN with 28 checks passing; only ir open as the tool row; figures equal to signoff-05
+signoff-08,2026-12-21,slice,signoff,0.068,0.000,0.007,0,0,17323,2829.4,whole sign-off with --record at 182b9b4 with the bench's nomination case: SIGNOFF PASS; mutants 28 of 30 and 20 of 20
