@@ -38,3 +38,5 @@ ir-01,2026-12-21,top,ir,,,,,,,,own static drop check of top-13 with each slice's
 check-02,2026-12-21,both,check,,,,,,,,floorplan check on routed DEFs: top of top-09 passes 24 of 24 (2 min 15 s); routed slice passes 9 of 10 and fails utilization at 56.3% with the tree and route-stage hold buffers; routed top copies with u_slice_ne moved 8 um north, an M3 wire in the keep-out, or a via in the keep-out and on M8 fail
 signoff-07,2026-12-21,top,signoff,0.057,0.000,0.006,0,0,27018,4756.2,whole sign-off with --record of top-13 at 7f22736 after signoff-06: SIGNOFF OPEN with 28 checks passing; only ir open as the tool row; figures equal to signoff-05
 signoff-08,2026-12-21,slice,signoff,0.068,0.000,0.007,0,0,17323,2829.4,whole sign-off with --record at 182b9b4 with the bench's nomination case: SIGNOFF PASS; mutants 28 of 30 and 20 of 20
+signoff-09,2026-12-21,top,signoff,0.057,0.000,0.006,0,0,27018,4756.2,whole sign-off with --record at 182b9b4 after signoff-08: SIGNOFF OPEN with 28 checks passing and only the ir tool row open; mutants 29 of 30 and 20 of 20
+ci-05,2026-12-21,both,ci,,,,,,,,clean clone of a868383 with an empty HOME: .ci/run gives ci: 4 passed 0 failed in 26 min 12 s beside a whole top sign-off
