@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline fixed at RTL freeze: 123.066 x 90.720 um, 52% standard-cell utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11165.0

@@ -87,3 +87,8 @@ max = 9
 [[goal]]
 figure = "bench_max_read_latency_cycles"
 max = 9
+
+# Die fixed at RTL freeze: 318.276 x 186.912 um, four slices around the spine
+[[goal]]
+figure = "die_area_um2"
+max = 59490.0
