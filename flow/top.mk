@@ -15,7 +15,7 @@ top_env = DESIGN_NAME=$(TOP) RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/repor
     TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(TOP_LEFS)" \
     DONT_USE_CELLS="$(DONT_USE_CELLS)" PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 
-TOP_FLOORPLAN_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,setup.tcl lefs.tcl common.tcl floorplan.tcl scan_swap.tcl pins.tcl pdn.tcl)
+TOP_FLOORPLAN_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,setup.tcl lefs.tcl common.tcl floorplan.tcl scan_swap.tcl pins.tcl pdn.tcl) $(LAYOUT_HOOKS)
 
 .PHONY: top-floorplan top-place check-floorplan-top check-floorplan-slice
 
@@ -38,7 +38,7 @@ $(TOP_DIR)/floorplan.done: $(TOP_DIR)/floorplan.sum
 # Placement of the spine
 $(TOP_DIR)/place.sum: $(TOP_DIR)/floorplan.done always
 	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(DONT_USE_CELLS) $(TOP_PLACE_DENSITY),$(TOP_DIR)/floorplan.odb $(TOP_SDC) \
-	    $(TOP_SLICE_LIB) $(addprefix $(TOP_SCRIPTS)/,setup.tcl lefs.tcl place.tcl scan_stitch.tcl))
+	    $(TOP_SLICE_LIB) $(addprefix $(TOP_SCRIPTS)/,setup.tcl lefs.tcl place.tcl scan_stitch.tcl) $(LAYOUT_HOOKS))
 
 $(TOP_DIR)/place.done: $(TOP_DIR)/place.sum
 	@echo "top: placement"
@@ -79,6 +79,7 @@ TOP_SLICE_INSERTION = $(foreach corner,ss ff,$(SLICE_VIEWS)/$(SLICE)_insertion_$
 # the register that it reaches takes the clock late, about 400 ps into the
 # tree, so the cap on hold buffers is raised.
 TOP_CTS_MAX_SKEW ?= 30
+TOP_PORT_CLOCK_LEAD ?= 40
 TOP_SETUP_MARGIN ?= 10
 TOP_HOLD_MARGIN ?= 8
 TOP_HOLD_BUFFER_PERCENT ?= 50
@@ -87,8 +88,10 @@ TOP_CTS_SETTINGS = CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) SETUP_MARGIN=$(TOP_SETUP_MAR
     CTS_TRUNK_BUFFER=BUFx16f_ASAP7_75t_R CTS_BRANCH_BUFFER=BUFx16f_ASAP7_75t_R CTS_DELAY_BUFFER=BUFx2_ASAP7_75t_R \
     CTS_BALANCE_STEPS=16 CTS_REGISTER_STEPS=24 CTS_BALANCE_TOLERANCE=10 \
     SRAM_CLOCK_LEAD=50 SRAM_CLOCK_BUFFER=BUFx12f_ASAP7_75t_R SRAM_CLOCK_REACH=15 SRAM_TAP_REACH=80 \
-    SRAM_TAP_TRIALS=8 SRAM_BUFFER_DELAY=30
-TOP_CORNER_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,lefs.tcl corners.tcl)
+    SRAM_TAP_TRIALS=8 SRAM_BUFFER_DELAY=30 \
+    PORT_CLOCK_LEAD=$(TOP_PORT_CLOCK_LEAD) PORT_CLOCK_BUFFER=BUFx12f_ASAP7_75t_R PORT_TAP_REACH=160 PORT_TAP_TRIALS=8 \
+    PORT_GATE_OTHERS=5
+TOP_CORNER_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,lefs.tcl corners.tcl) $(LAYOUT_HOOKS)
 
 .PHONY: top-cts top-route top-final
 top-cts: $(TOP_DIR)/cts.done
@@ -96,23 +99,20 @@ top-route: $(TOP_DIR)/route.done
 top-final: $(TOP_DIR)/final.done
 
 # Shift mode gets a hold repair of its own after the tree, from its own
-# constraints, with wider hold margins between clk and reg_clk.
+# constraints.
 TOP_SHIFT_SDC := constraints/wab_top.shift.sdc
-TOP_SHIFT_CROSSING_MARGIN ?= 60
-TOP_SHIFT_REGISTER_MARGIN ?= 20
 
 $(TOP_DIR)/cts.sum: $(TOP_DIR)/place.done $(SLICE_DIR)/insertion.done always
-	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LIBS_FF) $(DONT_USE_CELLS) $(TOP_CTS_SETTINGS) $(TOP_SHIFT_CROSSING_MARGIN) $(TOP_SHIFT_REGISTER_MARGIN),$(TOP_DIR)/place.odb $(TOP_SDC) \
+	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LIBS_FF) $(DONT_USE_CELLS) $(TOP_CTS_SETTINGS),$(TOP_DIR)/place.odb $(TOP_SDC) \
 	    $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SLICE_INSERTION) $(TOP_SHIFT_SDC) $(TOP_CORNER_SCRIPTS) \
-	    $(addprefix $(TOP_SCRIPTS)/,common.tcl cts.tcl sram_clock.tcl shift_hold.tcl))
+	    $(addprefix $(TOP_SCRIPTS)/,common.tcl cts.tcl sram_clock.tcl port_clock.tcl shift_hold.tcl))
 
 $(TOP_DIR)/cts.done: $(TOP_DIR)/cts.sum
 	@echo "top: clock tree"
 	@$(top_corner_env) $(TOP_CTS_SETTINGS) $(call run_layout,$(TOP_SCRIPTS)/cts.tcl,$(TOP_DIR)/logs/cts.log)
 	@grep -E "^(cts|sram clock):" $(TOP_DIR)/logs/cts.log || true
 	@echo "top: hold in shift mode"
-	@$(top_corner_env) $(TOP_CTS_SETTINGS) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) SHIFT_CROSSING_MARGIN=$(TOP_SHIFT_CROSSING_MARGIN) \
-	    SHIFT_REGISTER_MARGIN=$(TOP_SHIFT_REGISTER_MARGIN) \
+	@$(top_corner_env) $(TOP_CTS_SETTINGS) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
 	    $(call run_layout,$(TOP_SCRIPTS)/shift_hold.tcl,$(TOP_DIR)/logs/shift_hold.log)
 	@grep -E "^shift hold:" $(TOP_DIR)/logs/shift_hold.log || true
 	@touch $@
@@ -163,3 +163,37 @@ $(TOP_DIR)/final.done: $(TOP_DIR)/final.sum
 	@$(top_env) PICTURE_DEF=$(TOP_FINAL)/$(TOP).def PICTURE_WIDTH=480 PICTURE_FILE=$(PICTURES)/$(TOP)_routed.png \
 	$(call run_viewer,$(TOP_SCRIPTS)/picture.tcl,$(TOP_DIR)/logs/picture_routed.log)
 	@touch $@
+
+# Views for the chip: an abstract and one timing model a corner
+# They are written as the slice's are, one corner a session and without the
+# driving cells of the ports, with the slices' models of the same corner.
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_VIEW_MACRO_LIBS = $(foreach macro,$(TOP_MACROS),$(KIT_LIB)/$(macro).lib)
+
+.PHONY: top-views
+top-views: $(TOP_DIR)/views.done
+
+$(TOP_DIR)/views.sum: $(TOP_DIR)/final.done always
+	$(call update_sum,$@,$(CELL_LIBS_SS) $(CELL_LIBS_TT) $(CELL_LIBS_FF) $(TOP_VIEW_MACRO_LIBS),$(TOP_FINAL)/$(TOP).odb \
+	    $(foreach corner,ss tt ff,$(TOP_FINAL)/$(TOP)_$(corner).spef $(SLICE_VIEWS)/$(SLICE)_$(corner).lib) \
+	    $(TOP_SDC) $(TOP_SCRIPTS)/views.tcl)
+
+$(TOP_DIR)/views.done: $(TOP_DIR)/views.sum
+	@mkdir -p $(TOP_VIEWS)
+	@grep -v '^set_driving_cell' $(TOP_SDC) > $(TOP_VIEWS)/$(TOP).views.sdc
+	@for corner in ss tt ff; do \
+	    case $$corner in ss) libs="$(CELL_LIBS_SS)";; tt) libs="$(CELL_LIBS_TT)";; ff) libs="$(CELL_LIBS_FF)";; esac; \
+	    echo "top: views at $$corner"; \
+	    $(top_env) VIEWS_DIR=$(TOP_VIEWS) VIEW_CORNER=$$corner VIEW_SDC=$(TOP_VIEWS)/$(TOP).views.sdc \
+	    LIB_FILES="$$libs $(TOP_VIEW_MACRO_LIBS) $(SLICE_VIEWS)/$(SLICE)_$$corner.lib" \
+	    $(call run_layout,$(TOP_SCRIPTS)/views.tcl,$(TOP_DIR)/logs/views_$$corner.log) || exit 1; \
+	done
+	@grep -hE "^views:" $(TOP_DIR)/logs/views_*.log
+	@touch $@
+
+# A script of your own in the top's two-corner setup, for analysis:
+# make top-script SCRIPT=file (its log goes beside the flow's)
+.PHONY: top-script
+top-script:
+	@mkdir -p $(TOP_DIR)/logs
+	$(top_corner_env) $(call run_layout,$(SCRIPT),$(TOP_DIR)/logs/$(notdir $(SCRIPT)).log)

@@ -8,6 +8,7 @@ file mkdir $reports
 # Read the physical views, the slow corner for setup and the fast for hold
 source [file join [file dirname [info script]] lefs.tcl]
 source $platform/liberty_suppressions.tcl
+source $::env(LAYOUT_HOOKS)
 define_corners ss ff
 foreach lib $::env(LIB_FILES) {
     read_liberty -corner ss $lib
@@ -20,7 +21,8 @@ foreach lib $::env(LIB_FILES_FF) {
 # scan_en stays free in the flow so that shift paths get hold repair too.
 # Its setup to the scan flops in func mode, at the core port budget, does
 # not exist on silicon, since func holds scan_en low. Shift mode gives it 3 ns.
-# Clock wires are priced as M5, which carries the trunk and most of the tree.
+# Clock wires are priced as M5, which carries the trunk and most of the tree,
+# and every estimated wire by the extraction rules, through the tool's hook.
 proc read_constraints {{tree_built 0}} {
     set ::scan_en_free 1
     set ::clock_tree_built $tree_built
@@ -28,6 +30,7 @@ proc read_constraints {{tree_built 0}} {
     set_false_path -setup -from [get_ports scan_en]
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5
+    estimate_by_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
     set_dont_use $::env(DONT_USE_CELLS)
 
     # Route top signals on M2 to M7, pins on M1, and leave M8 and M9 to supply

@@ -316,6 +316,12 @@ detailed_placement
 source $script_dir/sram_clock.tcl
 estimate_parasitics -placement
 
+# Clock the input port registers early
+# Their gates sat at the end of long branches, 35 to 50 ps after the mean
+# arrival that the port budgets count from, so each input bit took several
+# hold buffers. A gate of input port registers alone takes a tap of its own.
+source $script_dir/port_clock.tcl
+
 # Repair setup and hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 choose_sram_taps
@@ -331,6 +337,7 @@ write_def $build/cts.def
 # Report the tree
 estimate_parasitics -placement
 report_sram_clocks
+report_port_clocks
 foreach corner {ss ff} {
     set slices [lmap slice [dict keys $slice_branches] { format %.1f [clock_arrival [get_pins $slice/clk] $corner] }]
     puts [format "cts: %s slice pins at %s ps, inside the slices %.1f ps more; spine registers at %.1f ps on average" \

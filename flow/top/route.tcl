@@ -3,10 +3,26 @@
 source [file join [file dirname [info script]] corners.tcl]
 read_db $build/cts.odb
 read_constraints 1
+set placement_reference [lindex [at_mean_arrival clk] end]
 
 # Global route
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Choose the port budgets' reference register again on the global routes
+# The constraints were read on the placement's estimate, and the register
+# then nearest the mean arrival need not stay there once the clock nets have
+# their routes, which moves every port path by the difference.
+proc report_port_reference {when reference} {
+    foreach corner {ss ff} {
+        puts [format "route: %s, %s mean clk arrival %.1f ps, port reference %s at %.1f ps" $when $corner \
+            [mean_clock_arrival clk $corner] [get_full_name $reference] [clock_arrival $reference $corner]]
+    }
+}
+report_port_reference "constraints read without wires" $placement_reference
+read_constraints 1
+estimate_parasitics -global_routing
+report_port_reference "constraints read again" [lindex [at_mean_arrival clk] end]
 foreach corner {ss ff} {
     puts [format "route: %s on global routes, wns %.1f ps, tns %.1f ps, worst hold %.1f ps" $corner \
         [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]

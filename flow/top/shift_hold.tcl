@@ -10,24 +10,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+estimate_by_extraction_rules $platform/rcx_patterns.rules
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_propagated_clock [all_clocks]
 
-# Widen hold on the crossings from clk to reg_clk
-# The estimate puts the wire-heavy clk tree about 60 ps later against the
-# buffer-heavy reg_clk tree than sign-off's extraction does, so a crossing
-# that the estimate finds level is late on its reg_clk side at sign-off.
-set_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks reg_clk] \
-    [expr {10 + $::env(SHIFT_CROSSING_MARGIN)}]
-
-# Widen hold from reg_clk to clk
-# The register port's inputs reach clk registers only in this mode, and the
-# clk tree reads about 12 ps later at FF after routing than the estimate here.
-# The same paths carry the register reads in func, within a 1 ns budget, so
-# the margin stays small.
-set_clock_uncertainty -hold -from [get_clocks reg_clk] -to [get_clocks clk] \
-    [expr {10 + $::env(SHIFT_REGISTER_MARGIN)}]
 estimate_parasitics -placement
 
 # Repair hold at both corners

@@ -53,7 +53,7 @@ proc spine_taps {corner} {
         foreach iterm [$net getITerms] {
             set load [$iterm getInst]
             if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]
-                && ![string match sram_clock* [$load getName]]} {
+                && ![regexp {^(sram|port)_clock} [$load getName]]} {
                 lappend queue [[$load findITerm Y] getNet]
             }
         }
