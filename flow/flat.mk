@@ -1,65 +1,112 @@
 # Flat timing of the assembly
 # Included after flow/top.mk. The top is linked with each slice copy as its
-# routed netlist and parasitics. A negative slack is listed and reported, and
-# fails the target only with FLAT_REQUIRE_POSITIVE=1.
+# routed netlist and parasitics, and timed in one session for each mode and
+# corner, setup at SS and hold at FF. The two modes run side by side. A
+# negative slack is listed and reported, and fails the target only with
+# FLAT_REQUIRE_POSITIVE=1.
 
 FLAT_DIR := $(BUILD)/flat
 FLAT_SCRIPT := $(FLOW_DIR)/flat/flat_timing.tcl
+FLAT_CHECK_SCRIPT := $(FLOW_DIR)/flat/flat_check.awk
 FLAT_TOP_DIR ?= $(TOP_FINAL)
 FLAT_SLICE_DIR ?= $(SLICE_FINAL)
 FLAT_INSTANCES := u_slice_ne u_slice_nw u_slice_se u_slice_sw
-FLAT_PORT_GROUPS := lk_ rd_ fill_ pg_ ack_ cfg_ sts_ rst_n scan_
-FLAT_BUDGET_MAX ?= 588
+FLAT_SLICE_CLOCKS := clk
+FLAT_TOP_CLOCKS := clk reg_clk
+FLAT_MODES := func shift
+FLAT_SESSIONS := ss:setup ff:hold
+FLAT_SDC_func := $(TOP_SDC)
+FLAT_SDC_shift := $(TOP_SHIFT_SDC)
+FLAT_BUDGET_MAX_func ?= 588
+FLAT_BUDGET_MAX_shift ?= 3000
 FLAT_BUDGET_MIN ?= 0
 FLAT_REQUIRE_POSITIVE ?= 0
+FLAT_TABLE ?= $(FLAT_DIR)/flat_timing.csv
+FLAT_MEANS ?= $(FLAT_DIR)/flat_means.csv
 FLAT_MACRO_LIBS = $(SLICE_MACRO_LIBS) $(foreach macro,$(TOP_MACROS),$(KIT_LIB)/$(macro).lib)
 FLAT_INPUTS = $(FLAT_SLICE_DIR)/$(SLICE).v $(FLAT_TOP_DIR)/$(TOP).v $(TOP_SDC) \
     $(foreach corner,ss ff,$(FLAT_TOP_DIR)/$(TOP)_$(corner).spef $(FLAT_SLICE_DIR)/$(SLICE)_$(corner).spef)
+FLAT_TIMING_INPUTS = $(FLAT_INPUTS) $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_$(mode)))
 
-flat_env = FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_SLICE_DIR=$(FLAT_SLICE_DIR) FLAT_OUT=$(FLAT_DIR) \
-    FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_PORT_GROUPS="$(FLAT_PORT_GROUPS)" FLAT_SDC=$(TOP_SDC) \
-    FLAT_LIBS_SS="$(CELL_LIBS_SS) $(FLAT_MACRO_LIBS)" FLAT_LIBS_FF="$(CELL_LIBS_FF) $(FLAT_MACRO_LIBS)" \
-    FLAT_BUDGET_MAX=$(FLAT_BUDGET_MAX) FLAT_BUDGET_MIN=$(FLAT_BUDGET_MIN)
+flat_env = FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_SLICE_DIR=$(FLAT_SLICE_DIR) \
+    FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_SLICE_CLOCKS="$(FLAT_SLICE_CLOCKS)" FLAT_BUDGET_MIN=$(FLAT_BUDGET_MIN)
 
-# Check the table
-# Every design and copy figure must be a number, and a port row a number or
-# none. The summary takes the worst setup and hold over all rows.
-define flat_summary
-awk -F, -v instances=$(words $(FLAT_INSTANCES)) -v require=$(FLAT_REQUIRE_POSITIVE) ' \
-    NR == 1 { next } \
-    { rows[$$1]++ } \
-    $$7 == "none" && $$1 == "port" { untimed++; next } \
-    $$7 !~ /^-?[0-9]+(\.[0-9]+)?$$/ { print "flat-timing: FAIL, no slack in row " NR ": " $$0; bad++; next } \
-    { if (!($$5 in worst) || $$7 + 0 < worst[$$5]) { worst[$$5] = $$7 + 0; where[$$5] = $$6 " " $$1 " " $$2 " " $$3 " " $$4 } } \
-    $$7 + 0 < 0 { negative++; print "flat-timing: NEGATIVE " $$5 " slack " $$7 " ps at " $$6 ", " $$1 " " $$2 " " $$3 " " $$4 ", " $$12 " -> " $$13 } \
-    END { \
-        if (rows["design"] != 4) { print "flat-timing: FAIL, " rows["design"] + 0 " design rows for 4"; bad++ } \
-        if (rows["instance"] != 4 * instances) { print "flat-timing: FAIL, " rows["instance"] + 0 " copy rows for " 4 * instances; bad++ } \
-        if (rows["port"] - untimed < 1) { print "flat-timing: FAIL, no port row has a path"; bad++ } \
-        if (bad) exit 1; \
-        state = negative ? negative " negative figures, not all non-negative" : "all non-negative"; \
-        printf "flat-timing: worst setup %.1f ps (%s), worst hold %.1f ps (%s), %d port rows untimed, %s\n", \
-            worst["setup"], where["setup"], worst["hold"], where["hold"], untimed, state; \
-        if (negative && require == 1) { print "flat-timing: FAIL, negative slack with FLAT_REQUIRE_POSITIVE=1"; exit 1 } \
-    }' $(FLAT_DIR)/flat_timing.csv
+# Sessions of one mode, one corner after the other
+define flat_mode
+for session in $(FLAT_SESSIONS); do \
+    corner=$${session%%:*}; check=$${session#*:}; out=$(FLAT_DIR)/$(1)/$$corner; \
+    case $$corner in ss) libs="$(CELL_LIBS_SS) $(FLAT_MACRO_LIBS)";; ff) libs="$(CELL_LIBS_FF) $(FLAT_MACRO_LIBS)";; esac; \
+    mkdir -p $$out; \
+    ( $(flat_env) FLAT_MODE=$(1) FLAT_SDC=$(FLAT_SDC_$(1)) FLAT_BUDGET_MAX=$(FLAT_BUDGET_MAX_$(1)) \
+        FLAT_CORNER=$$corner FLAT_CHECK=$$check FLAT_LIBS="$$libs" FLAT_OUT=$$out \
+        $(call run_layout,$(FLAT_SCRIPT),$$out/flat_timing.log) ) \
+        || { echo "flat-timing: FAIL, the $(1) $$corner session stopped"; exit 1; }; \
+done
 endef
 
-.PHONY: flat-timing
+# Ports of a module in a netlist, as name:direction
+flat_ports = awk '/^module $(2) /{found = 1} found && /^ *(input|output) /{sub(/;.*/, ""); print $$NF ":" $$1} \
+    found && /^ *(wire|endmodule)/{exit}' $(1) | tr '\n' ' '
+
+# Check the table
+# Every row of every section must be there once and parse, with the ports
+# taken from the netlists.
+define flat_check
+slice_ports=$$($(call flat_ports,$(FLAT_SLICE_DIR)/$(SLICE).v,$(SLICE))); \
+top_ports=$$($(call flat_ports,$(FLAT_TOP_DIR)/$(TOP).v,$(TOP))); \
+awk -F, -f $(FLAT_CHECK_SCRIPT) -v modes="$(FLAT_MODES)" -v sessions="$(FLAT_SESSIONS)" \
+    -v instances="$(FLAT_INSTANCES)" -v slice_ports="$$slice_ports" -v top_ports="$$top_ports" \
+    -v slice_clocks="$(FLAT_SLICE_CLOCKS)" -v top_clocks="$(FLAT_TOP_CLOCKS)" \
+    -v require=$(FLAT_REQUIRE_POSITIVE) $(1) $(2)
+endef
+
+# Print the table and the means
+define flat_print
+grep -E "^#" $(1) | sed "s/^# /flat-timing: /"; \
+grep -vE "^#" $(1) | awk -F, '{ printf "flat| %-8s %-5s %-10s %-18s %-9s %-5s %-3s %8s %8s %8s %9s %6s  %s%s%s\n", \
+    $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$9, $$10, $$11, $$12, $$13, $$13 == "" ? "" : " -> ", $$14 }'; \
+awk -F, 'NR > 1 { printf "flat-timing: %s %s mean %s arrival %s ps over %s registers of %s%s\n", \
+    $$1, $$2, $$3, $$6, $$5, $$4, $$7 == "" ? "" : ", reference " $$7 " (" $$8 ":" $$9 " ps)" }' $(2)
+endef
+
+.PHONY: flat-timing flat-timing-check
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
-	@missing=0; for file in $(FLAT_INPUTS); do \
+	@missing=0; for file in $(FLAT_TIMING_INPUTS); do \
 	    if [ ! -s $$file ]; then echo "flat-timing: FAIL, $$file is missing or empty"; missing=1; fi; \
 	done; exit $$missing
-	@rm -f $(FLAT_DIR)/flat_timing.csv
-	@echo "flat-timing: $(TOP) with $(words $(FLAT_INSTANCES)) copies of $(SLICE) at ss and ff"
-	@$(flat_env) $(call run_layout,$(FLAT_SCRIPT),$(FLAT_DIR)/flat_timing.log)
-	@grep -E "^flat" $(FLAT_DIR)/flat_timing.log
-	@test -s $(FLAT_DIR)/flat_timing.csv || { echo "flat-timing: FAIL, no table written"; exit 1; }
-	@for report in $(foreach check,setup hold,$(foreach corner,ss ff,$(FLAT_DIR)/$(check)_$(corner).rpt)); do \
-	    grep -q "slack (" $$report || { echo "flat-timing: FAIL, no path in $$report"; exit 1; }; \
-	done
-	@$(flat_summary)
+	@rm -rf $(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode)) $(FLAT_DIR)/flat_timing.csv $(FLAT_DIR)/flat_means.csv
+	@echo "flat-timing: $(TOP) with $(words $(FLAT_INSTANCES)) copies of $(SLICE), modes $(FLAT_MODES) side by side, sessions $(FLAT_SESSIONS)"
+	@pids=""; \
+	$(foreach mode,$(FLAT_MODES),( $(call flat_mode,$(mode)) ) & pids="$$pids $$!";) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $(FLAT_MODES); do for session in $(FLAT_SESSIONS); do \
+	    grep -hsE "^flat" $(FLAT_DIR)/$$mode/$${session%%:*}/flat_timing.log; \
+	done; done; exit $$status
+	@first=1; for mode in $(FLAT_MODES); do for session in $(FLAT_SESSIONS); do \
+	    out=$(FLAT_DIR)/$$mode/$${session%%:*}; \
+	    for file in flat_timing.csv flat_means.csv setup.rpt hold.rpt; do \
+	        test -s $$out/$$file || { echo "flat-timing: FAIL, no $$out/$$file written"; exit 1; }; \
+	    done; \
+	    grep -q "slack (" $$out/setup.rpt && grep -q "slack (" $$out/hold.rpt \
+	        || { echo "flat-timing: FAIL, no path in the reports of $$out"; exit 1; }; \
+	    if [ $$first = 1 ]; then \
+	        grep -E "^#" $$out/flat_timing.csv > $(FLAT_DIR)/flat_timing.csv; \
+	        grep -vE "^#" $$out/flat_timing.csv | head -1 >> $(FLAT_DIR)/flat_timing.csv; \
+	        head -1 $$out/flat_means.csv > $(FLAT_DIR)/flat_means.csv; \
+	        first=0; \
+	    fi; \
+	    grep -vE "^#" $$out/flat_timing.csv | tail -n +2 >> $(FLAT_DIR)/flat_timing.csv; \
+	    tail -n +2 $$out/flat_means.csv >> $(FLAT_DIR)/flat_means.csv; \
+	done; done
+	@$(call flat_print,$(FLAT_DIR)/flat_timing.csv,$(FLAT_DIR)/flat_means.csv)
+	@echo "flat-timing: table $(FLAT_DIR)/flat_timing.csv, means $(FLAT_DIR)/flat_means.csv"
+	@$(call flat_check,$(FLAT_DIR)/flat_timing.csv,$(FLAT_DIR)/flat_means.csv)
+
+# Check a table again, such as an edited copy: make flat-timing-check FLAT_TABLE=FILE
+flat-timing-check:
+	@$(call flat_check,$(FLAT_TABLE),$(FLAT_MEANS))
 
 # Clock arrival across both levels
 # Each corner is timed in a session of its own. A copy's mean register arrival

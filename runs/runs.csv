@@ -40,3 +40,4 @@ signoff-07,2026-12-21,top,signoff,0.057,0.000,0.006,0,0,27018,4756.2,whole sign-
 signoff-08,2026-12-21,slice,signoff,0.068,0.000,0.007,0,0,17323,2829.4,whole sign-off with --record at 182b9b4 with the bench's nomination case: SIGNOFF PASS; mutants 28 of 30 and 20 of 20
 signoff-09,2026-12-21,top,signoff,0.057,0.000,0.006,0,0,27018,4756.2,whole sign-off with --record at 182b9b4 after signoff-08: SIGNOFF OPEN with 28 checks passing and only the ir tool row open; mutants 29 of 30 and 20 of 20
 ci-05,2026-12-21,both,ci,,,,,,,,clean clone of a868383 with an empty HOME: .ci/run gives ci: 4 passed 0 failed in 26 min 12 s beside a whole top sign-off
+flat-03,2026-12-21,top,flat,0.047,0.000,0.006,,,,,flat timing of top-13 with the slice of slice-11 in func and shift (setup SS and hold FF) for every slice port of each copy and every top port; top port delays counted from the spine's own mean clock arrival (435.1 ps SS and 249.8 ps FF) so scan_in[4] holds 6.6 ps at FF; every slack non-negative; budget 1 optimistic on scan_in and scan_out setup and on the hold of pg_data sts_dirty_lines scan_out sts_init_done and pg_valid
