@@ -31,9 +31,94 @@ set_timing_derate -late -cell_delay 1.10 $macros
 set_timing_derate -late -cell_check 1.10 $macros
 
 # Port budgets
+# Budget 2, counted from the mean clock arrival at the slice's registers. Each
+# port's outside share is the latest or earliest arrival that flat timing of the
+# first routed assembly (run flat-03) found in any of the four copies, widened
+# by 50 ps for setup and 10 ps for hold (scripts/budget2.py). scan_en has no
+# path and keeps its 3 ns.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 3000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 3000 $outputs
-set_output_delay {*}$outside -min 0 $outputs
+
+# Lookup requests and responses
+set_input_delay {*}$outside -max 233 [get_ports {lk_age_hold*}]
+set_input_delay {*}$outside -min 30 [get_ports {lk_age_hold*}]
+set_output_delay {*}$outside -max 246 [get_ports {lk_credit*}]
+set_output_delay {*}$outside -min 5 [get_ports {lk_credit*}]
+set_input_delay {*}$outside -max 336 [get_ports {lk_req_id*}]
+set_input_delay {*}$outside -min 28 [get_ports {lk_req_id*}]
+set_input_delay {*}$outside -max 260 [get_ports {lk_req_sector*}]
+set_input_delay {*}$outside -min 46 [get_ports {lk_req_sector*}]
+set_input_delay {*}$outside -max 272 [get_ports {lk_req_set*}]
+set_input_delay {*}$outside -min 28 [get_ports {lk_req_set*}]
+set_input_delay {*}$outside -max 331 [get_ports {lk_req_tag*}]
+set_input_delay {*}$outside -min 25 [get_ports {lk_req_tag*}]
+set_input_delay {*}$outside -max 205 [get_ports {lk_req_valid*}]
+set_input_delay {*}$outside -min 27 [get_ports {lk_req_valid*}]
+set_input_delay {*}$outside -max 201 [get_ports {lk_req_write*}]
+set_input_delay {*}$outside -min 27 [get_ports {lk_req_write*}]
+set_output_delay {*}$outside -max 231 [get_ports {lk_rsp_hit*}]
+set_output_delay {*}$outside -min 7 [get_ports {lk_rsp_hit*}]
+set_output_delay {*}$outside -max 229 [get_ports {lk_rsp_id*}]
+set_output_delay {*}$outside -min 1 [get_ports {lk_rsp_id*}]
+set_output_delay {*}$outside -max 226 [get_ports {lk_rsp_valid*}]
+set_output_delay {*}$outside -min 5 [get_ports {lk_rsp_valid*}]
+set_output_delay {*}$outside -max 240 [get_ports {lk_rsp_way*}]
+set_output_delay {*}$outside -min 6 [get_ports {lk_rsp_way*}]
+
+# Destage reads
+set_input_delay {*}$outside -max 235 [get_ports {rd_credit*}]
+set_input_delay {*}$outside -min 27 [get_ports {rd_credit*}]
+set_output_delay {*}$outside -max 228 [get_ports {rd_set*}]
+set_output_delay {*}$outside -min 2 [get_ports {rd_set*}]
+set_output_delay {*}$outside -max 209 [get_ports {rd_valid*}]
+set_output_delay {*}$outside -min -2 [get_ports {rd_valid*}]
+set_output_delay {*}$outside -max 228 [get_ports {rd_way*}]
+set_output_delay {*}$outside -min 2 [get_ports {rd_way*}]
+
+# Fill words
+set_input_delay {*}$outside -max 304 [get_ports {fill_data*}]
+set_input_delay {*}$outside -min 25 [get_ports {fill_data*}]
+set_input_delay {*}$outside -max 221 [get_ports {fill_valid*}]
+set_input_delay {*}$outside -min 25 [get_ports {fill_valid*}]
+
+# Page stream
+set_input_delay {*}$outside -max 203 [get_ports {pg_credit*}]
+set_input_delay {*}$outside -min 27 [get_ports {pg_credit*}]
+set_output_delay {*}$outside -max 118 [get_ports {pg_data*}]
+set_output_delay {*}$outside -min -49 [get_ports {pg_data*}]
+set_output_delay {*}$outside -max 198 [get_ports {pg_first*}]
+set_output_delay {*}$outside -min 1 [get_ports {pg_first*}]
+set_output_delay {*}$outside -max 169 [get_ports {pg_last*}]
+set_output_delay {*}$outside -min -10 [get_ports {pg_last*}]
+set_output_delay {*}$outside -max 204 [get_ports {pg_ready*}]
+set_output_delay {*}$outside -min 2 [get_ports {pg_ready*}]
+set_output_delay {*}$outside -max 173 [get_ports {pg_valid*}]
+set_output_delay {*}$outside -min -12 [get_ports {pg_valid*}]
+
+# Media acknowledges
+set_input_delay {*}$outside -max 233 [get_ports {ack_page*}]
+set_input_delay {*}$outside -min 20 [get_ports {ack_page*}]
+set_input_delay {*}$outside -max 263 [get_ports {ack_valid*}]
+set_input_delay {*}$outside -min 26 [get_ports {ack_valid*}]
+
+# Configuration
+set_input_delay {*}$outside -max 237 [get_ports {cfg_age_threshold*}]
+set_input_delay {*}$outside -min 26 [get_ports {cfg_age_threshold*}]
+
+# Status
+set_output_delay {*}$outside -max 168 [get_ports {sts_dirty_lines*}]
+set_output_delay {*}$outside -min -38 [get_ports {sts_dirty_lines*}]
+set_output_delay {*}$outside -max 139 [get_ports {sts_init_done*}]
+set_output_delay {*}$outside -min -29 [get_ports {sts_init_done*}]
+
+# Reset
+set_input_delay {*}$outside -max 219 [get_ports {rst_n}]
+set_input_delay {*}$outside -min 25 [get_ports {rst_n}]
+
+# Scan chain ends
+set_input_delay {*}$outside -max 3000 [get_ports {scan_en*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en*}]
+set_input_delay {*}$outside -max 5223 [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 5016 [get_ports {scan_in*}]
+set_output_delay {*}$outside -max 5134 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min -33 [get_ports {scan_out*}]
