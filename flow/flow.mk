@@ -94,7 +94,7 @@ $(SLICE_DIR)/floorplan.done: $(SLICE_DIR)/floorplan.sum
 
 $(SLICE_DIR)/place.sum: $(SLICE_DIR)/floorplan.done always
 	$(call update_sum,$@,$(SLICE_LIBS_SS) $(SLICE_DONT_USE_CELLS) $(SLICE_PLACE_DENSITY),$(SLICE_DIR)/floorplan.odb $(SLICE_SDC) \
-	    $(addprefix $(SLICE_SCRIPTS)/,place.tcl scan_stitch.tcl))
+	    $(addprefix $(SLICE_SCRIPTS)/,place.tcl scan_stitch.tcl) $(LAYOUT_HOOKS))
 
 $(SLICE_DIR)/place.done: $(SLICE_DIR)/place.sum
 	@echo "slice: placement"
@@ -133,7 +133,7 @@ SLICE_ROUTE_SETTINGS = SETUP_MARGIN=$(SLICE_SETUP_MARGIN) HOLD_MARGIN=$(SLICE_HO
 
 $(SLICE_DIR)/cts.sum: $(SLICE_DIR)/place.done always
 	$(call update_sum,$@,$(SLICE_LIBS_SS) $(SLICE_LIBS_FF) $(SLICE_DONT_USE_CELLS) $(SLICE_CTS_SETTINGS),$(SLICE_DIR)/place.odb $(SLICE_SDC) \
-	    $(addprefix $(SLICE_SCRIPTS)/,cts.tcl scan_order.tcl macro_clock.tcl clock_arrivals.tcl utilization.tcl))
+	    $(addprefix $(SLICE_SCRIPTS)/,cts.tcl scan_order.tcl macro_clock.tcl clock_arrivals.tcl utilization.tcl) $(LAYOUT_HOOKS))
 
 $(SLICE_DIR)/cts.done: $(SLICE_DIR)/cts.sum
 	@echo "slice: clock tree"
@@ -143,7 +143,7 @@ $(SLICE_DIR)/cts.done: $(SLICE_DIR)/cts.sum
 
 # Routing and fill
 $(SLICE_DIR)/route.sum: $(SLICE_DIR)/cts.done always
-	$(call update_sum,$@,$(SLICE_LIBS_SS) $(SLICE_LIBS_FF) $(SLICE_DONT_USE_CELLS) $(SLICE_ROUTE_SETTINGS),$(SLICE_DIR)/cts.odb $(SLICE_SDC) $(SLICE_SCRIPTS)/route.tcl)
+	$(call update_sum,$@,$(SLICE_LIBS_SS) $(SLICE_LIBS_FF) $(SLICE_DONT_USE_CELLS) $(SLICE_ROUTE_SETTINGS),$(SLICE_DIR)/cts.odb $(SLICE_SDC) $(SLICE_SCRIPTS)/route.tcl $(LAYOUT_HOOKS))
 
 $(SLICE_DIR)/route.done: $(SLICE_DIR)/route.sum
 	@echo "slice: routing"
@@ -219,6 +219,28 @@ $(SLICE_DIR)/insertion.done: $(SLICE_DIR)/insertion.sum
 	@grep -hE "^insertion:" $(SLICE_DIR)/logs/insertion_*.log
 	@touch $@
 
+# Views of the placed slice
+# Checks that stop at placement give the top's synthesis a timing model of
+# the placed slice, with ideal clocks (SLICE_VIEW_STAGE=place), so that they
+# need not route the slice. Layout and sign-off take the routed slice's.
+SLICE_VIEW_STAGE ?= final
+SLICE_PLACE_VIEWS := $(SLICE_DIR)/place_views
+
+$(SLICE_DIR)/place_views.sum: $(SLICE_DIR)/place.done always
+	$(call update_sum,$@,$(CELL_LIBS_SS) $(CELL_LIBS_TT) $(CELL_LIBS_FF),$(SLICE_DIR)/place.odb $(SLICE_SDC) $(SLICE_SCRIPTS)/views.tcl $(LAYOUT_HOOKS))
+
+$(SLICE_DIR)/place_views.done: $(SLICE_DIR)/place_views.sum
+	@mkdir -p $(SLICE_PLACE_VIEWS)
+	@grep -v '^set_driving_cell' $(SLICE_SDC) > $(SLICE_PLACE_VIEWS)/$(SLICE).views.sdc
+	@for corner in ss tt ff; do \
+	    case $$corner in ss) libs="$(CELL_LIBS_SS)";; tt) libs="$(CELL_LIBS_TT)";; ff) libs="$(CELL_LIBS_FF)";; esac; \
+	    echo "slice: views of the placed slice at $$corner"; \
+	    $(slice_env) VIEWS_DIR=$(SLICE_PLACE_VIEWS) VIEW_CORNER=$$corner VIEW_STAGE=place \
+	    VIEW_SDC=$(SLICE_PLACE_VIEWS)/$(SLICE).views.sdc LIB_FILES="$$libs $(SLICE_MACRO_LIBS)" \
+	    $(call run_layout,$(SLICE_SCRIPTS)/views.tcl,$(SLICE_DIR)/logs/place_views_$$corner.log) || exit 1; \
+	done
+	@touch $@
+
 # Top
 # The slices enter the top's synthesis as hardened blocks, by their timing
 # model at SS, so their RTL stays out of the file list.
@@ -232,14 +254,17 @@ TOP_SDC := constraints/wab_top.func.sdc
 .PHONY: top-synth
 top-synth: $(TOP_DIR)/synth.done
 
-$(TOP_DIR)/synth.sum: $(SLICE_DIR)/views.done always
-	$(call update_sum,$@,$(TOP) $(TOP_LIBS_SS) $(SYNTH_DONT_USE_CELLS),$(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(SLICE_VIEWS)/$(SLICE)_ss.lib)
+TOP_SYNTH_VIEWS = $(if $(filter place,$(SLICE_VIEW_STAGE)),$(SLICE_PLACE_VIEWS),$(SLICE_VIEWS))
+TOP_SYNTH_LIBS = $(filter-out $(SLICE_VIEWS)/$(SLICE)_ss.lib,$(TOP_LIBS_SS)) $(TOP_SYNTH_VIEWS)/$(SLICE)_ss.lib
+
+$(TOP_DIR)/synth.sum: $(TOP_SYNTH_VIEWS).done always
+	$(call update_sum,$@,$(TOP) $(TOP_SYNTH_LIBS) $(SYNTH_DONT_USE_CELLS),$(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(TOP_SYNTH_VIEWS)/$(SLICE)_ss.lib)
 
 $(TOP_DIR)/synth.done: $(TOP_DIR)/synth.sum
 	@mkdir -p $(TOP_DIR)/synth $(TOP_DIR)/logs
 	@printf '%s\n' $(abspath $(TOP_RTL)) > $(TOP_DIR)/synth/files.f
 	@echo "top: synthesis of $(words $(TOP_RTL)) files"
-	@SYNTH_TOP=$(TOP) SYNTH_FILES=$(TOP_DIR)/synth/files.f SYNTH_LIBS="$(TOP_LIBS_SS)" \
+	@SYNTH_TOP=$(TOP) SYNTH_FILES=$(TOP_DIR)/synth/files.f SYNTH_LIBS="$(TOP_SYNTH_LIBS)" \
 	SYNTH_LEFS="$(TECH_LEF) $(SC_LEF)" SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(TOP_DIR)/synth \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
 	$(call synthesize,$(TOP_DIR)/logs/synth.log)

@@ -2,6 +2,10 @@
 # Checks of every landing
 set -uo pipefail
 
+# The top's synthesis takes the placed slice's timing model, since no step
+# here needs the routed slice
+export SLICE_VIEW_STAGE=place
+
 # Run each step, then report
 passed=0
 failed=0

@@ -3,6 +3,11 @@ include = "signoff/wab_top.limits.toml"
 design = "designs/wab_top.json"
 patience = 3
 
+# The slice's views; checks that stop at placement point this at the views of
+# the placed slice
+[vars]
+slice_views = "build/slice/views"
+
 [files]
 synth = "build/top/synth/wab_top.v"
 def = "build/top/final/wab_top.def"
@@ -20,9 +25,9 @@ sdc = ["constraints/wab_top.shift.sdc"]
 # Hardened slice, one set of views for all four instances
 [[macro]]
 name = "wab_slice"
-lef = "build/slice/views/wab_slice.lef"
+lef = "$slice_views/wab_slice.lef"
 gds = "build/slice/final/wab_slice.gds"
-lib = { slow = "build/slice/views/wab_slice_ss.lib", typical = "build/slice/views/wab_slice_tt.lib", fast = "build/slice/views/wab_slice_ff.lib" }
+lib = { slow = "$slice_views/wab_slice_ss.lib", typical = "$slice_views/wab_slice_tt.lib", fast = "$slice_views/wab_slice_ff.lib" }
 
 # Memories at this level and inside the slice
 [[macro]]
@@ -90,7 +95,7 @@ reason = "acknowledge of the four-phase handshake from clk into reg_clk"
 [[crossing]]
 scheme = "qualified"
 from = ["reg_addr", "reg_wdata", "reg_write"]
-reason = "the host holds address, data and direction from reg_req until reg_ack falls, and the core samples them only while the synchronized request is high"
+reason = "the host holds address, data and direction from the rise of reg_req to the rise of reg_ack, and the core samples them once, in the cycle in which it first sees the synchronized request, before it raises the acknowledge"
 
 [[crossing]]
 scheme = "qualified"

@@ -25,8 +25,11 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Price clock wires as M5
 # The platform's clock wire value is for thin layers, and the tree is routed
-# on M4 to M6.
+# on M4 to M6. Every estimated wire is then priced by the extraction rules,
+# through the tool's hook.
 set_wire_rc -clock -layer M5
+source $::env(LAYOUT_HOOKS)
+estimate_by_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Take the macro clock pins off the tree
 # The tree builder would give the macros a branch of their own. They go back
@@ -50,7 +53,11 @@ clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
 report_cts -out_file $reports/cts.rpt
 
 # Port budgets follow the tree
+# The wires are estimated first, so that the register nearest the mean
+# arrival, from which the budgets count, is chosen on them.
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -12,6 +12,8 @@ read_db $results/floorplan.odb
 set ::scan_en_free 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYOUT_HOOKS)
+estimate_by_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M6 -clock M4-M6
 

@@ -18,6 +18,8 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+source $::env(LAYOUT_HOOKS)
+estimate_by_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Signals on M2 to M6, pins on M1
@@ -25,6 +27,11 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Global route
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# Choose the budgets' reference register again on the global routes
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # Repair setup and hold on the global routes, then route again
 # Hold keeps its margin because flat timing at the top read hold inside a
