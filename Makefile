@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 8
 include $(FLOW_DIR)/flow.mk
 include $(FLOW_DIR)/top.mk
 include $(FLOW_DIR)/flat.mk
+include $(FLOW_DIR)/handoff.mk
 include scripts/checks.mk
 include scripts/ir.mk
 
@@ -22,6 +23,7 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make place       both levels through placement"
 	@echo "make signoff     both levels to GDS and views, the project's checks, and the whole sign-off of each level"
+	@echo "make handoff     every view of both levels copied into $(BUILD)/handoff with a manifest"
 
 place: slice-place top-place
 
@@ -78,4 +80,4 @@ ci-equiv: slice-place top-synth
 ci-early: slice-place top-synth
 	@echo "ci: early sign-off of both levels"
 	signoff run signoff/wab_slice.toml --early $(SLICE_DIR)/place.def --out $(BUILD)/ci/slice-early -j $(SIGNOFF_JOBS)
-	signoff run signoff/wab_top.toml --early $(TOP_DIR)/synth/wab_top.v --out $(BUILD)/ci/top-early -j $(SIGNOFF_JOBS)
+	signoff run signoff/wab_top.toml --early $(TOP_DIR)/synth/wab_top.v -D slice_views=$(TOP_SYNTH_VIEWS) --out $(BUILD)/ci/top-early -j $(SIGNOFF_JOBS)

@@ -2,11 +2,299 @@ Ruwenzori-WAB integration notes
 ===============================
 
 ``wab_top`` is delivered as one hard block that contains the four ``wab_slice``
-partitions. It sits between the CXL.mem transaction layer at its north edge and
-the DRAM and media controllers at its south edge, and firmware configures it
-through the register port. Its ports, formats and registers are given in the
-Ruwenzori-WAB interface description, and its design in the Ruwenzori-WAB
-specification.
+partitions and 53 SRAM macros. It sits between the CXL.mem transaction layer at
+its north edge and the DRAM and media controllers at its south edge, and
+firmware configures it through the register port. Its ports, formats and
+registers are given in the Ruwenzori-WAB interface description, and its design
+in the Ruwenzori-WAB specification. The block is not yet signed off. Its last
+sign-off run (signoff-09) passes every check but the static drop, which stays
+open for the reason given under Power.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 318.276 x 186.912 um (59,489.6 um²), fixed at RTL
+freeze. Its abstract is of class BLOCK and obstructs every layer from M1 to M9
+over the whole outline, so no chip wiring may cross it. Place the transaction
+layer at the north edge and the DRAM and media controllers at the south edge.
+
+All 1,147 signal pins lie over the spine, between x = 124.09 um and
+x = 194.17 um, on the north and the south edge. They alternate between M5 and
+M7, two tracks apart, and keep clear of the M5 supply straps that reach the
+edge. The clock pin sits on the spine's axis, at x = 159.120 um on the north
+edge, so that the tree inside runs straight down to the die's center.
+
+.. list-table:: Pins of the layout of top-13
+   :header-rows: 1
+   :widths: 10 34 8 12 36
+
+   * - Edge
+     - Ports
+     - Pins
+     - M5, M7
+     - External delay
+   * - north
+     - ``clk``
+     - 1
+     - 0, 1
+     - clock
+   * - north
+     - ``rst_n``
+     - 1
+     - 0, 1
+     - none
+   * - north
+     - ``host_*``
+     - 356
+     - 207, 149
+     - 530 ps on ``clk``
+   * - north
+     - ``reg_*``, with ``reg_clk`` and ``reg_rst_n``
+     - 81
+     - 46, 35
+     - 4 ns on ``reg_clk``
+   * - south
+     - ``dram_*``
+     - 547
+     - 304, 243
+     - 470 ps on ``clk``
+   * - south
+     - ``media_*``
+     - 142
+     - 90, 52
+     - 590 ps on ``clk``
+   * - south
+     - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 19
+     - 12, 7
+     - none in ``func``, 3 ns in ``shift``
+
+The external delays are the specification's (section Timing budgets). Your side
+of each port may take at most that delay for setup and must take at least 0 ps
+for hold, both counted from the mean clock arrival at the block's registers.
+``rst_n`` and the scan ports have no functional budget in the specification, and
+the block is closed with half the period outside on them. Every input is driven
+by ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF. Under these budgets
+the block meets setup at SS with 57 ps of slack, and hold at FF in both modes
+with 6 ps (signoff-09). Both figures are estimates where a path touches an SRAM,
+because the kit gives only typical timing views of the SRAMs.
+
+Inside the block
+----------------
+
+A vertical spine of 72.144 um runs down the middle of the die, with two slices
+on each side. Every slice is placed from one abstract of 123.066 x 90.720 um,
+whose 366 signal pins lie on its west edge, 183 on M4 and 183 on M6. The east
+slices are placed R0 and the west slices mirrored (MY, which DEF writes as FN),
+so every slice's pin edge faces the spine. A change to the slice therefore
+changes all four instances together.
+
+.. list-table:: Slice placements of top-13
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+     - Pin edge in the die
+   * - ``u_slice_sw``
+     - 0, 0
+     - MY
+     - east
+   * - ``u_slice_nw``
+     - 0, 96.192
+     - MY
+     - east
+   * - ``u_slice_se``
+     - 195.210, 0
+     - R0
+     - west
+   * - ``u_slice_ne``
+     - 195.210, 96.192
+     - R0
+     - west
+
+The north and the south slice of a side are separated by a plain channel of
+5.472 um that holds no cells. The spine holds the host ingress and the register
+port at the north, a station at the pin rows of each slice, the four staging
+register files at the die's center, and the DRAM and media logic around the
+zone SRAM at the south.
+
+Monitor keep-out
+----------------
+
+The thermal and process monitor takes a keep-out of 20 x 20 um with a 5 um halo,
+30 x 30 um in all, in the west half of the spine beside ``u_slice_nw``. In
+top-13 the halo's lower-left corner is at (127.386, 153.216) um, 4.32 um from
+the slice's edge. No cells are placed in the halo, and M1 to M5 stay free of
+wiring there. M6 and M7 may cross it.
+
+The position is the variable ``monitor_position`` at the head of the top's
+floorplan script (``flow/top/floorplan.tcl``). It holds the halo's lower-left
+corner in microns from the lower, spine-side corner of ``u_slice_nw``. The first
+value is the routing gap to the slice and the second the height along the slice
+edge. To follow the package hotspot, change the height. With the die and the
+SRAMs as they stand, the height can lie between 48.736 um, where the halo
+reaches the northern staging register files, and 60.720 um, where it reaches the
+slice's north edge. The gap must stay at 4 um or more, so that the slice's M4
+pins facing the monitor can leave on M5. A wider gap widens the spine and the
+die beyond the outline fixed at RTL freeze. The floorplan stops with an error
+when the keep-out overlaps an SRAM, leaves the side of ``u_slice_nw``, crosses
+the spine's axis or comes nearer the slice than 4 um. A hotspot outside that
+range needs the staging register files moved as well.
+
+The floorplan script is an input of the top's floorplan stage, so a new
+position rebuilds the top from its floorplan. The slices and their views stay
+as they are. Run the following after the change:
+
+- ``make top-final``, which builds the top through routing to its GDS
+- ``make check-floorplan-top`` for the keep-out, its gap and the pin sides
+- ``make flat-timing flat-clock``, because the stations of ``u_slice_nw`` move
+  around the keep-out and its budget must hold at the new position
+- the top's sign-off, ``signoff run signoff/wab_top.toml``, and then
+  ``make check-ir-top``, which reads that run's power
+- ``make handoff`` for a new set of views
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 39 39
+
+   * - Layer
+     - Direction
+     - ``wab_slice``
+     - ``wab_top``
+   * - M1, M2
+     - vertical, horizontal
+     - rails, cell pins, signals on M2
+     - rails, cell pins, signals on M2
+   * - M3
+     - vertical
+     - signals
+     - signals
+   * - M4
+     - horizontal
+     - signals, clock, 183 pins, SRAM pins
+     - signals, clock, SRAM pins
+   * - M5
+     - vertical
+     - signals, clock, supply straps
+     - signals, clock, 659 pins, supply straps
+   * - M6
+     - horizontal
+     - signals, clock, 183 pins with ``clk``, supply straps and pins
+     - signals, clock, supply straps
+   * - M7
+     - vertical
+     - not used
+     - signals, clock, 488 pins, supply straps over the slices
+   * - M8, M9
+     - horizontal, vertical
+     - not used
+     - supply mesh only, M9 straps are the supply pins
+
+The SRAMs obstruct M1 to M4. A slice obstructs M1 to M6 over its whole outline,
+so the top crosses the slices on M7 only.
+
+Power
+-----
+
+Connect VDD and VSS to the block's M9 straps. They run the full height of the
+block, 1.6 um wide, with 29 VDD straps and 30 VSS straps at a pitch of 10.8 um
+for each net, VSS centered from x = 2.7 um and VDD from x = 8.1 um. The M8
+straps below them cross at the same pitch. The abstract also lists the ends of
+the M6 to M8 straps at the die's edge as pin shapes, but the block was analyzed
+with its supply entering on M9 only.
+
+Inside the block, M7 straps over each slice land on the slice's M6 supply pins,
+and the slice carries the supply down through its M5 and M6 straps to its M1 and
+M2 rails. The spine has the same rails and straps as a slice.
+
+The static drop limit of 3% is shared between the levels, because their drops
+add. The chip's own drop to the M9 pins comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 34 20
+
+   * - Level
+     - Share
+     - Worst static drop
+     - Run
+   * - ``wab_slice``, from its M6 pins
+     - 1.5%
+     - 0.88%
+     - signoff-08
+   * - ``wab_top``, from its M9 pins to the slice pins and its own cells
+     - 1.5%
+     - 1.074% on VDD and 1.237% on VSS, with each slice's current spread
+       along its supply pins
+     - ir-01, on top-13 with the power of signoff-05
+   * - ``wab_top``, as the sign-off command reads it
+     - 1.5%
+     - 4.38% on VSS, with each slice's current drawn at the middle of each
+       of its supply pins
+     - signoff-09
+
+The last row is the one open item of the top's sign-off. A slice draws its
+current into its M6 pins from M5 straps every 5.4 um along their length, so the
+project's own check spreads the current the same way. The block draws 357.0 mW
+at the workload's activity (signoff-05), each slice 79.8 mW (signoff-04). The
+SRAMs count with the specification's figure for each macro.
+
+Clocks
+------
+
+``clk`` runs from its north pin down the spine to the die's center, where four
+like branches go to the slice clock pins and one more to the spine's own tree.
+The spine's registers are balanced to the mean clock arrival at the slices'
+registers. Inside each slice and in the spine, every SRAM is clocked about
+50 ps ahead of the registers around it, through a buffer of its own.
+``reg_clk`` has a small tree of its own in the spine.
+
+.. list-table:: Clock arrival of ``clk`` after the clock pin
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - Slice clock pins
+     - 131.5 to 133.5 ps
+     - 76.5 to 78.2 ps
+     - top-13
+   * - Mean register arrival inside a slice, from its clock pin
+     - 286.6 ps
+     - 149.4 ps
+     - top-13
+   * - Mean arrival at the spine's 7,695 registers
+     - 435.1 ps
+     - 249.8 ps
+     - top-13
+   * - Spread over the spine's registers
+     - 61.0 ps
+     - 25.4 ps
+     - top-13
+   * - Each slice copy's mean register arrival against the spine's
+     - 3.8 to 7.7 ps early
+     - 15.6 to 18.3 ps early
+     - flat-02
+   * - Register skew over all 24,155 ``clk`` registers, flat
+     - 79.3 ps
+     - 48.4 ps
+     - flat-02
+   * - SRAM clock lead inside a slice
+     - 46.2 to 64.3 ps
+     - 22.1 to 40.8 ps
+     - slice-11
+
+The specification bounds each copy's offset at 30 ps at SS and FF. Sign-off
+reads the mean clock arrival at the top's registers as 0.441 ns at SS, 0.324 ns
+at TT and 0.256 ns at FF (signoff-05). The port budgets count from that arrival,
+so balance your tree to the block's insertion. The timing models carry it as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``reg_clk``.
 
 Neighbours
 ----------
@@ -24,99 +312,180 @@ read miss it reads the sector from media. You may hold a response back, but a
 slice whose read-hit response waits raises no ages meanwhile, so its destage
 slows.
 
-The media controller must return no more than 255 credits, write only the sectors
-of each line entry's mask, and acknowledge every page exactly once. After a core
-reset it returns its full credit count only while ``media_credit_ready`` is high.
+The media controller must return no more than 255 credits, write only the
+sectors of each line entry's mask, and acknowledge every page exactly once. The
+block counts ``media_credit`` only while ``media_credit_ready`` is high. That
+output is cleared by a core reset and set in the first cycle after the stretched
+reset ends, so the media controller must return its credits only while it is
+high. After its own reset it waits to see ``media_credit_ready`` low and then
+high again before it returns its full count.
+
+Register port
+-------------
+
+``clk`` and ``reg_clk`` are asynchronous to each other, so time no path between
+them. Every register lives in the core domain, and each access crosses by a
+four-phase handshake. The request and the acknowledge each pass a two-stage
+synchronizer fed straight from a flop of the sending domain, and the address,
+data and read data that they qualify stay unchanged while the other side samples
+them. Inside the block the crossings are bounded at 5 ns with the clock latency
+ignored, and the 4 ns budget of the ``reg_*`` ports leaves 1 ns inside the block
+for those that cross.
+
+Keep ``reg_addr``, ``reg_write`` and ``reg_wdata`` stable from the rise of
+``reg_req`` to the rise of ``reg_ack``, and raise ``reg_req`` again only when
+``reg_ack`` is low. An access takes at most 12 ``reg_clk`` cycles while the core
+runs. An access made during a core reset is acknowledged after the reset ends.
 
 Resets
 ------
 
 Both resets are synchronous, so keep the clock of each domain running while its
 reset is asserted. ``rst_n`` must be low for at least one ``clk`` cycle and
-``reg_rst_n`` for at least one ``reg_clk`` cycle.
+``reg_rst_n`` for at least one ``reg_clk`` cycle. Each enters a two-stage reset
+synchronizer in its own domain.
 
-``rst_n`` must also reset the DRAM controller's read return and the media
-controller's write stream, credits and acknowledges. Otherwise leftover read beats
-would fill the wrong line, credits would be lost or counted twice, and a stale
-acknowledge would mark a new page as written. ``host_req_ready`` rises no earlier
-than 144 cycles after the synchronized ``rst_n`` rises, however short the pulse.
+.. list-table:: Core reset in ``clk`` cycles
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - from ``rst_n`` falling to the core in reset
+     - at most 3
+   * - core reset held after the synchronized ``rst_n`` rises
+     - 16
+   * - tag store initialization in each slice after that
+     - 128
+   * - from the synchronized ``rst_n`` rising to ``host_req_ready``
+     - at least 144
+
+Outputs can still show a transfer in the first three cycles of a short
+``rst_n`` pulse. While the core is in reset, ``host_req_ready``,
+``dram_rdata_ready`` and ``media_credit_ready`` are low, so are
+``host_rsp_valid``, ``dram_wr_valid``, ``dram_rd_valid`` and ``media_wr_valid``,
+and acknowledges are ignored. ``rst_n`` must also reset the DRAM controller's
+read return and the media controller's write stream, credits and acknowledges.
+Otherwise leftover read beats would fill the wrong line, credits would be lost
+or counted twice, and a stale acknowledge would mark a new page as written.
 
 A core reset abandons every dirty line still in DRAM. To keep the data, flush
 before the reset: stop host writes, write an age threshold of 0 to CONTROL, and
 wait until DIRTY_LINES reads 0. After the reset the zone counts are kept, but no
 zone is free and every band is 0. For each zone, select it in ZONE_INDEX, read
-ZONE_COUNT and write the value back to restore its band, and then free it through
-ZONE_FREE.
+ZONE_COUNT and write the value back to restore its band, and then free it
+through ZONE_FREE.
 
-Register port
--------------
+A register port reset leaves the core untouched. It ends the access in progress,
+and ``reg_ack`` stays low while it lasts. A write cut off this way may or may
+not have taken effect, so read the register back.
 
-Keep ``reg_addr``, ``reg_write`` and ``reg_wdata`` stable from the rise of
-``reg_req`` to the rise of ``reg_ack``, and raise ``reg_req`` again only when
-``reg_ack`` is low. An access made during a core reset is acknowledged after the
-reset ends. A register port reset ends the access in progress, and a write cut
-off this way may or may not have taken effect, so read the register back.
+Scan
+----
 
-Clocks and test
----------------
+Hold ``scan_en`` at 0 in functional mode. For scan shift, set ``scan_en`` to 1
+and drive the 100 MHz shift clock on both ``clk`` and ``reg_clk``. Every
+flip-flop is a scan flip-flop, and every clock gate takes ``scan_en`` as its
+test enable.
 
-``clk`` and ``reg_clk`` are asynchronous to each other. Hold ``scan_en`` at 0 in
-functional mode. For scan shift, set ``scan_en`` to 1 and drive the 100 MHz shift
-clock on both ``clk`` and ``reg_clk``. Chains 0 to 7 shift on ``clk`` and chain 8
-on ``reg_clk``.
+.. list-table:: Scan chains of top-13 with the slice of slice-11
+   :header-rows: 1
+   :widths: 10 12 58 20
 
-Placement
----------
+   * - Chain
+     - Clock
+     - Path from ``scan_in[k]`` to ``scan_out[k]``
+     - Flip-flops
+   * - 0 to 3
+     - ``clk``
+     - 962 of the top's core flops, then chain ``k`` of ``u_slice_nw``,
+       ``u_slice_ne``, ``u_slice_se`` and ``u_slice_sw``
+     - 3,018 to 3,022
+   * - 4 to 7
+     - ``clk``
+     - 961 or 962 of the top's core flops, then chain ``k`` of ``u_slice_se``,
+       ``u_slice_ne``, ``u_slice_nw`` and ``u_slice_sw``
+     - 3,018 to 3,022
+   * - 8
+     - ``reg_clk``
+     - the top's ``reg_clk`` flops
+     - 43
 
-Place the transaction layer at the block's north edge and the DRAM and media
-controllers at its south edge. The block's signal pins are on M5 and M7, and its
-supply pins are its M9 straps. The block is closed with every port driven by
-``BUFx2_ASAP7_75t_R`` and loaded with 5 fF, and with the external delays of the
-Ruwenzori-WAB specification, section Timing budgets, which your side of each port must meet. The
-3% static IR-drop limit is spent inside the block from its M9 pins, so the chip's
-own drop to those pins comes on top.
+A slice chain holds 514 or 515 flops. A lockup latch stands in the top in front
+of every slice on every chain, 32 in all, and is transparent while the clock is
+low, because the top and the slice registers sit on different branches of the
+tree. ``scan_en`` is buffered by a tree in each level and has no register at the
+slice pins. Mode ``shift`` gives every port 3 ns at a 10 ns period.
 
-Inside the block, the four slices are placed from one abstract with one
-constraint set. The east slices (``u_slice_ne``, ``u_slice_se``) are placed R0
-and the west slices (``u_slice_nw``, ``u_slice_sw``) MY. A change to the slice
-therefore changes all four instances together.
+Budgets and flat slack
+----------------------
 
-The thermal and process monitor takes a 20 x 20 um keep-out with a 5 um halo in
-the spine beside ``u_slice_nw``, and the block leaves M1 to M5 inside it free.
-Its position is a variable of the top's floorplan script. To move it to the
-package hotspot, set the variable and rebuild the top. The slices stay as they
-are, but flat timing of ``u_slice_nw`` must be run again.
+Every slice instance is timed by one constraint set, whose budget 1 gives each
+slice port half the period outside the slice and half inside. Budget 2 moves
+each port group's split to the worst instance's flat figure plus 50 ps, and
+every flat figure must be non-negative under it. The tables of both budgets, of
+their flat slack per slice port and per instance, and of the top's ports come
+from flat timing of the assembly under budget 2 and are not yet recorded.
 
 Hand-off views
 --------------
 
-The Makefile builds the following views from a clean checkout. None of them is
-kept in the repository.
+``make handoff`` copies every view of both levels into ``build/handoff/`` from
+the flow stage that made it, and nothing is made again on the way. The GDS, DEF,
+SDC and the slice's LEF and Liberty files are those that the sign-off runs read.
+The target fails when a view is missing or empty. The file
+``build/handoff/MANIFEST`` lists, in CSV, each file with its level, view, corner
+or mode, size in bytes, SHA-256, the stage that made it, its source and the git
+commit, marked ``-dirty`` when the working tree had changes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 24 62
+   :widths: 14 26 22 38
 
    * - View
-     - Levels
-     - Contents
+     - Files
+     - Corners, modes
+     - Stage
    * - GDS
-     - ``wab_top``
-     - Assembled layout with the four slices, the kit's cells and the macros
-       merged.
+     - ``wab_slice.gds``, ``wab_top.gds``
+     - none
+     - ``slice-final``, ``top-final``
+   * - DEF
+     - ``wab_slice.def``, ``wab_top.def``
+     - none
+     - ``slice-final``, ``top-final``
    * - LEF
-     - ``wab_top``, ``wab_slice``
-     - Abstract with outline, pins, supply pins and obstructions.
+     - ``wab_slice.lef``, ``wab_top.lef``
+     - none
+     - ``slice-views``, ``top-views``
    * - Liberty
-     - ``wab_top``, ``wab_slice``
-     - Timing model at SS for setup and at FF for hold.
-   * - Netlist
-     - ``wab_top``, ``wab_slice``
-     - Routed Verilog netlist with the scan chains.
+     - ``wab_slice_<corner>.lib``, ``wab_top_<corner>.lib``
+     - SS, TT, FF
+     - ``slice-views``, ``top-views``
+   * - netlist
+     - ``wab_slice.v``, ``wab_top.v``
+     - none
+     - ``slice-final``, ``top-final``
    * - SPEF
-     - ``wab_top``, ``wab_slice``
-     - Parasitics extracted from the routed layout.
+     - ``wab_slice_<corner>.spef``, ``wab_top_<corner>.spef``
+     - SS, TT, FF
+     - ``slice-final``, ``top-final``
    * - SDC
-     - ``wab_top``, ``wab_slice``
-     - Constraints for modes ``func`` and ``shift``. The slice set carries
-       budget 2.
+     - ``wab_slice.<mode>.sdc``, ``wab_top.<mode>.sdc``
+     - ``func``, ``shift``
+     - committed constraints
+
+The top's GDS holds the four slices merged. Both GDS files leave the kit's SRAMs
+and register files empty, since the kit has no layout for them. The netlists
+are the routed ones, with the scan chains and without fill and tap cells. The
+kit has one set of extraction rules, so the three SPEF files of a level hold the
+same extraction.
+
+Each timing model was written in a session with only its own corner loaded, from
+the ``func`` constraints without the ports' driving cells, so add your own
+drivers. The models leave out the register port's clock-to-clock exceptions, so
+they time the ``reg_*`` paths that cross tighter than the block's constraints
+do. Their area is the sum of the cell areas, so take the outline from the LEF.
+The slice's LEF and timing models are those from which the top was built. The
+slice's netlist and SPEF serve flat timing of the block, with each copy's
+parasitics read by its instance path.

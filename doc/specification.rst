@@ -409,8 +409,10 @@ before the reset (DR-7).
 Each domain can be reset alone, with the outcome given in the interface
 description, section Resets. Register accesses cross between the domains by a
 request and acknowledge pair through two-stage synchronizers, each fed straight
-from a flop of the sending domain. The address, data and read data that they
-qualify stay unchanged from the request until the acknowledge falls. A core reset holds
+from a flop of the sending domain. The address, write data and direction stay
+unchanged from the rise of the request to the rise of the acknowledge, and the
+core samples them once, in the cycle in which it first sees the request. The read
+data stays unchanged from the acknowledge until the request falls. A core reset holds
 the core side, and the request, still high, is served after the reset ends. A
 register-domain reset clears the register side, which then passes no new request
 until it sees the core's acknowledge low, so an access that the core is still
@@ -580,39 +582,101 @@ driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
 ``rst_n`` and ``reg_rst_n`` enter reset synchronizers, and the scan ports are held
 by ``scan_en`` in mode ``func``, so these carry no functional budget.
 
+Every port budget counts from the mean clock arrival at the registers of its
+own level. For the top's ports this is the mean over the spine's own registers,
+without the slices' registers and without the SRAMs, as the top's own sign-off
+takes it with the slices as hardened blocks. Flat timing counts the top's ports
+from the same mean, so that both give one figure for one path. For a slice port
+it is the mean over that slice copy's registers.
+
 The slice has one constraint set per mode, used unchanged for all four instances.
-Budget 1 gives every slice port half the period outside the slice and half inside.
-After the first routed assembly, flat timing reads the top and the four slices
-with their extracted parasitics and reports slack per slice port and per
-instance. Budget 2 then moves each port group's split to the worst instance's flat
-figure plus 50 ps, which covers the changes of the second closure, and both levels
-are closed again. Every flat figure must be non-negative under budget 2. Both
-budgets and their slack tables are recorded in the run records.
+Budget 1 gives every slice port half the period outside the slice and half
+inside (588 ps in func, 3 ns in shift, and 0 ps of minimum delay). After the
+first routed assembly, flat timing reads the top and the four slices with their
+extracted parasitics and reports, for every slice port (a bus as its worst bit)
+and every copy, the latest and the earliest arrival at the pin, as the port
+delay from the copy's mean that would give the slice alone the flat slack.
+Budget 2 sets each port's maximum delay to the latest of the four copies plus
+a setup margin, and its minimum delay to the earliest of the four minus a hold
+margin, in both modes. A port without a path (``scan_en``) keeps budget 1.
+
+The margins cover what may move between the first assembly and the second
+closure, when both levels are laid out again.
+
+* The setup margin is 50 ps, about 4% of the period. The slice copies' mean
+  clock arrivals lie within 4 ps of each other at SS (run flat-03), and the
+  rest is for the top's side of each port, whose station registers, wires and
+  tree are placed again in the second closure.
+* The hold margin is 10 ps, the hold uncertainty. The copies' means differ by
+  up to 2.7 ps at FF (run flat-03), and hold repair leaves most port paths
+  within a few ps of its own margin, so a smaller figure could be used up by
+  the second closure alone.
+
+Each level closed within its own budget then gives flat slack no smaller than
+the margin, as long as the other level's side of the port moves by less than
+the margin. Every flat figure must be non-negative under budget 2. Both
+budgets and their flat slack tables are in the integration notes, section
+Budgets and flat slack.
 
 Size
 ----
 
+Cell counts are standard cells without macros, fill and tap cells. The
+estimates were 24,000 cells for a slice and 14,000 for the top's own logic, and
+about 110,000 for the block, which also holds 53 macros. The slice came out well
+below its estimate and the top above it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 28 18 27 27
 
    * - Level
-     - Cells, estimate
-     - Largest parts
+     - Estimate
+     - Synthesized
+     - Routed
    * - ``wab_slice``
      - 24,000
-     - tracker, lookup compare and forwarding, packer
+     - 13,737 (signoff-08)
+     - 17,323 (slice-11)
    * - ``wab_top``, own
      - 14,000
-     - zone allocator, stations, staging control
+     - 18,501 (signoff-09)
+     - 27,018 (top-13)
+   * - block, four slices and the top
+     - 110,000
+     - 73,449
+     - 96,310
 
-With four slices the block has about 110,000 cells and 53 macros. The first
-synthesis is run with 32 tracker entries. ``TRACKER_ENTRIES`` (16 to 48) is then
-set to the value whose slice cell count comes nearest 24,000 (DR-8). At 16 only
-one page can be in flight and a slice's destage rate halves, so a value below 32
-stands only if the workload still meets the throughput target. At 48 a third page
-can wait for its acknowledge while both buffers work. The counts and the chosen
-value are recorded in the run records.
+The synthesis logs count the macros as well. The slice's log gives 13,749 cells
+with its 12 macros (slice-05), and the top's log for the netlist of top-13 gives
+18,510 with its four slices and five SRAMs. The synthesized figures in the table
+are those that sign-off reads from the same netlists.
+
+``TRACKER_ENTRIES`` (16 to 48) was set to the value whose slice cell count came
+nearest 24,000 (DR-8). Trial synthesis gave 10,301 cells at 16 entries, 12,111
+at 32 and 13,807 at 48 (synth-01), so the tracker stands at its limit of 48. At
+16 only one page can be in flight and a slice's destage rate halves. At 48 a
+third page can wait for its acknowledge while both buffers work. No function
+was added or taken out to bring either level nearer its estimate.
+
+In the slice the difference lies in the logic. Its 4,115 registers (slice-05)
+sit in the tracker (1,318), the page packer (1,220), the lookup pipeline (1,097)
+and the lookup queue (301), with 179 in the input port registers. The tracker's
+set match and the tag compare and forwarding of the lookup map into ASAP7's
+compound AND-OR and OR-AND cells, which make up 31% of the synthesized slice, so
+the logic beside the registers takes only about 9,600 cells. Of the 3,586 cells
+that layout adds, 1,359 are hold buffers (slice-11) and 365 port buffers
+(slice-09), and the rest come from the clock tree and the repairs.
+
+At the top the difference lies in the registers. The netlist of top-13 holds
+7,738, which make up 42% of its cells. The zone allocator keeps its 1,024 free
+bits and 1,024 two-bit wear bands in 3,072 flops. The three 256-bit registers of
+the host write data, the DRAM write data and the fill line take 768, the four
+stations 1,392 and the reorder buffer 1,438. Layout adds 8,517 cells, of which
+4,833 are hold buffers, 329 clock buffers and 32 lockup latches (top-13). Every
+input port needs hold buffers, because its budget counts from the mean clock
+arrival while the register that it reaches takes the clock late in the spine's
+tree.
 
 Verification
 ------------
