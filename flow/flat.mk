@@ -17,19 +17,18 @@ FLAT_MODES := func shift
 FLAT_SESSIONS := ss:setup ff:hold
 FLAT_SDC_func := $(TOP_SDC)
 FLAT_SDC_shift := $(TOP_SHIFT_SDC)
-FLAT_BUDGET_MAX_func ?= 588
-FLAT_BUDGET_MAX_shift ?= 3000
-FLAT_BUDGET_MIN ?= 0
+FLAT_SLICE_SDC_func := $(SLICE_SDC)
+FLAT_SLICE_SDC_shift := constraints/wab_slice.shift.sdc
 FLAT_REQUIRE_POSITIVE ?= 0
 FLAT_TABLE ?= $(FLAT_DIR)/flat_timing.csv
 FLAT_MEANS ?= $(FLAT_DIR)/flat_means.csv
 FLAT_MACRO_LIBS = $(SLICE_MACRO_LIBS) $(foreach macro,$(TOP_MACROS),$(KIT_LIB)/$(macro).lib)
 FLAT_INPUTS = $(FLAT_SLICE_DIR)/$(SLICE).v $(FLAT_TOP_DIR)/$(TOP).v $(TOP_SDC) \
     $(foreach corner,ss ff,$(FLAT_TOP_DIR)/$(TOP)_$(corner).spef $(FLAT_SLICE_DIR)/$(SLICE)_$(corner).spef)
-FLAT_TIMING_INPUTS = $(FLAT_INPUTS) $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_$(mode)))
+FLAT_TIMING_INPUTS = $(FLAT_INPUTS) $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_$(mode)) $(FLAT_SLICE_SDC_$(mode)))
 
 flat_env = FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_SLICE_DIR=$(FLAT_SLICE_DIR) \
-    FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_SLICE_CLOCKS="$(FLAT_SLICE_CLOCKS)" FLAT_BUDGET_MIN=$(FLAT_BUDGET_MIN)
+    FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_SLICE_CLOCKS="$(FLAT_SLICE_CLOCKS)"
 
 # Sessions of one mode, one corner after the other
 define flat_mode
@@ -37,7 +36,7 @@ for session in $(FLAT_SESSIONS); do \
     corner=$${session%%:*}; check=$${session#*:}; out=$(FLAT_DIR)/$(1)/$$corner; \
     case $$corner in ss) libs="$(CELL_LIBS_SS) $(FLAT_MACRO_LIBS)";; ff) libs="$(CELL_LIBS_FF) $(FLAT_MACRO_LIBS)";; esac; \
     mkdir -p $$out; \
-    ( $(flat_env) FLAT_MODE=$(1) FLAT_SDC=$(FLAT_SDC_$(1)) FLAT_BUDGET_MAX=$(FLAT_BUDGET_MAX_$(1)) \
+    ( $(flat_env) FLAT_MODE=$(1) FLAT_SDC=$(FLAT_SDC_$(1)) FLAT_SLICE_SDC=$(FLAT_SLICE_SDC_$(1)) \
         FLAT_CORNER=$$corner FLAT_CHECK=$$check FLAT_LIBS="$$libs" FLAT_OUT=$$out \
         $(call run_layout,$(FLAT_SCRIPT),$$out/flat_timing.log) ) \
         || { echo "flat-timing: FAIL, the $(1) $$corner session stopped"; exit 1; }; \

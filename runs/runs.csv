@@ -41,3 +41,7 @@ signoff-08,2026-12-21,slice,signoff,0.068,0.000,0.007,0,0,17323,2829.4,whole sig
 signoff-09,2026-12-21,top,signoff,0.057,0.000,0.006,0,0,27018,4756.2,whole sign-off with --record at 182b9b4 after signoff-08: SIGNOFF OPEN with 28 checks passing and only the ir tool row open; mutants 29 of 30 and 20 of 20
 ci-05,2026-12-21,both,ci,,,,,,,,clean clone of a868383 with an empty HOME: .ci/run gives ci: 4 passed 0 failed in 26 min 12 s beside a whole top sign-off
 flat-03,2026-12-21,top,flat,0.047,0.000,0.006,,,,,flat timing of top-13 with the slice of slice-11 in func and shift (setup SS and hold FF) for every slice port of each copy and every top port; top port delays counted from the spine's own mean clock arrival (435.1 ps SS and 249.8 ps FF) so scan_in[4] holds 6.6 ps at FF; every slack non-negative; budget 1 optimistic on scan_in and scan_out setup and on the hold of pg_data sts_dirty_lines scan_out sts_init_done and pg_valid
+top-14,2026-12-21,top,final,0.039,0.000,0.009,0,0,25650,4590.9,hold cost series top-14a to top-14e at 0dc71e2: input port gates on taps of their own 28 to 40 ps ahead of the mean; estimates by extraction rules; shift widening removed; hold buffers 4833 to 3594 and input port hold buffers 2950 to 1394
+slice-12,2026-12-21,slice,final,0.039,0.000,0.010,0,0,17291,2839.7,budget 2 at bc77a7c with estimates by extraction rules; 14031 cells synthesized; 52.2% after placement; sign-off slack and electrical pass (so_slice_b2)
+top-15,2026-12-21,top,final,0.063,0.000,0.008,0,0,24917,4524.8,top on the slice views of slice-12; 2801 hold buffers
+flat-04,2026-12-21,top,flat,0.039,0.000,0.004,,,,,flat timing of top-15 with slice-12 under budget 2 in func and shift: every figure non-negative; slice ports setup 84.9 and hold 21.9 ps; top ports setup 65.2 and hold 12.3 ps in func and 4.2 ps hold in shift; flat-clock PASS (copies -11.3 to +2.6 ps)

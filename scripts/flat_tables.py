@@ -140,21 +140,23 @@ def build(rows, means, table_path, means_path, run):
                                              for mode, check, corner in columns])
     parts.append(list_table("Worst slack of each slice copy (ps)", header, body))
 
-    # Each slice port, one table a mode
+    # Each slice port, one table a mode, with the port's budget
     for mode in modes:
-        header = ["Port", "Direction"] + [f"{instance} {check_label(check, corner)}"
-                                          for check, corner in sessions for instance in instances]
+        header = ["Port", "Direction", "Budget min, max"] + [f"{instance} {check_label(check, corner)}"
+                                                             for check, corner in sessions for instance in instances]
         body = []
         for port, direction in slice_ports:
-            body.append([f"``{port}``", direction] + [
+            bounds = {}
+            for check, corner in sessions:
+                for instance in instances:
+                    row = rows.get(("port", mode, instance, port, direction, check, corner))
+                    if row and row["budget_ps"]:
+                        bounds[check] = row["budget_ps"]
+            limits = f"{bounds.get('hold', '-')}, {bounds.get('setup', '-')}"
+            body.append([f"``{port}``", direction, limits] + [
                 slack_external(cell(rows, ("port", mode, instance, port, direction, check, corner)))
                 for check, corner in sessions for instance in instances])
-        budget = {key[5]: row["budget_ps"] for key, row in rows.items()
-                  if key[0] == "port" and key[1] == mode and row["budget_ps"]}
-        limits = ", ".join(f"{'max' if check == 'setup' else 'min'} {budget[check]} ps"
-                           for check in ("setup", "hold") if check in budget)
-        parts.append(list_table(f"Slice ports in mode {mode}, slack / external figure (ps), port delays {limits}",
-                                header, body))
+        parts.append(list_table(f"Slice ports in mode {mode}, slack / external figure (ps)", header, body))
 
     # Each port of the top
     header = ["Port", "Direction"] + [f"{mode} {check_label(check, corner)}" for mode, check, corner in columns]

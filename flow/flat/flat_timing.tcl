@@ -10,13 +10,13 @@ set sdc $::env(FLAT_SDC)
 set libraries $::env(FLAT_LIBS)
 set instances $::env(FLAT_INSTANCES)
 set slice_clocks $::env(FLAT_SLICE_CLOCKS)
-set budget [dict create setup $::env(FLAT_BUDGET_MAX) hold $::env(FLAT_BUDGET_MIN)]
+set slice_sdc $::env(FLAT_SLICE_SDC)
 set port_delay [dict get {setup max hold min} $port_check]
 file mkdir $out
 puts "flat: $mode $corner session, $port_check of the ports and copies"
 
 # Check the inputs
-set inputs [list $slice_dir/wab_slice.v $top_dir/wab_top.v $sdc \
+set inputs [list $slice_dir/wab_slice.v $top_dir/wab_top.v $sdc $slice_sdc \
     $top_dir/wab_top_$corner.spef $slice_dir/wab_slice_$corner.spef]
 set missing {}
 foreach file [concat $inputs $libraries] {
@@ -29,6 +29,36 @@ if {[llength $missing]} {
 }
 foreach file $inputs {
     puts [format "flat: input %s of %s" $file [clock format [file mtime $file] -format "%Y-%m-%d %H:%M:%S" -gmt 1]]
+}
+
+# Read the slice's port budgets from its constraints of this mode
+# Each budget line names one port or bus and one bound, as the slice's
+# constraints write them. A port with no budget, or with two, stops the run.
+set file [open $slice_sdc]
+set budget_lines {}
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^set_(input|output)_delay \{\*\}\$outside -(max|min) (-?[0-9]+) \[get_ports \{([^ \}]+)\}\]$} \
+            [string trim $line] -> direction bound value pattern]} {
+        lappend budget_lines [list $direction [dict get {max setup min hold} $bound] $value $pattern]
+    }
+}
+close $file
+if {![llength $budget_lines]} {
+    error "flat: no port budget in $slice_sdc"
+}
+
+proc port_budget {port direction check} {
+    set found {}
+    foreach entry $::budget_lines {
+        lassign $entry entry_direction entry_check value pattern
+        if {$entry_direction eq $direction && $entry_check eq $check && [string match $pattern $port]} {
+            lappend found $value
+        }
+    }
+    if {[llength $found] != 1} {
+        error "flat: [llength $found] $check budgets of $direction $port in $::slice_sdc"
+    }
+    return [lindex $found 0]
 }
 
 # Read one corner
@@ -518,7 +548,7 @@ foreach instance $instances {
             }
         }
         table_row port $instance $port $direction $port_check [number $slack] [number $outside_time] \
-            [number $inside_time] $external [dict get $budget $port_check] [dict get $path start] [dict get $path end]
+            [number $inside_time] $external [port_budget $port $direction $port_check] [dict get $path start] [dict get $path end]
     }
 }
 if {!$port_found} {
