@@ -420,12 +420,29 @@ slice pins. Mode ``shift`` gives every port 3 ns at a 10 ns period.
 Budgets and flat slack
 ----------------------
 
-Every slice instance is timed by one constraint set, whose budget 1 gives each
-slice port half the period outside the slice and half inside. Budget 2 moves
-each port group's split to the worst instance's flat figure plus 50 ps, and
-every flat figure must be non-negative under it. The tables of both budgets, of
-their flat slack per slice port and per instance, and of the top's ports come
-from flat timing of the assembly under budget 2 and are not yet recorded.
+The four slices are timed with one constraint set, whose port budgets count
+from the mean clock arrival at the slice's own registers. The top's port
+budgets count from the mean over the spine's own registers, and flat timing
+counts the top's ports from the same mean. Budget 1 gave every slice port half
+the period outside the slice (588 ps in func, 3 ns in shift, minimum 0 ps).
+Flat timing of the first routed assembly (run flat-03) then gave each port's
+latest and earliest arrival in each copy, as a port delay from that copy's
+mean. Budget 2 takes, for every port and mode, the latest of the four copies
+plus 50 ps as its maximum delay and the earliest of the four less 10 ps as its
+minimum delay. The margins are derived in the specification, section Timing
+budgets. ``scan_en`` has no path and keeps budget 1.
+
+.. include:: ../runs/budget-2-table.rst
+
+Flat slack under budget 1 (run flat-03, layouts top-13 and slice-11):
+
+.. include:: ../runs/flat-03-tables.rst
+
+Flat slack under budget 2 (run flat-04, layouts top-15 and slice-12). Every
+figure is non-negative. The budget column gives each port's minimum and
+maximum delay in ps:
+
+.. include:: ../runs/flat-04-tables.rst
 
 Hand-off views
 --------------

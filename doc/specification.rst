@@ -636,21 +636,22 @@ below its estimate and the top above it.
      - Routed
    * - ``wab_slice``
      - 24,000
-     - 13,737 (signoff-08)
-     - 17,323 (slice-11)
+     - 14,019 (slice-12)
+     - 17,291 (slice-12)
    * - ``wab_top``, own
      - 14,000
-     - 18,501 (signoff-09)
-     - 27,018 (top-13)
+     - 18,483 (top-15)
+     - 24,917 (top-15)
    * - block, four slices and the top
      - 110,000
-     - 73,449
-     - 96,310
+     - 74,559
+     - 94,081
 
-The synthesis logs count the macros as well. The slice's log gives 13,749 cells
-with its 12 macros (slice-05), and the top's log for the netlist of top-13 gives
-18,510 with its four slices and five SRAMs. The synthesized figures in the table
-are those that sign-off reads from the same netlists.
+The synthesis logs count the macros as well: 14,031 cells for the slice with its
+12 macros, and 18,492 for the top with its four slices and five SRAMs. Under
+budget 1 the slice synthesized to 13,737 cells (signoff-08) and the top to
+18,501 (signoff-09), and the routed layouts held 17,323 (slice-11) and 27,018
+(top-13).
 
 ``TRACKER_ENTRIES`` (16 to 48) was set to the value whose slice cell count came
 nearest 24,000 (DR-8). Trial synthesis gave 10,301 cells at 16 entries, 12,111
@@ -664,19 +665,22 @@ sit in the tracker (1,318), the page packer (1,220), the lookup pipeline (1,097)
 and the lookup queue (301), with 179 in the input port registers. The tracker's
 set match and the tag compare and forwarding of the lookup map into ASAP7's
 compound AND-OR and OR-AND cells, which make up 31% of the synthesized slice, so
-the logic beside the registers takes only about 9,600 cells. Of the 3,586 cells
-that layout adds, 1,359 are hold buffers (slice-11) and 365 port buffers
-(slice-09), and the rest come from the clock tree and the repairs.
+the logic beside the registers takes only about 9,900 cells. Of the 3,272 cells
+that layout adds in slice-12, 1,666 are hold buffers (679 after the tree and
+987 on the global routes), and the rest are port buffers and come from the
+clock tree and the repairs.
 
-At the top the difference lies in the registers. The netlist of top-13 holds
-7,738, which make up 42% of its cells. The zone allocator keeps its 1,024 free
-bits and 1,024 two-bit wear bands in 3,072 flops. The three 256-bit registers of
-the host write data, the DRAM write data and the fill line take 768, the four
-stations 1,392 and the reorder buffer 1,438. Layout adds 8,517 cells, of which
-4,833 are hold buffers, 329 clock buffers and 32 lockup latches (top-13). Every
-input port needs hold buffers, because its budget counts from the mean clock
-arrival while the register that it reaches takes the clock late in the spine's
-tree.
+At the top the difference lies in the registers. The netlist holds 7,738,
+which make up 42% of its cells. The zone allocator keeps its 1,024 free bits and
+1,024 two-bit wear bands in 3,072 flops. The three 256-bit registers of the host
+write data, the DRAM write data and the fill line take 768, the four stations
+1,392 and the reorder buffer 1,438. Layout adds 6,434 cells in top-15, of which
+2,801 are hold buffers, 280 clock buffers and 32 lockup latches. Most hold
+buffers sit on the input ports' paths: a port's budget counts from the mean
+clock arrival, and the 5% derate of both clock paths and the 10 ps hold
+uncertainty take more than a port's input buffer gives. The clock gates of the
+wide input registers are clocked ahead of the mean (run top-14), which cut
+these buffers from 2,950 to 1,394.
 
 Verification
 ------------
