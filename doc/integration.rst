@@ -201,15 +201,18 @@ Power
 -----
 
 Connect VDD and VSS to the block's M9 straps. They run the full height of the
-block, 1.6 um wide, with 29 VDD straps and 30 VSS straps at a pitch of 10.8 um
-for each net, VSS centered from x = 2.7 um and VDD from x = 8.1 um. The M8
-straps below them cross at the same pitch. The abstract also lists the ends of
-the M6 to M8 straps at the die's edge as pin shapes, but the block was analyzed
-with its supply entering on M9 only.
+block in VSS and VDD pairs, each strap 0.96 um wide with 0.5 um between the two,
+at a pitch of 10.845 um, which places a pair over the middle of each slice
+column. The abstract also lists the ends of the M6 to M8 straps at the die's
+edge as pin shapes, but the block was analyzed with its supply entering on M9
+only.
 
-Inside the block, M7 straps over each slice land on the slice's M6 supply pins,
-and the slice carries the supply down through its M5 and M6 straps to its M1 and
-M2 rails. The spine has the same rails and straps as a slice.
+Inside the block, a VSS and VDD pair of M7 straps crosses the middle of each
+slice's M6 supply pins, and an M8 pair runs along each pair of those pins, so
+that both nets reach every slice pin where the slice's current is drawn. The
+slice carries the supply down through its M5 and M6 straps to its M1 and M2
+rails. The spine has the same rails and straps as a slice, with its M7 straps
+under the M9 pairs.
 
 The static drop limit of 3% is shared between the levels, because their drops
 add. The chip's own drop to the M9 pins comes on top of it.
@@ -228,20 +231,11 @@ add. The chip's own drop to the M9 pins comes on top of it.
      - signoff-08
    * - ``wab_top``, from its M9 pins to the slice pins and its own cells
      - 1.5%
-     - 1.074% on VDD and 1.237% on VSS, with each slice's current spread
-       along its supply pins
-     - ir-01, on top-13 with the power of signoff-05
-   * - ``wab_top``, as the sign-off command reads it
-     - 1.5%
-     - 4.38% on VSS, with each slice's current drawn at the middle of each
-       of its supply pins
-     - signoff-09
+     - 1.060% on VDD and 1.075% on VSS, at the staging register files
+     - ir-02
 
-The last row is the one open item of the top's sign-off. A slice draws its
-current into its M6 pins from M5 straps every 5.4 um along their length, so the
-project's own check spreads the current the same way. The block draws 357.0 mW
-at the workload's activity (signoff-05), each slice 79.8 mW (signoff-04). The
-SRAMs count with the specification's figure for each macro.
+The SRAMs count with the specification's figure for each macro, and each slice
+with its own sign-off's power.
 
 Clocks
 ------

@@ -528,9 +528,19 @@ Power
 -----
 
 Each slice has rails on M1 and M2 and straps on M5 and M6, and its supply pins
-are its M6 straps. The top has the same in the spine and a mesh on M8 and M9 over
-the whole die, with via stacks through M7 to the slices' M6 pins. The top's supply
+are its M6 straps, 17 on each net across the slice's width. The top has the same
+in the spine and a mesh on M7, M8 and M9 over the whole die. The top's supply
 pins are its M9 straps.
+
+The static analysis takes a slice's current at the middle of each of its supply
+pins, so every strap over a slice is placed from the slice's pins. A VSS and a
+VDD strap stand side by side on M7 across the pins' middle, and on M8 across each
+pair of pins, so that every pin reaches M9 within 0.73 um of its middle. The M9
+straps are VSS and VDD pairs at a pitch of 10.845 um, which divides the
+195.210 um between the middles of the west and east slices 18 times, so that a
+pair lies over the middle of every slice. The spine's M7 straps lie under the M9
+pairs. The M8 straps over the slices and the M9 straps are 0.96 um wide, because
+below 1 um a pair needs 0.5 um of spacing instead of 1.0 um.
 
 The static IR-drop limit of 3% is shared, because the drops of the two levels add.
 The slice may drop 1.5% from its M6 pins, and the top 1.5% from its M9 pins to the
@@ -766,8 +776,3 @@ damaged input.
        slice copies, timed flat one corner a session. Each copy's mean register
        arrival lies within 30 ps of the top's at SS and FF. The global register
        skew is reported as a figure.
-   * - static drop of the top
-     - The top's grid solved as the sign-off's IR check solves it, from the
-       top's M9 pins at the sign-off's workload power, but with each slice's
-       current drawn evenly along its M6 supply pins at the pitch of its M5
-       straps, where it enters them. Each net drops at most 1.5%.

@@ -45,3 +45,6 @@ top-14,2026-12-21,top,final,0.039,0.000,0.009,0,0,25650,4590.9,hold cost series 
 slice-12,2026-12-21,slice,final,0.039,0.000,0.010,0,0,17291,2839.7,budget 2 at bc77a7c with estimates by extraction rules; 14031 cells synthesized; 52.2% after placement; sign-off slack and electrical pass (so_slice_b2)
 top-15,2026-12-21,top,final,0.063,0.000,0.008,0,0,24917,4524.8,top on the slice views of slice-12; 2801 hold buffers
 flat-04,2026-12-21,top,flat,0.039,0.000,0.004,,,,,flat timing of top-15 with slice-12 under budget 2 in func and shift: every figure non-negative; slice ports setup 84.9 and hold 21.9 ps; top ports setup 65.2 and hold 12.3 ps in func and 4.2 ps hold in shift; flat-clock PASS (copies -11.3 to +2.6 ps)
+top-16,2026-12-21,top,final,0.064,0.000,0.007,0,0,27873,4774.6,power grid at a84c2c3 with VSS and VDD strap pairs over the middle of every slice supply pin: M7 and M8 in the slices' own grid and M9 pairs at 10.845 um with the spine's M7 under them; 5548 hold buffers (flow of a84c2c3 before top-14); floorplan check 24 of 24
+ir-02,2026-12-21,top,ir,,,,,,,,the command's ir check of top-16 with each slice at 79.8 mW of signoff-08: VDD 1.060% and VSS 1.075% at the stage register files and the slices at 0.55% and 0.58%; on top-13 it read 1.448% and 4.382% at u_slice_nw and with M7 pairs alone 2.260% on VSS
+ci-06,2026-12-21,both,ci,,,,,,,,clean clone of 29b5c4a with an empty HOME: .ci/run gives ci: 4 passed 0 failed in 18 min 2 s with the top synthesized on the placed slice's views and two other layout runs beside it
