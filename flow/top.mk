@@ -79,7 +79,7 @@ TOP_SLICE_INSERTION = $(foreach corner,ss ff,$(SLICE_VIEWS)/$(SLICE)_insertion_$
 # the register that it reaches takes the clock late, about 400 ps into the
 # tree, so the cap on hold buffers is raised.
 TOP_CTS_MAX_SKEW ?= 30
-TOP_PORT_CLOCK_LEAD ?= 40
+TOP_PORT_CLOCK_LEAD ?= 30
 TOP_SETUP_MARGIN ?= 10
 TOP_HOLD_MARGIN ?= 8
 TOP_HOLD_BUFFER_PERCENT ?= 50

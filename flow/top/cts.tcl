@@ -104,6 +104,18 @@ puts "cts: trunk of [llength $trunk_cells] buffers, [dict size $slice_branches] 
 read_constraints 1
 estimate_parasitics -placement
 
+# Hang the SRAMs on the spine's tree
+# The SRAM and port gate buffers load the spine's nets, so they go in ahead of
+# the balance, which then sees the tree as it stays.
+source $script_dir/sram_clock.tcl
+estimate_parasitics -placement
+
+# Clock the input port registers early
+# Their gates sat at the end of long branches, 35 to 50 ps after the mean
+# arrival that the port budgets count from, so each input bit took several
+# hold buffers. A gate of input port registers alone takes a tap of its own.
+source $script_dir/port_clock.tcl
+
 # Balance the spine to the mean insertion of the slices' registers
 # The gap is the mean of the two corners, since setup binds at SS and hold at
 # FF. Delay buffers go ahead of the spine branch when its registers are early,
@@ -311,16 +323,6 @@ for {set step 0} {$step < $::env(CTS_REGISTER_STEPS)} {incr step} {
     lappend register_delays reg_clock_delay_$step
 }
 detailed_placement
-
-# Hang the SRAMs on the spine's tree
-source $script_dir/sram_clock.tcl
-estimate_parasitics -placement
-
-# Clock the input port registers early
-# Their gates sat at the end of long branches, 35 to 50 ps after the mean
-# arrival that the port budgets count from, so each input bit took several
-# hold buffers. A gate of input port registers alone takes a tap of its own.
-source $script_dir/port_clock.tcl
 
 # Repair setup and hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
