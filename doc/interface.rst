@@ -468,15 +468,17 @@ controller returns credits only once it has seen ``media_credit_ready`` low and
 then high again, so that no credit is returned into the block's reset. Each
 slice then writes its tag store for 128 cycles. ``host_req_ready`` rises only
 after that, however short the ``rst_n`` pulse was. While the core is in reset,
-``host_req_ready``, ``dram_rdata_ready`` and ``media_credit_ready`` are low,
-``host_rsp_valid``, ``dram_wr_valid``, ``dram_rd_valid`` and ``media_wr_valid``
-are low, and acknowledges are ignored. A register access made during a core reset
-is acknowledged after the reset ends. Register values return to their reset
-values, and zone counts are kept.
+``host_req_ready``, ``dram_rdata_ready`` and ``media_credit_ready`` are low, so
+no request, read data beat or credit is taken, ``host_rsp_valid``,
+``dram_wr_valid``, ``dram_rd_valid`` and ``media_wr_valid`` are low, and
+acknowledges are ignored. The register port keeps working, and a register access
+made during a core reset is acknowledged after the reset ends. Register values
+return to their reset values, and zone counts are kept.
 
 A register port reset (``reg_rst_n`` low) leaves the core untouched. It ends any
 access in progress, whose write may or may not have taken effect, and ``reg_ack``
-is low while it lasts.
+is low while it lasts, so no access is acknowledged during the reset. A request
+raised during the reset and held is served after the reset ends.
 
 The first request after ``host_req_ready`` rises, and the first register access
 after ``reg_rst_n`` rises, are served normally.

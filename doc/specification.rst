@@ -724,8 +724,11 @@ DRAM write and media page with the reference model. Its runs are the following.
        (DR-5), a host write meeting the acknowledge of its line, every
        slice's tracker filled to all 48 entries with rewrites of tracked lines
        and acknowledges out of order, and a host write exactly one lookup slot
-       behind the nomination of its line, once in every slice and for every
-       tracker entry and way of slice 0.
+       behind the nomination of its line for every tracker entry and way of
+       every slice. The written sector must still be dirty at the line's next
+       nomination. A sweep visit two lookup slots behind the visit of the
+       other set of its tag row, which takes the row from L3, must nominate a
+       line at age 2 with the threshold at 2, in each way of each slice.
    * - ``test=model_cases``
      - The counterexamples of the protocol models, each repeated over a range
        of offsets from the sweep position.
@@ -734,10 +737,17 @@ DRAM write and media page with the reference model. Its runs are the following.
    * - ``test=flush``
      - Threshold 0 with a dirty count that is not a multiple of 16.
    * - ``test=core_reset``
-     - ``rst_n`` pulses of one, two and more cycles in mid-traffic, and a
-       request in the first cycle after ``host_req_ready`` rises.
+     - ``rst_n`` pulses of one, two and 24 cycles in mid-traffic. A host
+       request, DRAM read data and media credits are offered while the core is
+       in reset, and none may be taken. A register access made during the
+       reset is acknowledged after it ends, and a request is taken in the first
+       cycle after ``host_req_ready`` rises.
    * - ``test=reg_reset``
-     - ``reg_rst_n`` during an access, and an access in the first cycle after it.
+     - ``reg_rst_n`` alone in mid-traffic, during an access and with a write
+       raised in the middle of the reset. ``reg_ack`` must stay low
+       throughout the reset, and the raised write is served after it ends.
+       After each reset that cuts an access, the next access starts in the
+       first ``reg_clk`` cycle.
    * - ``test=credits``
      - No credit and no free zone, a single zone, and credits running out in the
        middle of a page.

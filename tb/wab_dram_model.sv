@@ -36,6 +36,10 @@ module wab_dram_model
   logic        rd_stalled;
   logic [12:0] rd_addr_held;
   logic        rdata_ready_last;
+  bit          stray;
+  bit          stray_last;
+  bit          reset_seen;
+  longint      fall_cycle;
 
   initial begin
     dram_wr_ready = 1'b0;
@@ -50,6 +54,10 @@ module wab_dram_model
     rd_stalled = 1'b0;
     rd_addr_held = '0;
     rdata_ready_last = 1'b0;
+    stray = 0;
+    stray_last = 0;
+    reset_seen = 0;
+    fall_cycle = 0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     rng = new(64'(seed) * 64'd7919 + 64'd3);
@@ -93,7 +101,9 @@ module wab_dram_model
         beats.push_back('{data: snapshot.data[i], due: start + i});
       env.dram_reads_pending++;
     end
-    if (dram_rdata_valid && dram_rdata_ready) begin
+    if (dram_rdata_valid && dram_rdata_ready && stray)
+      bench_error("DRAM read data taken while the core is in reset");
+    if (dram_rdata_valid && dram_rdata_ready && !stray) begin
       if (beats.size() > 0) begin
         if (beats.size() % 8 == 1)
           env.dram_reads_pending--;
@@ -106,10 +116,21 @@ module wab_dram_model
       reset_count = 3;
     else if (reset_count > 0)
       reset_count--;
+    stray_last = stray;
 
-    if (reset_count > 0) begin
+    // A stray beat offered while the core is in reset, which the block must not take
+    if (!rst_n && !reset_seen)
+      fall_cycle = now;
+    reset_seen = !rst_n;
+    stray = env.offer_in_reset && now >= fall_cycle + 4 && (!rst_n || reset_count > 0 || now < env.reset_rise_cycle + 16);
+    if (reset_count > 0 || stray) begin
       beats.delete();
       env.dram_reads_pending = 0;
+      dram_wr_ready <= 1'b0;
+      dram_rd_ready <= 1'b0;
+      dram_rdata_valid <= stray;
+      dram_rdata <= {8{32'hDEAD_0BAD}};
+    end else if (stray_last) begin
       dram_wr_ready <= 1'b0;
       dram_rd_ready <= 1'b0;
       dram_rdata_valid <= 1'b0;

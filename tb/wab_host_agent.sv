@@ -94,11 +94,16 @@ module wab_host_agent
       env.outstanding--;
     end
 
-    // Next beat
+    // Next beat; a request offered through a reset stays at the head of the queue
     if (!rst_n) begin
       current = null;
       beat = 0;
       host_req_valid <= 1'b0;
+      if (env.offer_in_reset && env.host_queue.size() > 0) begin
+        host_req_valid <= 1'b1;
+        host_req_cmd <= command(env.host_queue[0]);
+        host_req_data <= env.host_queue[0].beat0;
+      end
     end else if (current != null && beat == 0) begin
       host_req_valid <= 1'b1;
     end else if (current != null && beat == 1) begin
@@ -113,7 +118,7 @@ module wab_host_agent
       end
     end else if (current != null && beat == 2) begin
       host_req_valid <= 1'b1;
-    end else if (env.host_queue.size() > 0 && now + 1 > env.quiet_until
+    end else if (env.host_queue.size() > 0 && (now + 1 > env.quiet_until || env.offer_in_reset)
                  && env.host_queue[0].not_before <= now + 1
                  && (env.host_queue[0].not_before > 0 || !rng.percent(env.host_gap_percent))) begin
       current = env.host_queue.pop_front();

@@ -26,6 +26,9 @@ module wab_media_model
   bit [127:0]  beats [261];
   int          beat_index;
   bit          in_page;
+  bit          stray;
+  bit          reset_seen;
+  longint      fall_cycle;
 
   initial begin
     media_credit = 1'b0;
@@ -37,6 +40,9 @@ module wab_media_model
     ack_wait.delete();
     beat_index = 0;
     in_page = 0;
+    stray = 0;
+    reset_seen = 0;
+    fall_cycle = 0;
     for (int i = 0; i < 261; i++)
       beats[i] = '0;
     if (!$value$plusargs("seed=%d", seed))
@@ -77,8 +83,10 @@ module wab_media_model
           bench_error("media beat sent without a credit");
         env.credits_held--;
       end
-      if (media_credit)
+      if (media_credit && !stray)
         env.credits_held++;
+      else if (media_credit)
+        bench_error("media credit counted while the core is in reset");
     end
     if (env.credits_held > 255)
       bench_error($sformatf("media credits held %0d, above 255", env.credits_held));
@@ -139,7 +147,13 @@ module wab_media_model
     else if (reset_count > 0)
       reset_count--;
 
-    if (reset_count > 0) begin
+    // Credits offered while the core is in reset, which the block must not count
+    if (!rst_n && !reset_seen)
+      fall_cycle = now;
+    reset_seen = !rst_n;
+    stray = env.offer_in_reset && now >= fall_cycle + 4 && (!rst_n || reset_count > 0 || now < env.reset_rise_cycle + 16);
+
+    if (reset_count > 0 || stray) begin
       started = 0;
       credit_due.delete();
       ack_wait.delete();
@@ -147,7 +161,7 @@ module wab_media_model
       beat_index = 0;
       env.credits_owed = 0;
       env.credits_due = 0;
-      media_credit <= 1'b0;
+      media_credit <= stray;
       media_ack_valid <= 1'b0;
     end else begin
       // Full count once the counter is out of reset

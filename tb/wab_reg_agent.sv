@@ -52,6 +52,7 @@ module wab_reg_agent
   function automatic void start_access();
     current = env.reg_queue.pop_front();
     start_cycle = longint'(cycle);
+    current.start_cycle = start_cycle;
     model.reg_start(current.write, current.address, current.wdata);
     reg_addr <= current.address;
     reg_write <= current.write;
@@ -98,7 +99,7 @@ module wab_reg_agent
       reset_edges++;
     else
       reset_edges = 0;
-    if (reset_edges >= 4 && reg_ack)
+    if (reset_edges >= 1 && reg_ack)
       bench_error("reg_ack high during the register reset");
 
     case (state)
@@ -166,14 +167,31 @@ module wab_reg_agent
       default: begin
         if (reset_left > 1) begin
           reset_left--;
+          // A request raised in the reset stays up until it is acknowledged
+          if (env.reg_offer != null && current == null && reset_edges >= 2) begin
+            current = env.reg_offer;
+            env.reg_offer = null;
+            start_cycle = longint'(cycle);
+            current.start_cycle = start_cycle;
+            model.reg_start(current.write, current.address, current.wdata);
+            reg_addr <= current.address;
+            reg_write <= current.write;
+            reg_wdata <= current.wdata;
+            reg_req <= 1'b1;
+          end
         end else begin
-          // The first access goes out at the edge that ends the reset, unless the
-          // acknowledge of the cut access has not fallen yet behind its synchronizer.
+          // The first access goes out at the edge that ends the reset
           reg_rst_n <= 1'b1;
-          state = PORT_IDLE;
+          env.reg_release_cycle = longint'(cycle);
           edges = 0;
-          if (env.reg_queue.size() > 0 && !reg_ack)
-            start_access();
+          if (current != null) begin
+            slow = 1;
+            state = PORT_WAIT_ACK;
+          end else begin
+            state = PORT_IDLE;
+            if (env.reg_queue.size() > 0 && !reg_ack)
+              start_access();
+          end
         end
       end
     endcase

@@ -655,14 +655,18 @@ module wab_tb;
     wait_idle(20000, "read back");
   endtask
 
-  // Core reset pulse of a given length, with every neighbour reset too
-  task automatic core_reset_pulse(int length);
+  // Core reset pulse of a given length, with every neighbour reset too. The
+  // host, the DRAM read data and the media credits offer transfers while the
+  // core is in reset, and the host's request stays up until it is taken.
+  task automatic core_reset_pulse(int length, wab_request offer);
     @(posedge clk);
     rst_n <= 1'b0;
     model.reset_core(longint'(cycle));
     env.core_reset();
     env.quiet_until = longint'(cycle) + length + 6;
     traffic_stop = 1;
+    env.offer_in_reset = 1;
+    env.push(offer);
     repeat (length) @(posedge clk);
     rst_n <= 1'b1;
   endtask
@@ -1430,7 +1434,7 @@ module wab_tb;
 
   // Sweep phase of each slice: at host cycle h a visit takes set h - slots + phase
   longint     sweep_phase [4];
-  wab_request timed_writes [$];
+  wab_request timed_requests [$];
 
   // Host cycle of the next visit to a set, from a cycle on, with no lookup beyond those counted
   function automatic longint next_visit(int slice, bit [7:0] set, longint from, longint slots);
@@ -1456,20 +1460,20 @@ module wab_tb;
     wab_request write;
     write = write_request(line, sector);
     write.not_before = at;
-    timed_writes.push_back(write);
+    timed_requests.push_back(write);
     return write;
   endfunction
 
-  // Hand the planned writes to the host in time order; a write takes two cycles
-  function automatic void push_timed_writes();
-    timed_writes.sort(write) with (write.not_before);
-    foreach (timed_writes[i]) begin
-      if (i > 0 && timed_writes[i].not_before < timed_writes[i - 1].not_before + 2)
-        bench_error($sformatf("planned writes at %0d and %0d overlap on the host port",
-                              timed_writes[i - 1].not_before, timed_writes[i].not_before));
-      env.push(timed_writes[i]);
+  // Hand the planned requests to the host in time order; a write takes two cycles
+  function automatic void push_timed_requests();
+    timed_requests.sort(request) with (request.not_before);
+    foreach (timed_requests[i]) begin
+      if (i > 0 && timed_requests[i].not_before < timed_requests[i - 1].not_before + (timed_requests[i - 1].write ? 2 : 1))
+        bench_error($sformatf("planned requests at %0d and %0d overlap on the host port",
+                              timed_requests[i - 1].not_before, timed_requests[i].not_before));
+      env.push(timed_requests[i]);
     end
-    timed_writes.delete();
+    timed_requests.delete();
   endfunction
 
   task automatic wait_clean(int limit, string what);
@@ -1540,7 +1544,7 @@ module wab_tb;
       before_seen[slice] = 0;
       done[slice] = 0;
     end
-    push_timed_writes();
+    push_timed_requests();
     wait_idle(600, "sweep calibration lines");
 
     // Step each write later one slot a pass until its line is nominated ahead of it
@@ -1558,7 +1562,7 @@ module wab_tb;
         end
       if (all_done)
         break;
-      push_timed_writes();
+      push_timed_requests();
       while (longint'(cycle) < last_visit + 120)
         @(posedge clk);
       for (int slice = 0; slice < 4; slice++)
@@ -1590,91 +1594,379 @@ module wab_tb;
       end
   endtask
 
-  // DR-4 for every tracker entry and way: a host write in L0 right behind the
-  // visit that nominates its line. Each round fills the tracker, and the line of
-  // entry e lies in way (e + round + e / 16) % 8 of the slice's set e % 16. A
-  // destage read takes 16 cycles of the DRAM read port, which the slices share,
-  // so the rounds run in slice 0 alone, and the calibration's last write in each
-  // slice is its one case. In more slices, slice k works 4k cycles behind slice 0.
-  localparam int NOMINATION_SLICES = 1;
+  // DR-4 for every tracker entry and way of every slice: a host write in L0
+  // right behind the visit that nominates its line. Each slice keeps three
+  // target lines in each of 16 sets, about 16 visits apart, group g of set j in
+  // way (j + g) % 8. Window w = 3r + g of round r nominates group g into entries
+  // 16g to 16g+15, starting at set r, so that entry e meets way
+  // (e + r + e / 16) % 8 and every entry meets every way in eight rounds.
+  //
+  // A window takes four sweep passes of its slice. The group is rewritten in
+  // the first, which keeps it from nomination for one more visit. The
+  // acknowledge of the group's page of the previous round frees its entries in
+  // the second. The group is nominated in the third, each line with a write
+  // right behind its visit, and the slice rests in the fourth. That acknowledge
+  // must leave the sector written behind the previous nomination dirty, so the
+  // next nomination of the line carries it in its page mask.
+  //
+  // Slice s runs one pass behind slice s-1, so one slice nominates at a time
+  // and the DRAM read port takes a line about every 17 cycles. Every slice
+  // takes 16 lookups or clears in each pass, which keeps the four sweeps in step.
   localparam int NOMINATION_SETS = 16;
   localparam int NOMINATION_GROUPS = TRACKER_ENTRIES / NOMINATION_SETS;
+  localparam int NOMINATION_ROUNDS = 8;
+  localparam int NOMINATION_WINDOWS = NOMINATION_ROUNDS * NOMINATION_GROUPS;
+  localparam int NOMINATION_PASSES = 4 * NOMINATION_WINDOWS + 2;
 
-  bit [7:0]   nomination_sets [NOMINATION_SLICES][NOMINATION_SETS];
-  bit [29:0]  nomination_target [NOMINATION_SLICES][TRACKER_ENTRIES];
-  wab_request nomination_behind [NOMINATION_SLICES][TRACKER_ENTRIES];
+  typedef enum int {
+    PASS_REWRITE,
+    PASS_ACK,
+    PASS_NOMINATE,
+    PASS_REST,
+    PASS_DONE
+  } pass_role_e;
 
-  // Group g is written behind its visits in pass write_pass[g], aged in the next
-  // and nominated in the pass after that
-  task automatic nomination_passes(int first_pass, int last_pass, int write_pass [NOMINATION_GROUPS], bit [1:0] sector);
-    longint cursor [NOMINATION_SLICES];
-    longint slots [NOMINATION_SLICES];
+  typedef struct {
+    longint at;
+    int     slice;
+    int     window;
+    bit     ack;
+  } nomination_event_t;
+
+  typedef struct {
+    wab_request request;
+    longint     earliest;
+    longint     latest;
+  } flexible_request_t;
+
+  bit [7:0]          nomination_sets [4][NOMINATION_SETS];
+  bit [29:0]         nomination_grid [4][NOMINATION_SETS][8];
+  longint            nomination_visit [4][NOMINATION_WINDOWS][NOMINATION_SETS];
+  wab_request        nomination_behind [4][NOMINATION_WINDOWS][NOMINATION_SETS];
+  nomination_event_t nomination_events [$];
+  flexible_request_t flexible_requests [$];
+  bit                host_taken [longint];
+
+  function automatic bit [29:0] nomination_line(int slice, int window, int index);
+    int set_index;
+    set_index = (index + window / NOMINATION_GROUPS) % NOMINATION_SETS;
+    return nomination_grid[slice][set_index][(set_index + window % NOMINATION_GROUPS) % 8];
+  endfunction
+
+  function automatic bit [1:0] nomination_sector(int window);
+    return 2'(window / NOMINATION_GROUPS);
+  endfunction
+
+  // Role of a sweep pass of a slice, the window it serves and its first set
+  function automatic pass_role_e pass_role(int slice, int pass, output int window, output int first_set);
+    int step;
+    step = pass - slice;
+    window = 0;
+    first_set = 0;
+    if (step < 0)
+      return PASS_REST;
+    window = step / 4;
+    if (step % 4 == 3)
+      window++;
+    if (window >= NOMINATION_WINDOWS)
+      return PASS_DONE;
+    first_set = window / NOMINATION_GROUPS;
+    case (step % 4)
+      0: return PASS_REWRITE;
+      1: return PASS_ACK;
+      2: return PASS_NOMINATE;
+      default: return PASS_REST;
+    endcase
+  endfunction
+
+  // Host port plan: fixed requests first, then the others where the port is free
+  function automatic bit host_port_free(longint at, bit write);
+    return !host_taken.exists(at) && !(write && host_taken.exists(at + 1));
+  endfunction
+
+  function automatic void take_host_port(wab_request request, longint at);
+    if (!host_port_free(at, request.write))
+      bench_error($sformatf("planned requests meet on the host port at %0d", at));
+    request.not_before = at;
+    host_taken[at] = 1;
+    if (request.write)
+      host_taken[at + 1] = 1;
+    timed_requests.push_back(request);
+  endfunction
+
+  function automatic void place_flexible_requests();
+    flexible_requests.sort(entry) with (entry.earliest);
+    foreach (flexible_requests[i]) begin
+      longint at;
+      at = flexible_requests[i].earliest;
+      while (at <= flexible_requests[i].latest && !host_port_free(at, flexible_requests[i].request.write))
+        at++;
+      if (at > flexible_requests[i].latest)
+        bench_error($sformatf("no room on the host port between %0d and %0d",
+                              flexible_requests[i].earliest, flexible_requests[i].latest));
+      else
+        take_host_port(flexible_requests[i].request, at);
+    end
+    flexible_requests.delete();
+    host_taken.delete();
+  endfunction
+
+  function automatic void flexible_request(wab_request request, longint earliest, longint latest);
+    flexible_requests.push_back('{request: request, earliest: earliest, latest: latest});
+  endfunction
+
+  // Read miss that takes one lookup slot and changes nothing
+  function automatic wab_request spare_read(int slice);
+    return read_request(make_line(20'(rng.next()) | 20'h80000, 8'(rng.range(0, 255)), slice[1:0]), 2'd0);
+  endfunction
+
+  // Plan every window of every slice from the sweep phases
+  function automatic void nomination_plan(longint start);
+    longint cursor [4];
+    longint slots [4];
+    longint previous_last;
+    nomination_events.delete();
     foreach (cursor[slice]) begin
-      cursor[slice] = longint'(cycle) + 40;
+      cursor[slice] = start;
       slots[slice] = slice_slots[slice];
     end
-    for (int pass = first_pass; pass <= last_pass; pass++)
-      for (int j = 0; j < NOMINATION_SETS; j++)
-        for (int slice = 0; slice < NOMINATION_SLICES; slice++) begin
+    previous_last = 0;
+    for (int pass = 0; pass < NOMINATION_PASSES; pass++)
+      for (int slice = 0; slice < 4; slice++) begin
+        int window;
+        int first_set;
+        pass_role_e role;
+        role = pass_role(slice, pass, window, first_set);
+        if (role == PASS_DONE)
+          continue;
+        for (int index = 0; index < NOMINATION_SETS; index++) begin
           longint visit;
-          visit = next_visit(slice, nomination_sets[slice][j], cursor[slice], slots[slice]);
+          visit = next_visit(slice, nomination_sets[slice][(first_set + index) % NOMINATION_SETS], cursor[slice], slots[slice]);
           cursor[slice] = visit + 1;
-          for (int g = 0; g < NOMINATION_GROUPS; g++)
-            if (pass == write_pass[g] + 2) begin
-              nomination_behind[slice][NOMINATION_SETS * g + j] =
-                timed_write(nomination_target[slice][NOMINATION_SETS * g + j], sector, visit + 1);
+          case (role)
+            PASS_NOMINATE: begin
+              wab_request write;
+              write = write_request(nomination_line(slice, window, index), nomination_sector(window));
+              take_host_port(write, visit + 1);
+              nomination_behind[slice][window][index] = write;
+              nomination_visit[slice][window][index] = visit;
               slots[slice]++;
               cursor[slice] = visit + 2;
+              if (index == 0 && visit < previous_last + 8)
+                bench_error($sformatf("nomination entries: window %0d of slice %0d starts at %0d, before the last one ends",
+                                      window, slice, visit));
+              if (index == NOMINATION_SETS - 1) begin
+                previous_last = visit;
+                nomination_events.push_back('{at: visit + 300, slice: slice, window: window, ack: 0});
+              end
             end
-          for (int g = 0; g < NOMINATION_GROUPS; g++)
-            if (pass == write_pass[g]) begin
-              void'(timed_write(nomination_target[slice][NOMINATION_SETS * g + j], sector, cursor[slice] + 1));
+            PASS_REWRITE: begin
+              flexible_request(write_request(nomination_line(slice, window, index), nomination_sector(window)), visit + 1, visit + 8);
               slots[slice]++;
-              cursor[slice] += 2;
+              cursor[slice] = visit + 9;
             end
+            PASS_ACK: begin
+              if (window >= NOMINATION_GROUPS) begin
+                if (index == 0) begin
+                  nomination_events.push_back('{at: visit + 2, slice: slice, window: window - NOMINATION_GROUPS, ack: 1});
+                  slots[slice] += NOMINATION_SETS;
+                end
+              end else begin
+                flexible_request(spare_read(slice), visit + 1, visit + 8);
+                slots[slice]++;
+                cursor[slice] = visit + 9;
+              end
+            end
+            default: begin
+              flexible_request(spare_read(slice), visit + 1, visit + 8);
+              slots[slice]++;
+              cursor[slice] = visit + 9;
+            end
+          endcase
         end
-    push_timed_writes();
-    wait_idle(6000, "nomination entries writes");
+      end
+    place_flexible_requests();
+    nomination_events.sort(entry) with (entry.at);
+  endfunction
+
+  // Page of a window: pages of each slice come in window order
+  function automatic int window_page(int first_page, int slice, int window);
+    int count;
+    count = 0;
+    for (int p = first_page; p < env.page_log.size(); p++)
+      if (env.page_log[p].number[7:6] == slice) begin
+        if (count == window)
+          return p;
+        count++;
+      end
+    return -1;
+  endfunction
+
+  // Check a window: writes taken as planned, every line nominated at its visit
+  function automatic void check_window(int slice, int window);
+    for (int index = 0; index < NOMINATION_SETS; index++) begin
+      wab_request write;
+      bit [29:0] line;
+      int entry;
+      write = nomination_behind[slice][window][index];
+      line = nomination_line(slice, window, index);
+      entry = NOMINATION_SETS * (window % NOMINATION_GROUPS) + index;
+      if (write.accept_cycle != write.not_before)
+        bench_error($sformatf("nomination entries: write for entry %0d of slice %0d taken at %0d, planned for %0d",
+                              entry, slice, write.accept_cycle, write.not_before));
+      else if (!read_between(line, nomination_visit[slice][window][index] - 20, nomination_visit[slice][window][index] + 300))
+        bench_error($sformatf("nomination entries: %s (entry %0d of slice %0d) was not nominated at the visit ahead of its write",
+                              model.line_text(line), entry, slice));
+    end
+  endfunction
+
+  // Pages of a slice's windows, in entry order, each line with the sectors
+  // written since its last nomination
+  function automatic void check_window_pages(int first_page, int slice);
+    for (int window = 0; window < NOMINATION_WINDOWS; window++) begin
+      int p;
+      p = window_page(first_page, slice, window);
+      if (p < 0) begin
+        bench_error($sformatf("nomination entries: no page for window %0d of slice %0d", window, slice));
+        return;
+      end
+      if (env.page_log[p].count != NOMINATION_SETS)
+        bench_error($sformatf("nomination entries: page 0x%02h of window %0d holds %0d lines, expected %0d",
+                              env.page_log[p].number, window, env.page_log[p].count, NOMINATION_SETS));
+      for (int index = 0; index < NOMINATION_SETS && index < env.page_log[p].count; index++) begin
+        bit [29:0] line;
+        bit [3:0] expected;
+        int entry;
+        line = nomination_line(slice, window, index);
+        entry = NOMINATION_SETS * (window % NOMINATION_GROUPS) + index;
+        expected = 4'b1 << nomination_sector(window);
+        if (window >= NOMINATION_GROUPS)
+          expected |= 4'b1 << nomination_sector(window - NOMINATION_GROUPS);
+        if (env.page_log[p].line[index] != line)
+          bench_error($sformatf("nomination entries: page line %0d of window %0d of slice %0d is %s, not the line of entry %0d",
+                                index, window, slice, model.line_text(env.page_log[p].line[index]), entry));
+        else if ((env.page_log[p].mask[index] & expected) != expected) begin
+          int last_entry;
+          last_entry = -1;
+          for (int k = 0; k < NOMINATION_SETS; k++)
+            if (window >= NOMINATION_GROUPS && nomination_line(slice, window - NOMINATION_GROUPS, k) == line)
+              last_entry = NOMINATION_SETS * (window % NOMINATION_GROUPS) + k;
+          bench_error($sformatf("nomination entries: %s has mask 0x%h in entry %0d, expected sectors 0x%h; the write right behind its nomination in entry %0d, way %0d, was lost",
+                                model.line_text(line), env.page_log[p].mask[index], entry, expected,
+                                last_entry, model.line_slot[line] % 8));
+        end
+      end
+    end
+  endfunction
+
+  // Zones for a page every pass: free again the zones of pages sent long ago
+  task automatic zone_recycle_loop();
+    firmware_running = 1;
+    firmware_stop = 0;
+    while (!firmware_stop) begin
+      bit [31:0] free;
+      int freed;
+      wait_cycles(200);
+      if (firmware_stop)
+        break;
+      reg_read_unchecked(REG_ZONE_FREE, free);
+      if (free >= 24)
+        continue;
+      freed = 0;
+      for (int z = 0; z < 1024 && freed < 8; z++)
+        if (model.zone_known[z] && !model.zone_free[z] && model.zone_alloc_cycle[z] >= 0
+            && model.zone_alloc_cycle[z] + 4000 < longint'(cycle)) begin
+          reg_write_task(REG_ZONE_FREE, 32'(z));
+          freed++;
+        end
+      if (freed == 0)
+        load_zones(8);
+    end
+    firmware_running = 0;
   endtask
 
-  // Wait until every slice in use has held pages of this round
-  task automatic wait_held_pages(int count, int limit);
-    longint start;
-    bit enough;
-    start = longint'(cycle);
-    enough = 0;
-    while (!enough && longint'(cycle) < start + limit) begin
-      int held [4];
-      @(posedge clk);
-      foreach (held[slice])
-        held[slice] = slice < NOMINATION_SLICES ? 0 : count;
-      foreach (env.ack_held[i])
-        held[env.ack_held[i].number[7:6]]++;
-      enough = 1;
-      foreach (held[slice])
-        if (held[slice] < count)
-          enough = 0;
+  // L3 forwarding: a sweep visit two lookup slots behind the visit of the other
+  // set of its tag row takes the row from L3, and a host read between the two
+  // keeps L2 on another row. The visit finds a line at age 2 with the threshold
+  // at 2 and must nominate it. This runs in every odd grid set of every slice,
+  // with way 0 to 7 in turn, one slice a sweep so that the reads never meet.
+  task automatic hazard_row_third();
+    bit [29:0] lines [$];
+    longint    third [$];
+    longint    start;
+    bench_note("hazards: sweep visits that take their tag row from L3");
+    set_threshold(2);
+    env.ack_manual = 1;
+    start = longint'(cycle) + 40;
+    for (int slice = 0; slice < 4; slice++) begin
+      longint cursor;
+      longint slots;
+      longint written [$];
+      int sets [$];
+      cursor = start + 300 * slice;
+      slots = slice_slots[slice];
+
+      // Write one line of each odd set after its visit
+      for (int j = 0; j < NOMINATION_SETS; j++)
+        if (nomination_sets[slice][j][0]) begin
+          longint visit;
+          visit = next_visit(slice, nomination_sets[slice][j], cursor, slots);
+          lines.push_back(nomination_grid[slice][j][sets.size() % 8]);
+          flexible_request(write_request(lines[lines.size() - 1], 2'd1), visit + 1, visit + 8);
+          slots++;
+          cursor = visit + 9;
+          sets.push_back(j);
+          written.push_back(visit);
+        end
+
+      // Read one slot behind the visit of the even set, right ahead of the third visit
+      foreach (sets[k]) begin
+        bit [7:0] set;
+        longint even_visit;
+        longint visit;
+        set = nomination_sets[slice][sets[k]];
+        if (k == 0)
+          for (int pass = 0; pass < 2; pass++)
+            cursor = next_visit(slice, set, cursor, slots) + 1;
+        even_visit = next_visit(slice, set - 8'd1, cursor, slots);
+        take_host_port(read_request(make_line(20'(rng.next()) | 20'h80000, set + 8'd64, slice[1:0]), 2'd0), even_visit + 1);
+        slots++;
+        visit = next_visit(slice, set, even_visit + 2, slots);
+        if (visit != even_visit + 2 || visit - written[k] < 3 * 256 || visit - written[k] > 3 * 256 + 60)
+          bench_error($sformatf("row from L3: visit of set %0d at %0d is not the third after %0d, right behind set %0d at %0d",
+                                set, visit, written[k], set - 8'd1, even_visit));
+        third.push_back(visit);
+        cursor = visit + 1;
+      end
     end
-    if (!enough)
-      bench_error($sformatf("nomination entries: fewer than %0d pages sent in some slice", count));
+    place_flexible_requests();
+    push_timed_requests();
+    while (longint'(cycle) < third[third.size() - 1] + 300)
+      @(posedge clk);
+    wait_idle(2000, "row from L3");
+    foreach (lines[i])
+      if (!read_between(lines[i], third[i] - 4, third[i] + 300))
+        bench_error($sformatf("row from L3: %s in way %0d at age 2 was not nominated by the visit at %0d",
+                              model.line_text(lines[i]), model.line_slot[lines[i]] % 8, third[i]));
+    bench_note($sformatf("hazards: %0d visits took their row from L3", lines.size()));
+    env.ack_manual = 0;
+    env.release_all_acks(longint'(cycle) + 2);
+    set_threshold(1);
+    wait_clean(2000, "row from L3");
   endtask
 
   task automatic hazard_nomination_entries();
-    bit [29:0]  grid [NOMINATION_SLICES][NOMINATION_SETS][8];
     bit [29:0]  calibration_line [4];
-    int         write_pass [NOMINATION_GROUPS];
     int         first_page;
-    int         round_page;
     bit [31:0]  value;
     bit         found;
-    bit [1:0]   sector;
     int         errors_before;
 
-    bench_note("hazards: writes right behind the nomination of their line, every tracker entry and way");
+    bench_note("hazards: writes right behind the nomination of their line, every tracker entry and way of every slice");
     env.defaults();
     set_threshold(1);
     fork
-      firmware_loop();
+      zone_recycle_loop();
     join_none
 
     env.ack_manual = 1;
@@ -1701,104 +1993,105 @@ module wab_tb;
                               model.line_text(calibration_line[slice])));
     end
 
-    // Sets 16 apart, each slice's visits 4 cycles after the previous slice's
-    for (int slice = 0; slice < NOMINATION_SLICES; slice++)
-      for (int j = 0; j < NOMINATION_SETS; j++)
-        nomination_sets[slice][j] = set_at(slice, longint'(cycle) + 16 * j + 4 * slice, slice_slots[slice]);
-
-    // Eight clean lines in every set, which take its ways from older clean lines
-    for (int j = 0; j < NOMINATION_SETS; j++)
-      for (int k = 0; k < 8; k++)
-        for (int slice = 0; slice < NOMINATION_SLICES; slice++) begin
-          grid[slice][j][k] = make_line(20'(rng.next()), nomination_sets[slice][j], slice[1:0]);
-          push_write(grid[slice][j][k], 2'(k));
+    // Empty sets about 16 visits apart, odd and even in turn
+    for (int slice = 0; slice < 4; slice++)
+      for (int j = 0; j < NOMINATION_SETS; j++) begin
+        bit found_set;
+        found_set = 0;
+        for (int offset = 0; offset < 6 && !found_set; offset++) begin
+          bit [7:0] set;
+          set = set_at(slice, longint'(cycle) + 16 * j + offset, slice_slots[slice]);
+          found_set = set[0] == j[0];
+          for (int way = 0; way < 8; way++)
+            if (model.slot_valid[{slice[1:0], set, way[2:0]}])
+              found_set = 0;
+          nomination_sets[slice][j] = set;
         end
+        if (!found_set)
+          bench_error($sformatf("nomination entries: no empty set near position %0d of slice %0d", 16 * j, slice));
+      end
+
+    // Clean lines in the ways up to the last target way, in all eight ways of odd sets
+    for (int j = 0; j < NOMINATION_SETS; j++)
+      for (int way = 0; way < 8; way++)
+        for (int slice = 0; slice < 4; slice++)
+          if (j % 2 == 1 || j % 8 > 5 || way <= j % 8 + NOMINATION_GROUPS - 1) begin
+            nomination_grid[slice][j][way] = make_line(20'(rng.next()), nomination_sets[slice][j], slice[1:0]);
+            push_write(nomination_grid[slice][j][way], 2'(way % 4));
+          end
     wait_idle(6000, "nomination entries lines");
     wait_clean(20000, "nomination entries lines");
-    for (int slice = 0; slice < NOMINATION_SLICES; slice++)
-      for (int j = 0; j < NOMINATION_SETS; j++) begin
-        bit [29:0] by_way [8];
-        for (int k = 0; k < 8; k++) begin
-          if (!model.line_slot.exists(grid[slice][j][k]))
-            bench_error($sformatf("nomination entries: %s has no way", model.line_text(grid[slice][j][k])));
-          else
-            by_way[model.line_slot[grid[slice][j][k]] % 8] = grid[slice][j][k];
-        end
+    for (int slice = 0; slice < 4; slice++)
+      for (int j = 0; j < NOMINATION_SETS; j++)
         for (int way = 0; way < 8; way++)
-          grid[slice][j][way] = by_way[way];
+          if ((j % 2 == 1 || j % 8 > 5 || way <= j % 8 + NOMINATION_GROUPS - 1)
+              && (!model.line_slot.exists(nomination_grid[slice][j][way])
+                  || model.line_slot[nomination_grid[slice][j][way]] % 8 != way))
+            bench_error($sformatf("nomination entries: %s is not in way %0d", model.line_text(nomination_grid[slice][j][way]), way));
+    hazard_row_third();
+
+    // Every window planned ahead, acknowledges held until their pass
+    errors_before = error_count;
+    env.ack_manual = 1;
+    first_page = env.page_log.size();
+    nomination_plan(longint'(cycle) + 60);
+    push_timed_requests();
+    foreach (nomination_events[i]) begin
+      while (longint'(cycle) < nomination_events[i].at - 6)
+        @(posedge clk);
+      if (nomination_events[i].ack) begin
+        int p;
+        p = window_page(first_page, nomination_events[i].slice, nomination_events[i].window);
+        if (p < 0 || !env.release_ack(env.page_log[p].number, nomination_events[i].at))
+          bench_error($sformatf("nomination entries: page of window %0d of slice %0d not held at %0d",
+                                nomination_events[i].window, nomination_events[i].slice, nomination_events[i].at));
+      end else begin
+        while (longint'(cycle) < nomination_events[i].at)
+          @(posedge clk);
+        check_window(nomination_events[i].slice, nomination_events[i].window);
+        if (nomination_events[i].window % NOMINATION_GROUPS == NOMINATION_GROUPS - 1)
+          bench_note($sformatf("hazards: slice %0d, round %0d, %0d lines written right behind their nomination%s",
+                               nomination_events[i].slice, nomination_events[i].window / NOMINATION_GROUPS, TRACKER_ENTRIES,
+                               error_count == errors_before ? "" : ", with errors"));
       end
+    end
+    wait_idle(2000, "nomination entries writes");
+    for (int slice = 0; slice < 4; slice++) begin
+      longint start;
+      start = longint'(cycle);
+      while (window_page(first_page, slice, NOMINATION_WINDOWS - 1) < 0 && longint'(cycle) < start + 3000)
+        @(posedge clk);
+      check_window_pages(first_page, slice);
+    end
 
-    for (int round = 0; round < 8; round++) begin
-      errors_before = error_count;
-      sector = 2'(round % 4);
-      for (int slice = 0; slice < NOMINATION_SLICES; slice++)
-        for (int e = 0; e < TRACKER_ENTRIES; e++)
-          nomination_target[slice][e] = grid[slice][e % NOMINATION_SETS][(e + round + e / NOMINATION_SETS) % 8];
-      env.ack_manual = 1;
-      first_page = env.page_log.size();
-
-      // The third group is written once every slice has sent its first page, so
-      // that a buffer is free for its own
-      write_pass = '{0, 1, 4};
-      nomination_passes(0, 3, write_pass, sector);
-      wait_held_pages(1, 4000);
-      write_pass = '{-4, -3, 0};
-      nomination_passes(0, 2, write_pass, sector);
-      wait_cycles(200);
-
-      // Every line nominated at the planned visit, in entry order
-      for (int slice = 0; slice < NOMINATION_SLICES; slice++)
-        for (int e = 0; e < TRACKER_ENTRIES; e++) begin
-          wab_request write;
-          write = nomination_behind[slice][e];
-          if (write.accept_cycle != write.not_before)
-            bench_error($sformatf("nomination entries: write for entry %0d of slice %0d taken at %0d, planned for %0d",
-                                  e, slice, write.accept_cycle, write.not_before));
-          else if (!read_between(nomination_target[slice][e], write.not_before - 20, write.not_before + 300))
-            bench_error($sformatf("nomination entries: %s (entry %0d) was not nominated at the visit ahead of its write",
-                                  model.line_text(nomination_target[slice][e]), e));
-        end
-      wait_held_pages(NOMINATION_GROUPS, 6000);
-      round_page = env.page_log.size();
-      for (int slice = 0; slice < NOMINATION_SLICES; slice++) begin
-        int index;
-        index = 0;
-        for (int p = first_page; p < round_page; p++)
-          if (env.page_log[p].number[7:6] == slice)
-            for (int i = 0; i < env.page_log[p].count; i++) begin
-              if (index >= TRACKER_ENTRIES || env.page_log[p].line[i] != nomination_target[slice][index])
-                bench_error($sformatf("nomination entries: page line %0d of slice %0d is %s, not the line of entry %0d",
-                                      index, slice, model.line_text(env.page_log[p].line[i]), index));
-              index++;
-            end
-        if (index != TRACKER_ENTRIES)
-          bench_error($sformatf("nomination entries: %0d lines of slice %0d in pages, expected %0d", index, slice, TRACKER_ENTRIES));
-      end
-
-      // The acknowledge keeps every sector written behind the nomination dirty
-      env.ack_manual = 0;
-      env.release_all_acks(longint'(cycle) + 2);
-      wait_cycles(ACK_SETTLE_CYCLES + 40);
-      reg_read_unchecked(REG_DIRTY_LINES, value);
-      if (value != 32'(NOMINATION_SLICES * TRACKER_ENTRIES))
-        bench_error($sformatf("nomination entries: DIRTY_LINES %0d after the acknowledges, expected %0d",
-                              value, NOMINATION_SLICES * TRACKER_ENTRIES));
-      wait_clean(12000, "nomination entries");
-      for (int slice = 0; slice < NOMINATION_SLICES; slice++)
-        for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+    // The last acknowledges keep every sector written behind the nomination dirty
+    first_page = env.page_log.size();
+    env.ack_manual = 0;
+    env.release_all_acks(longint'(cycle) + 2);
+    wait_cycles(ACK_SETTLE_CYCLES + 40);
+    reg_read_unchecked(REG_DIRTY_LINES, value);
+    if (value != 32'(4 * TRACKER_ENTRIES))
+      bench_error($sformatf("nomination entries: DIRTY_LINES %0d after the acknowledges, expected %0d",
+                            value, 4 * TRACKER_ENTRIES));
+    wait_clean(12000, "nomination entries");
+    for (int slice = 0; slice < 4; slice++)
+      for (int window = NOMINATION_WINDOWS - NOMINATION_GROUPS; window < NOMINATION_WINDOWS; window++)
+        for (int index = 0; index < NOMINATION_SETS; index++) begin
+          bit [29:0] line;
           bit again;
+          line = nomination_line(slice, window, index);
           again = 0;
-          for (int p = round_page; p < env.page_log.size(); p++)
+          for (int p = first_page; p < env.page_log.size(); p++)
             for (int i = 0; i < env.page_log[p].count; i++)
-              if (env.page_log[p].line[i] == nomination_target[slice][e] && env.page_log[p].mask[i][sector])
+              if (env.page_log[p].line[i] == line && env.page_log[p].mask[i][nomination_sector(window)])
                 again = 1;
           if (!again)
-            bench_error($sformatf("nomination entries: %s in entry %0d, way %0d, written right behind its nomination, was not destaged again",
-                                  model.line_text(nomination_target[slice][e]), e, model.line_slot[nomination_target[slice][e]] % 8));
+            bench_error($sformatf("nomination entries: %s in entry %0d, way %0d of slice %0d, written right behind its nomination, was not destaged again",
+                                  model.line_text(line), NOMINATION_SETS * (window % NOMINATION_GROUPS) + index,
+                                  model.line_slot[line] % 8, slice));
         end
-      bench_note($sformatf("hazards: round %0d, %0d lines written right behind their nomination%s",
-                           round, NOMINATION_SLICES * TRACKER_ENTRIES, error_count == errors_before ? "" : ", with errors"));
-    end
+    bench_note($sformatf("hazards: %0d windows of %0d lines in each slice%s", NOMINATION_WINDOWS, NOMINATION_SETS,
+                         error_count == errors_before ? "" : ", with errors"));
     stop_firmware();
   endtask
 
@@ -1996,14 +2289,14 @@ module wab_tb;
       end
     join_none
     @(posedge reg_clk);
-    core_reset_pulse(length);
+    first = write_request(make_line(20'(rng.next()), 8'd9, 2'd0), 2'd0);
+    core_reset_pulse(length, first);
     while (traffic_running)
       @(posedge clk);
     env.defaults();
-    first = write_request(make_line(20'(rng.next()), 8'd9, 2'd0), 2'd0);
-    env.push(first);
     wait_ready(1000);
     wait_idle(1000, "first request after reset");
+    env.offer_in_reset = 0;
     if (first.accept_cycle != ready_edge)
       bench_error($sformatf("first request taken at %0d, ready rose at %0d", first.accept_cycle, ready_edge));
     while (!reset_request.finished)
@@ -2012,6 +2305,12 @@ module wab_tb;
       bench_error($sformatf("CONTROL read across the core reset gave 0x%08h", reset_request.rdata));
     if (reset_request.finish_cycle < env.reset_rise_cycle + 16)
       bench_error("register access made during the core reset was acknowledged before the reset ended");
+
+    // Credits offered during the reset are not counted: the block holds what
+    // the media controller has returned since
+    reg_read_unchecked(REG_CREDITS, value);
+    if (value != 32'(env.credits_held))
+      bench_error($sformatf("CREDITS %0d after the core reset, %0d returned since", value, env.credits_held));
   endtask
 
   task automatic test_core_reset();
@@ -2019,8 +2318,10 @@ module wab_tb;
     startup(24, 1);
     build_pool(64);
     core_reset_case(1);
-    startup(24, 1);
+    startup(8, 1);
     core_reset_case(2);
+    startup(8, 1);
+    core_reset_case(24);
     startup(24, 2);
     traffic_stop = 0;
     env.busy_ports();
@@ -2063,11 +2364,36 @@ module wab_tb;
         bench_note("register reset came after the access had ended");
       if (!first.done || first.rdata != ID_VALUE)
         bench_error($sformatf("first access after the register reset read 0x%08h", first.rdata));
+      if (first.start_cycle != env.reg_release_cycle)
+        bench_error($sformatf("first access after the register reset raised reg_req at %0d, the reset ended at %0d",
+                              first.start_cycle, env.reg_release_cycle));
       reg_read_unchecked(REG_CONTROL, value);
       if (value != previous && !(write && value == 32'(round % 4)))
         bench_error($sformatf("CONTROL 0x%08h after a cut write, neither old nor new", value));
       model.threshold = value[2:0];
       top_up_zones();
+      wait_cycles(rng.range(50, 400));
+    end
+
+    // A write raised in the middle of a longer reset waits for its end
+    for (int round = 0; round < 2; round++) begin
+      wab_reg_request held;
+      bit [31:0] wdata;
+      wdata = 32'(round == 0 ? 5 : 2);
+      held = new(1'b1, REG_CONTROL, wdata, 1'b1);
+      env.reg_offer = held;
+      env.reg_reset_after = 1;
+      env.reg_reset_length = 6 + round;
+      cut = new(1'b0, REG_ID, '0, 1'b1);
+      env.reg_queue.push_back(cut);
+      while (!held.finished)
+        @(posedge reg_clk);
+      if (!held.done)
+        bench_error("write raised during the register reset was not served after it");
+      reg_read_unchecked(REG_CONTROL, value);
+      if (value != wdata)
+        bench_error($sformatf("CONTROL 0x%08h after a write held through the register reset, expected 0x%08h", value, wdata));
+      model.threshold = value[2:0];
       wait_cycles(rng.range(50, 400));
     end
     while (traffic_running) begin

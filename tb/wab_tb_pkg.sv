@@ -29,6 +29,7 @@ package wab_tb_pkg;
     bit [31:0] rdata;
     bit        done;
     bit        finished;
+    longint    start_cycle;
     longint    finish_cycle;
 
     function new(bit write, bit [11:0] address, bit [31:0] wdata, bit check);
@@ -39,6 +40,7 @@ package wab_tb_pkg;
       rdata = '0;
       done = 0;
       finished = 0;
+      start_cycle = -1;
       finish_cycle = 0;
     endfunction
   endclass
@@ -80,6 +82,7 @@ package wab_tb_pkg;
     longint     quiet_until;
     longint     reset_rise_cycle;
     bit         core_running;
+    bit         offer_in_reset;
     int         credits_held;
     int         credits_owed;
     int         credits_due;
@@ -92,6 +95,8 @@ package wab_tb_pkg;
     longint     last_page_done;
     int         reg_reset_length;
     int         reg_reset_after;
+    wab_reg_request reg_offer;
+    longint     reg_release_cycle;
 
     function new();
       defaults();
@@ -103,6 +108,7 @@ package wab_tb_pkg;
       quiet_until = 0;
       reset_rise_cycle = 0;
       core_running = 0;
+      offer_in_reset = 0;
       credits_held = 0;
       credits_owed = 0;
       credits_due = 0;
@@ -115,6 +121,8 @@ package wab_tb_pkg;
       last_page_done = 0;
       reg_reset_length = 0;
       reg_reset_after = 0;
+      reg_offer = null;
+      reg_release_cycle = -1;
     endfunction
 
     // Every port ready and prompt
