@@ -48,3 +48,5 @@ flat-04,2026-12-21,top,flat,0.039,0.000,0.004,,,,,flat timing of top-15 with sli
 top-16,2026-12-21,top,final,0.064,0.000,0.007,0,0,27873,4774.6,power grid at a84c2c3 with VSS and VDD strap pairs over the middle of every slice supply pin: M7 and M8 in the slices' own grid and M9 pairs at 10.845 um with the spine's M7 under them; 5548 hold buffers (flow of a84c2c3 before top-14); floorplan check 24 of 24
 ir-02,2026-12-21,top,ir,,,,,,,,the command's ir check of top-16 with each slice at 79.8 mW of signoff-08: VDD 1.060% and VSS 1.075% at the stage register files and the slices at 0.55% and 0.58%; on top-13 it read 1.448% and 4.382% at u_slice_nw and with M7 pairs alone 2.260% on VSS
 ci-06,2026-12-21,both,ci,,,,,,,,clean clone of 29b5c4a with an empty HOME: .ci/run gives ci: 4 passed 0 failed in 18 min 2 s with the top synthesized on the placed slice's views and two other layout runs beside it
+bench-01,2026-12-21,both,bench,,,,,,,,bench at dd63ea9: nomination case in every slice and an L3 row case; resets with transfers offered; mutants slice 29 of 30 and top 30 of 30 (control 20 of 20 each); survivor entry 26 nominated-mask bit stuck at 1
+top-18,2026-12-21,top,final,0.050,0.000,0.010,0,0,25353,4562.9,new power grid with the spine balanced after the SRAM and port gate buffers at 3f6b75f; 3149 hold buffers; sign-off slack setup 0.049 and hold 0.002 (shift FF reg_write) and clocks and ir pass (so_top18)
