@@ -6,9 +6,9 @@ partitions and 53 SRAM macros. It sits between the CXL.mem transaction layer at
 its north edge and the DRAM and media controllers at its south edge, and
 firmware configures it through the register port. Its ports, formats and
 registers are given in the Ruwenzori-WAB interface description, and its design
-in the Ruwenzori-WAB specification. The block is not yet signed off. Its last
-sign-off run (signoff-09) passes every check but the static drop, which stays
-open for the reason given under Power.
+in the Ruwenzori-WAB specification. Release 1.0 is signed off: both levels give
+SIGNOFF PASS in the clean build of run signoff-10, whose layouts the figures
+below come from unless they name another run.
 
 Outline and pins
 ----------------
@@ -24,7 +24,7 @@ M7, two tracks apart, and keep clear of the M5 supply straps that reach the
 edge. The clock pin sits on the spine's axis, at x = 159.120 um on the north
 edge, so that the tree inside runs straight down to the die's center.
 
-.. list-table:: Pins of the layout of top-13
+.. list-table:: Pins of the top, the same in top-13 and signoff-10
    :header-rows: 1
    :widths: 10 34 8 12 36
 
@@ -75,8 +75,8 @@ for hold, both counted from the mean clock arrival at the block's registers.
 ``rst_n`` and the scan ports have no functional budget in the specification, and
 the block is closed with half the period outside on them. Every input is driven
 by ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF. Under these budgets
-the block meets setup at SS with 57 ps of slack, and hold at FF in both modes
-with 6 ps (signoff-09). Both figures are estimates where a path touches an SRAM,
+the block meets setup at SS with 48.6 ps of slack, and hold at FF with 9.9 ps
+in func and 1.8 ps in shift (signoff-10). Both figures are estimates where a path touches an SRAM,
 because the kit gives only typical timing views of the SRAMs.
 
 Inside the block
@@ -89,7 +89,7 @@ slices are placed R0 and the west slices mirrored (MY, which DEF writes as FN),
 so every slice's pin edge faces the spine. A change to the slice therefore
 changes all four instances together.
 
-.. list-table:: Slice placements of top-13
+.. list-table:: Slice placements, the same in top-13 and signoff-10
    :header-rows: 1
 
    * - Instance
@@ -124,7 +124,7 @@ Monitor keep-out
 
 The thermal and process monitor takes a keep-out of 20 x 20 um with a 5 um halo,
 30 x 30 um in all, in the west half of the spine beside ``u_slice_nw``. In
-top-13 the halo's lower-left corner is at (127.386, 153.216) um, 4.32 um from
+signoff-10 the halo's lower-left corner is at (127.386, 153.216) um, 4.32 um from
 the slice's edge. No cells are placed in the halo, and M1 to M5 stay free of
 wiring there. M6 and M7 may cross it.
 
@@ -228,11 +228,11 @@ add. The chip's own drop to the M9 pins comes on top of it.
    * - ``wab_slice``, from its M6 pins
      - 1.5%
      - 0.88%
-     - signoff-08
+     - signoff-10
    * - ``wab_top``, from its M9 pins to the slice pins and its own cells
      - 1.5%
-     - 1.060% on VDD and 1.075% on VSS, at the staging register files
-     - ir-02
+     - 1.060% on VDD and 1.073% on VSS, at the staging register files
+     - signoff-10
 
 The SRAMs count with the specification's figure for each macro, and each slice
 with its own sign-off's power.
@@ -256,39 +256,38 @@ registers. Inside each slice and in the spine, every SRAM is clocked about
      - FF
      - Run
    * - Slice clock pins
-     - 131.5 to 133.5 ps
-     - 76.5 to 78.2 ps
-     - top-13
+     - 176.3 to 178.3 ps
+     - 98.1 to 99.5 ps
+     - signoff-10
    * - Mean register arrival inside a slice, from its clock pin
-     - 286.6 ps
-     - 149.4 ps
-     - top-13
+     - 260.9 ps
+     - 142.1 ps
+     - signoff-10
    * - Mean arrival at the spine's 7,695 registers
-     - 435.1 ps
-     - 249.8 ps
-     - top-13
+     - 436.4 ps
+     - 249.6 ps
+     - signoff-10
    * - Spread over the spine's registers
-     - 61.0 ps
-     - 25.4 ps
-     - top-13
+     - 45.2 ps
+     - 24.0 ps
+     - signoff-10
    * - Each slice copy's mean register arrival against the spine's
-     - 3.8 to 7.7 ps early
-     - 15.6 to 18.3 ps early
-     - flat-02
+     - 9.9 to 14.1 ps late
+     - 1.6 to 4.1 ps early
+     - flat-05
    * - Register skew over all 24,155 ``clk`` registers, flat
-     - 79.3 ps
-     - 48.4 ps
-     - flat-02
-   * - SRAM clock lead inside a slice
-     - 46.2 to 64.3 ps
-     - 22.1 to 40.8 ps
-     - slice-11
+     - 60.7 ps
+     - 37.9 ps
+     - flat-05
 
-The specification bounds each copy's offset at 30 ps at SS and FF. Sign-off
-reads the mean clock arrival at the top's registers as 0.441 ns at SS, 0.324 ns
-at TT and 0.256 ns at FF (signoff-05). The port budgets count from that arrival,
-so balance your tree to the block's insertion. The timing models carry it as
-``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` and ``reg_clk``.
+The specification bounds each copy's offset at 30 ps at SS and FF. The clock
+gates of the host write data and of the DRAM fill line are clocked ahead of the
+spine's mean, inside the sign-off's window of 58.8 ps for port registers, so
+that these wide inputs need fewer hold buffers (top-14). Sign-off reads the
+mean clock arrival at the top's registers as 0.447 ns at SS, 0.328 ns at TT and
+0.259 ns at FF (signoff-10). The port budgets count from that arrival, so
+balance your tree to the block's insertion. The timing models carry it as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk`` and ``reg_clk``.
 
 Neighbours
 ----------
@@ -382,7 +381,7 @@ and drive the 100 MHz shift clock on both ``clk`` and ``reg_clk``. Every
 flip-flop is a scan flip-flop, and every clock gate takes ``scan_en`` as its
 test enable.
 
-.. list-table:: Scan chains of top-13 with the slice of slice-11
+.. list-table:: Scan chains of signoff-10
    :header-rows: 1
    :widths: 10 12 58 20
 
@@ -394,12 +393,12 @@ test enable.
      - ``clk``
      - 962 of the top's core flops, then chain ``k`` of ``u_slice_nw``,
        ``u_slice_ne``, ``u_slice_se`` and ``u_slice_sw``
-     - 3,018 to 3,022
+     - 3,017 to 3,023
    * - 4 to 7
      - ``clk``
      - 961 or 962 of the top's core flops, then chain ``k`` of ``u_slice_se``,
        ``u_slice_ne``, ``u_slice_nw`` and ``u_slice_sw``
-     - 3,018 to 3,022
+     - 3,017 to 3,023
    * - 8
      - ``reg_clk``
      - the top's ``reg_clk`` flops
@@ -432,11 +431,11 @@ Flat slack under budget 1 (run flat-03, layouts top-13 and slice-11):
 
 .. include:: ../runs/flat-03-tables.rst
 
-Flat slack under budget 2 (run flat-04, layouts top-15 and slice-12). Every
+Flat slack under budget 2 (run flat-05, the layouts of signoff-10). Every
 figure is non-negative. The budget column gives each port's minimum and
 maximum delay in ps:
 
-.. include:: ../runs/flat-04-tables.rst
+.. include:: ../runs/flat-05-tables.rst
 
 Hand-off views
 --------------
@@ -447,7 +446,10 @@ SDC and the slice's LEF and Liberty files are those that the sign-off runs read.
 The target fails when a view is missing or empty. The file
 ``build/handoff/MANIFEST`` lists, in CSV, each file with its level, view, corner
 or mode, size in bytes, SHA-256, the stage that made it, its source and the git
-commit, marked ``-dirty`` when the working tree had changes.
+commit, marked ``-dirty`` when the working tree had changes. In the clean build
+of signoff-10, ``make handoff`` wrote 24 views, 409.6 MB, in 33 s, and marked
+the commit dirty because that run had rewritten its layout pictures and the
+sign-off record.
 
 .. list-table::
    :header-rows: 1

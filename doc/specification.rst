@@ -646,16 +646,16 @@ below its estimate and the top above it.
      - Routed
    * - ``wab_slice``
      - 24,000
-     - 14,019 (slice-12)
-     - 17,291 (slice-12)
+     - 14,019 (signoff-10)
+     - 17,291 (signoff-10)
    * - ``wab_top``, own
      - 14,000
-     - 18,483 (top-15)
-     - 24,917 (top-15)
+     - 18,483 (signoff-10)
+     - 25,353 (signoff-10)
    * - block, four slices and the top
      - 110,000
      - 74,559
-     - 94,081
+     - 94,517
 
 The synthesis logs count the macros as well: 14,031 cells for the slice with its
 12 macros, and 18,492 for the top with its four slices and five SRAMs. Under
@@ -676,7 +676,7 @@ and the lookup queue (301), with 179 in the input port registers. The tracker's
 set match and the tag compare and forwarding of the lookup map into ASAP7's
 compound AND-OR and OR-AND cells, which make up 31% of the synthesized slice, so
 the logic beside the registers takes only about 9,900 cells. Of the 3,272 cells
-that layout adds in slice-12, 1,666 are hold buffers (679 after the tree and
+that layout adds in signoff-10, 1,666 are hold buffers (679 after the tree and
 987 on the global routes), and the rest are port buffers and come from the
 clock tree and the repairs.
 
@@ -684,8 +684,8 @@ At the top the difference lies in the registers. The netlist holds 7,738,
 which make up 42% of its cells. The zone allocator keeps its 1,024 free bits and
 1,024 two-bit wear bands in 3,072 flops. The three 256-bit registers of the host
 write data, the DRAM write data and the fill line take 768, the four stations
-1,392 and the reorder buffer 1,438. Layout adds 6,434 cells in top-15, of which
-2,801 are hold buffers, 280 clock buffers and 32 lockup latches. Most hold
+1,392 and the reorder buffer 1,438. Layout adds 6,870 cells in signoff-10, of
+which 3,149 are hold buffers, 287 clock buffers and 32 lockup latches. Most hold
 buffers sit on the input ports' paths: a port's budget counts from the mean
 clock arrival, and the 5% derate of both clock paths and the 10 ps hold
 uncertainty take more than a port's input buffer gives. The clock gates of the
