@@ -8,6 +8,7 @@ SIGNOFF_JOBS ?= 8
 
 include $(FLOW_DIR)/flow.mk
 include $(FLOW_DIR)/top.mk
+include $(FLOW_DIR)/eco.mk
 include $(FLOW_DIR)/flat.mk
 include $(FLOW_DIR)/handoff.mk
 include scripts/checks.mk

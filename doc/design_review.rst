@@ -2,7 +2,9 @@ Ruwenzori-WAB design review
 ===========================
 
 The plan was reviewed in two rounds by engineers who had no part in it, working
-concrete cases through it step by step, and the table keeps the result.
+concrete cases through it step by step, and the table keeps the result. The
+change of release 1.1, the zone-wait status, had a review of its own, given the
+requirements and the changed plan (rows Z-1 to Z-3).
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +151,34 @@ concrete cases through it step by step, and the table keeps the result.
        sweep pass ends without a nomination, or when a write is held for lack of
        a way.
      - ``test=flush``, ``test=registers``
+   * - Z-1
+     - The first plan counted a wait while the allocator offered no zone. A
+       register access to a zone clears the allocator's pick, and none is offered
+       until the access and a new search end, up to about 37 cycles. A page that
+       becomes ready in that window, with 100 zones free, reads ZONE_WAIT as 1
+       and raises ZONE_WAITS, so firmware's own wear reads look like waits.
+     - medium
+     - ZONE_WAIT is 1 only while a page is ready, no page is being sent and no
+       zone is free (ZONE_FREE reads 0).
+     - ``test=zone_wait``, with zone reads and writes timed around the end of
+       each page while zones are free
+   * - Z-2
+     - A core reset that comes after the core has answered a read, but before
+       ``reg_clk`` has taken the answer, reloads ``read_data`` during the reset
+       while the request is still held. The register port can then take a word
+       with some bits from before the reset and some from after it, such as a
+       ZONE_WAITS count that never existed. This was already so in release 1.0.
+     - medium
+     - ``read_data`` is not loaded while the core is in reset. The interface
+       description states what such a read returns.
+     - ``test=zone_wait``, with a core reset at each of 20 offsets after a read
+       of ZONE_WAITS or STATUS starts
+   * - Z-3
+     - ZONE_WAITS wraps from 0xFFFFFFFF to 0, but each rise needs a page of 261
+       beats in between, so a bench would need about 10\ :sup:`12` cycles to
+       see the wrap, and the bench may not preset the count.
+     - low
+     - No design change. The count is a 32-bit register that adds one, and the
+       equivalence proofs of the ECO's netlist against the patched RTL cover its
+       top bits. A mutant there that the bench cannot reach is listed.
+     - not covered by a bench run; the equivalence check of the ECO

@@ -302,7 +302,8 @@ writes. Writes to read-only fields are ignored.
      - STATUS
      - RO
      -
-     - 0 all slices initialized; 7:4 initialized flag of slices 3 to 0
+     - 0 all slices initialized; 7:4 initialized flag of slices 3 to 0; 8
+       ZONE_WAIT (added in release 1.1)
    * - 0x00C
      - DIRTY_LINES
      - RO
@@ -323,6 +324,11 @@ writes. Writes to read-only fields are ignored.
      - RO
      - 0
      - 8:0 media credits held
+   * - 0x01C
+     - ZONE_WAITS
+     - RO
+     - 0
+     - rises of ZONE_WAIT, wraps (added in release 1.1)
    * - 0x020
      - ZONE_FREE
      - RW
@@ -377,6 +383,21 @@ through ZONE_INDEX and ZONE_COUNT and then frees it through ZONE_FREE. When a pa
 is granted the media stream, the allocator takes the free zone of lowest number
 in the lowest band that has a free zone, clears its free bit, and increments its
 count by one. A page waits in its slice while no zone is free.
+
+Zone waits
+~~~~~~~~~~
+
+ZONE_WAIT (STATUS bit 8) is 1 in every ``clk`` cycle in which a slice holds a
+page that is ready for the media stream, no page is being sent, and the
+allocator has no free zone to offer (ZONE_FREE reads 0). It is 0 otherwise, so an
+idle media stream reads 0 and a stream that is held for a zone reads 1. The
+allocator's own work does not count as a wait: while a register access to a zone
+or the search after a freed zone keeps the allocator busy for a few cycles, free
+zones remain and ZONE_WAIT stays 0. The flag passes one register before the read
+takes it, so a read returns the state of the cycle before the one in which the
+core samples the access. ZONE_WAITS counts each cycle in which ZONE_WAIT rises
+from 0 to 1, in 32 bits, and wraps from 0xFFFFFFFF to 0. Both fields were added
+in release 1.1. Before it, STATUS bit 8 and address 0x01C read 0.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -473,12 +494,17 @@ no request, read data beat or credit is taken, ``host_rsp_valid``,
 ``dram_wr_valid``, ``dram_rd_valid`` and ``media_wr_valid`` are low, and
 acknowledges are ignored. The register port keeps working, and a register access
 made during a core reset is acknowledged after the reset ends. Register values
-return to their reset values, and zone counts are kept.
+return to their reset values, and zone counts are kept. ZONE_WAIT is 0 during
+the reset and after it until a page waits again, and ZONE_WAITS is 0. An access
+that a core reset cuts returns the word as it was before the reset, if the core
+had taken it, or else is served after the reset ends.
 
 A register port reset (``reg_rst_n`` low) leaves the core untouched. It ends any
 access in progress, whose write may or may not have taken effect, and ``reg_ack``
 is low while it lasts, so no access is acknowledged during the reset. A request
-raised during the reset and held is served after the reset ends.
+raised during the reset and held is served after the reset ends. ZONE_WAIT and
+ZONE_WAITS are core registers, so such a reset leaves them as they are, and a
+wait that goes on through it is counted once.
 
 The first request after ``host_req_ready`` rises, and the first register access
 after ``reg_rst_n`` rises, are served normally.
