@@ -8,6 +8,7 @@ PNR_THREADS ?= 4
 VIEW_THREADS ?= 2
 SIM_THREADS ?= 1
 EQUIV_THREADS ?= 4
+TIMER_THREADS ?= 4
 
 # Synthesis: $(call synthesize,log)
 # The script takes its settings from SYNTH_* in the environment. The summary
@@ -23,6 +24,12 @@ run_layout = laypnr -threads $(PNR_THREADS) -no_splash -no_init -exit -log $(2) 
 
 # Pictures and reading back DEF: $(call run_viewer,script,log)
 run_viewer = QT_QPA_PLATFORM=offscreen openroad -threads $(VIEW_THREADS) -no_splash -no_init -exit -log $(2) $(1) > /dev/null
+
+# Standalone timing from netlist, parasitics and SDC: $(call run_timer,script,log)
+# OpenSTA stands in for laypnr here, since laypnr counts an output delay's
+# reference pin at its early clock arrival on the capture side, where the
+# sign-off's timer takes the late one.
+run_timer = sta -threads $(TIMER_THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
 
 # Simulation: $(call simulate,file list,top,seed)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
