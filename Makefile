@@ -24,6 +24,7 @@ help:
 	@echo "make place       both levels through placement"
 	@echo "make signoff     both levels to GDS and views, the project's checks, and the whole sign-off of each level"
 	@echo "make handoff     every view of both levels copied into $(BUILD)/handoff with a manifest"
+	@echo "make handoff-sdc-check  the hand-off views timed in a fresh session against the sign-off's figures"
 
 place: slice-place top-place
 

@@ -150,8 +150,8 @@ as they are. Run the following after the change:
 - ``make check-floorplan-top`` for the keep-out, its gap and the pin sides
 - ``make flat-timing flat-clock``, because the stations of ``u_slice_nw`` move
   around the keep-out and its budget must hold at the new position
-- the top's sign-off, ``signoff run signoff/wab_top.toml``, and then
-  ``make check-ir-top``, which reads that run's power
+- the top's sign-off, ``signoff run signoff/wab_top.toml``, whose ``ir`` check
+  gives the static drop at the new position
 - ``make handoff`` for a new set of views
 
 Layers
@@ -441,15 +441,14 @@ Hand-off views
 --------------
 
 ``make handoff`` copies every view of both levels into ``build/handoff/`` from
-the flow stage that made it, and nothing is made again on the way. The GDS, DEF,
-SDC and the slice's LEF and Liberty files are those that the sign-off runs read.
-The target fails when a view is missing or empty. The file
+the flow stage that made it, and nothing is made again on the way. The top's
+views are those of release 1.1, the ECO's database (section Release 1.1 below).
+``make handoff HANDOFF_TOP=release`` hands off the top of release 1.0 instead.
+The GDS, DEF and the slice's LEF and Liberty files are those that the sign-off
+runs read. The target fails when a view is missing or empty. The file
 ``build/handoff/MANIFEST`` lists, in CSV, each file with its level, view, corner
 or mode, size in bytes, SHA-256, the stage that made it, its source and the git
-commit, marked ``-dirty`` when the working tree had changes. In the clean build
-of signoff-10, ``make handoff`` wrote 24 views, 409.6 MB, in 33 s, and marked
-the commit dirty because that run had rewritten its layout pictures and the
-sign-off record.
+commit, marked ``-dirty`` when the working tree had changes.
 
 .. list-table::
    :header-rows: 1
@@ -462,37 +461,72 @@ sign-off record.
    * - GDS
      - ``wab_slice.gds``, ``wab_top.gds``
      - none
-     - ``slice-final``, ``top-final``
+     - ``slice-final``, ``eco-final``
    * - DEF
      - ``wab_slice.def``, ``wab_top.def``
      - none
-     - ``slice-final``, ``top-final``
+     - ``slice-final``, ``eco-final``
    * - LEF
      - ``wab_slice.lef``, ``wab_top.lef``
      - none
-     - ``slice-views``, ``top-views``
+     - ``slice-views``, ``eco-views``
    * - Liberty
      - ``wab_slice_<corner>.lib``, ``wab_top_<corner>.lib``
      - SS, TT, FF
-     - ``slice-views``, ``top-views``
+     - ``slice-views``, ``eco-views``
    * - netlist
      - ``wab_slice.v``, ``wab_top.v``
      - none
-     - ``slice-final``, ``top-final``
+     - ``slice-final``, ``eco-final``
    * - SPEF
      - ``wab_slice_<corner>.spef``, ``wab_top_<corner>.spef``
      - SS, TT, FF
-     - ``slice-final``, ``top-final``
+     - the sign-off run of each level
    * - SDC
      - ``wab_slice.<mode>.sdc``, ``wab_top.<mode>.sdc``
      - ``func``, ``shift``
-     - committed constraints
+     - ``slice-sdc``, ``eco-sdc``
 
 The top's GDS holds the four slices merged. Both GDS files leave the kit's SRAMs
 and register files empty, since the kit has no layout for them. The netlists
-are the routed ones, with the scan chains and without fill and tap cells. The
-kit has one set of extraction rules, so the three SPEF files of a level hold the
-same extraction.
+are the routed ones, with the scan chains and without fill and tap cells.
+
+The SPEF files are the sign-off's own extraction of each level, so that your
+timer times what was signed off. The flow's stages extract with the kit's rules
+in the layout tool, which gives about 8% more wire capacitance (27.55 pF against
+25.57 pF at the slice, run handoff-sdc-01), and the flow's timing, the timing
+models and flat timing use that extraction. The kit has one set of extraction
+rules, so the three SPEF files of a level hold the same extraction.
+
+The SDC views are plain SDC, which your timer reads without the project's flow
+or the sign-off command. The SDC stages read each mode's committed constraints
+on the routed layout with the sign-off's parasitics at SS, TT and FF, with the
+clock tree built and, in ``func``, ``scan_en`` held at 0 as sign-off holds it.
+The timer then writes them back. Every port delay names its reference register
+with ``-reference_pin``, the register nearest the mean clock arrival at all
+three corners together, and the clocks are propagated. The files hold no
+``source``, no Tcl variables and no control flow. They state their units (ps and
+fF) with ``set_units``, and ``set_driving_cell`` names no library, so each
+corner takes ``BUFx2_ASAP7_75t_R`` from its own.
+
+``make handoff-sdc-check`` times each level from its hand-off netlist, SPEF and
+SDC alone, with the kit's libraries and, at the top, the slice's hand-off
+Liberty, in a fresh OpenSTA session, setup at SS and hold at FF in both modes.
+Each worst slack must lie within 1 ps of the figure of that level's sign-off
+run on the same DEF. On release 1.0 all eight figures came within 0.34 ps (run
+handoff-sdc-01). The remainder comes from the reference register, which sign-off
+picks for each corner on its own. With the flow's extraction in place of the
+sign-off's, three figures differed by up to 8 ps, which is why the SPEF views
+are the sign-off's.
+
+In ``shift``, read the kit's SEQ libraries with the ``when`` condition taken off
+the clock gates' falling ``CLK`` to ``GCLK`` arcs. With ``scan_en`` at 1 that
+condition holds, and OpenSTA then drops the gates' other arcs, so the registers
+behind them get no rising clock edge and the slice's scan outputs go
+unconstrained. ``make handoff-sdc-check`` reads such copies. Count an output
+delay from the late clock arrival at its reference register on the capture side,
+as sign-off does. A timer that takes the early arrival there gives the top's
+setup in ``shift`` 64 ps less.
 
 Each timing model was written in a session with only its own corner loaded, from
 the ``func`` constraints without the ports' driving cells, so add your own

@@ -117,6 +117,30 @@ eco-frozen: $(ECO_DIR)/edit.done
 	python3 scripts/eco_frozen.py --removed $(ECO_DIR)/removed_cells.txt --cones $(ECO_DIR)/cones.tcl \
 	    --out signoff/wab_top_eco.frozen.toml
 
+# Views of the ECO'd top for the chip, written as the release's top views are
+ECO_VIEWS := $(ECO_DIR)/views
+
+.PHONY: eco-views
+eco-views: $(ECO_DIR)/views.done
+
+$(ECO_DIR)/views.sum: $(ECO_DIR)/final.done always
+	$(call update_sum,$@,$(CELL_LIBS_SS) $(CELL_LIBS_TT) $(CELL_LIBS_FF) $(TOP_VIEW_MACRO_LIBS),$(ECO_FINAL)/$(TOP).odb \
+	    $(foreach corner,ss tt ff,$(ECO_FINAL)/$(TOP)_$(corner).spef $(SLICE_VIEWS)/$(SLICE)_$(corner).lib) \
+	    $(TOP_SDC) $(TOP_SCRIPTS)/views.tcl)
+
+$(ECO_DIR)/views.done: $(ECO_DIR)/views.sum
+	@mkdir -p $(ECO_VIEWS)
+	@grep -v '^set_driving_cell' $(TOP_SDC) > $(ECO_VIEWS)/$(TOP).views.sdc
+	@for corner in ss tt ff; do \
+	    case $$corner in ss) libs="$(CELL_LIBS_SS)";; tt) libs="$(CELL_LIBS_TT)";; ff) libs="$(CELL_LIBS_FF)";; esac; \
+	    echo "eco: views at $$corner"; \
+	    $(top_env) RESULTS_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS) VIEW_CORNER=$$corner VIEW_SDC=$(ECO_VIEWS)/$(TOP).views.sdc \
+	    LIB_FILES="$$libs $(TOP_VIEW_MACRO_LIBS) $(SLICE_VIEWS)/$(SLICE)_$$corner.lib" \
+	    $(call run_layout,$(TOP_SCRIPTS)/views.tcl,$(ECO_DIR)/logs/views_$$corner.log) || exit 1; \
+	done
+	@grep -hE "^views:" $(ECO_DIR)/logs/views_*.log
+	@touch $@
+
 # Flat timing and clock arrival of the ECO'd top with the released slice
 ECO_FLAT_DIR := $(ECO_DIR)/flat
 

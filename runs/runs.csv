@@ -53,3 +53,4 @@ top-18,2026-12-21,top,final,0.050,0.000,0.010,0,0,25353,4562.9,new power grid wi
 signoff-10,2026-12-22,both,signoff,0.044,0.000,0.002,0,0,42644,7402.6,clean make signoff of dd63ea9 in 55 min: SIGNOFF PASS wab_slice (28 passed) and SIGNOFF PASS wab_top (29 passed) under budget 2 with --record; own checks pass; slice setup 0.044 hold 0.0095; top setup 0.049 hold 0.0018 (shift FF); IR 0.88% and 1.07%; mutants 29 of 30 and 30 of 30
 flat-05,2026-12-22,top,flat,0.039,0.000,0.007,,,,,flat timing of signoff-10 under budget 2: all 705 figures non-negative; slice ports setup 63.5 and hold 20.9 ps; top ports setup 48.7 and hold 14.3 ps in func and 7.0 ps hold in shift; flat-clock PASS (copies +9.9 to +14.1 ps at SS and -4.1 to -1.6 ps at FF)
 ci-07,2026-12-22,both,ci,,,,,,,,clean clone of 75a5418 with an empty HOME: .ci/run gives ci: 4 passed 0 failed in 17 min 45 s
+handoff-sdc-01,2026-12-22,both,handoff,,,,,,,,plain SDC views of signoff-10 (stages slice-sdc and top-sdc) timed from the hand-off views in a fresh OpenSTA session: FAIL with the hand-off SPEF (slice func setup -4.2 ps; top shift setup -4.0 and hold +8.0 ps against sign-off); all 8 figures within 0.334 ps with the sign-off's parasitics, which became the SPEF views (check PASS at 4a57d0d); tolerance 1 ps

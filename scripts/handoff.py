@@ -32,7 +32,7 @@ def commit_of_tree():
 def main():
     parser = argparse.ArgumentParser(description="Copy the hand-off views into one folder and list them")
     parser.add_argument("--out", required=True, help="hand-off folder, emptied first")
-    parser.add_argument("views", nargs="+", help="LEVEL:VIEW:CORNER_OR_MODE:STAGE:FILE")
+    parser.add_argument("views", nargs="+", help="LEVEL:VIEW:CORNER_OR_MODE:STAGE:FILE, with :NAME for another name")
     arguments = parser.parse_args()
 
     # Read the list
@@ -40,16 +40,18 @@ def main():
     problems = []
     for item in arguments.views:
         fields = item.split(":")
-        if len(fields) != 5 or not all(fields):
-            problems.append(f"entry '{item}' is not LEVEL:VIEW:CORNER_OR_MODE:STAGE:FILE")
+        if len(fields) not in (5, 6) or not all(fields):
+            problems.append(f"entry '{item}' is not LEVEL:VIEW:CORNER_OR_MODE:STAGE:FILE[:NAME]")
             continue
-        entries.append(dict(zip(["level", "view", "corner_or_mode", "stage", "source"], fields)))
+        entry = dict(zip(["level", "view", "corner_or_mode", "stage", "source"], fields))
+        entry["name"] = fields[5] if len(fields) == 6 else os.path.basename(fields[4])
+        entries.append(entry)
 
     # Check every view before anything is copied
     names = {}
     for entry in entries:
         source = entry["source"]
-        name = os.path.basename(source)
+        name = entry["name"]
         if name in names:
             problems.append(f"{source} and {names[name]} share the name {name}")
         names[name] = source
@@ -72,7 +74,7 @@ def main():
     os.makedirs(arguments.out)
     rows = []
     for entry in entries:
-        target = os.path.join(arguments.out, os.path.basename(entry["source"]))
+        target = os.path.join(arguments.out, entry.pop("name"))
         print(f"handoff: {entry['level']} {entry['view']} {entry['corner_or_mode']} from {entry['source']}")
         shutil.copyfile(entry["source"], target)
         digest = sha256_of(target)
