@@ -25,6 +25,9 @@ run_layout = laypnr -threads $(PNR_THREADS) -no_splash -no_init -exit -log $(2) 
 # Pictures and reading back DEF: $(call run_viewer,script,log)
 run_viewer = QT_QPA_PLATFORM=offscreen openroad -threads $(VIEW_THREADS) -no_splash -no_init -exit -log $(2) $(1) > /dev/null
 
+# Pictures with selections, which need the viewer's window: $(call run_viewer_window,script,log)
+run_viewer_window = QT_QPA_PLATFORM=offscreen openroad -gui -threads $(VIEW_THREADS) -no_splash -no_init -exit -log $(2) $(1) > /dev/null 2>&1
+
 # Standalone timing from netlist, parasitics and SDC: $(call run_timer,script,log)
 # OpenSTA stands in for laypnr here, since laypnr counts an output delay's
 # reference pin at its early clock arrival on the capture side, where the
