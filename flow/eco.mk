@@ -67,8 +67,11 @@ $(ECO_DIR)/edit.done: $(ECO_DIR)/edit.sum
 # Func repairs slews, setup and hold, then shift repairs its own hold, and func
 # runs once more on shift's buffers. Each routes its changes before the next
 # reads the extracted wires.
+# The setup margin is wide, since a repair on extracted wires prices the new
+# buffers' wires only once they are routed. The register read path reached
+# +15.8 ps with 60 and +8.3 ps with 30, on the flow's extraction.
 ECO_HOLD_MARGIN ?= 3
-ECO_SETUP_MARGIN ?= 30
+ECO_SETUP_MARGIN ?= 60
 ECO_REPAIR_SETTINGS = SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT)
 
 $(ECO_DIR)/route.sum: $(ECO_DIR)/edit.done always
@@ -92,10 +95,11 @@ $(ECO_DIR)/route.done: $(ECO_DIR)/route.sum
 
 # Final layout, netlist, parasitics and GDS, written by the release's own final stage
 ECO_FINAL := $(ECO_DIR)/final
+ECO_PICTURE_AREA := 130 40 210 120
 
 $(ECO_DIR)/final.sum: $(ECO_DIR)/route.done always
 	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LIBS_FF) $(TOP_KIT_GDS) $(TOP_GDS_EMPTY),$(ECO_DIR)/route.odb $(TOP_SDC) \
-	    $(TOP_SLICE_INSERTION) $(wildcard $(SLICE_GDS)) $(TOP_CORNER_SCRIPTS) $(addprefix $(TOP_SCRIPTS)/,final.tcl gds.py picture.tcl))
+	    $(TOP_SLICE_INSERTION) $(wildcard $(SLICE_GDS)) $(TOP_CORNER_SCRIPTS) $(addprefix $(TOP_SCRIPTS)/,final.tcl gds.py) $(ECO_SCRIPTS)/picture.tcl)
 
 $(ECO_DIR)/final.done: $(ECO_DIR)/final.sum
 	@echo "eco: final views"
@@ -107,8 +111,8 @@ $(ECO_DIR)/final.done: $(ECO_DIR)/final.sum
 	    -rd allow_empty='$(TOP_GDS_EMPTY)' > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
 	@grep -E "^gds:" $(ECO_DIR)/logs/gds.log
 	@echo "eco: picture"
-	@$(top_env) PICTURE_DEF=$(ECO_FINAL)/$(TOP).def PICTURE_WIDTH=480 PICTURE_FILE=$(PICTURES)/$(TOP)_eco_routed.png \
-	$(call run_viewer,$(TOP_SCRIPTS)/picture.tcl,$(ECO_DIR)/logs/picture_routed.log)
+	@$(top_env) PICTURE_DEF=$(ECO_FINAL)/$(TOP).def PICTURE_WIDTH=480 PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	    PICTURE_FILE=$(PICTURES)/$(TOP)_eco.png $(call run_viewer_window,$(ECO_SCRIPTS)/picture.tcl,$(ECO_DIR)/logs/picture.log)
 	@touch $@
 
 # The frozen check's exceptions, written from the edit stage for signoff/
@@ -147,3 +151,12 @@ ECO_FLAT_DIR := $(ECO_DIR)/flat
 .PHONY: eco-flat
 eco-flat: $(ECO_DIR)/final.done
 	$(MAKE) -k flat-timing flat-clock FLAT_TOP_DIR=$(ECO_FINAL) FLAT_DIR=$(ECO_FLAT_DIR) FLAT_CLOCK_DIR=$(ECO_FLAT_DIR)
+
+# The project's own checks on the ECO'd top
+# Four-state reset on the patched RTL and its synthesized netlist, the SLVT
+# share, and scan shift through every chain of the ECO's layout.
+.PHONY: eco-checks
+eco-checks: $(ECO_DIR)/src.done
+	$(MAKE) -k check-xprop check-slvt check-scan-top CHECKS_DIR=$(ECO_DIR)/checks XPROP_DESIGN=designs/$(TOP)_eco.json \
+	    XPROP_NETLIST=$(ECO_DIR)/synth/$(TOP).v SCAN_TOP_DB=$(ECO_FINAL)/$(TOP).odb \
+	    SLVT_LAYOUTS="slice=$(SLICE_FINAL)/$(SLICE).def top=$(ECO_FINAL)/$(TOP).def"

@@ -39,14 +39,15 @@ design_files = python3 -c 'import json, sys; d = json.load(open("$(1)")); swap =
 # Four-state reset check of the top, on the RTL and on the synthesized netlist
 XPROP_DIR = $(CHECKS_DIR)/xprop
 XPROP_NETLIST ?= $(TOP_DIR)/synth/$(TOP).v
+XPROP_DESIGN ?= designs/wab_top.json
 xprop_summary = grep "^xprop:" $(1) | grep -v "^xprop: cycle"; grep -m 10 "^xprop: cycle" $(1)
 
 check-xprop: $(FLAVOR_MODELS)
 	@mkdir -p $(XPROP_DIR)
-	@$(call design_files,designs/wab_top.json,d["files"],$(BENCH_MACROS) tb/cells/ICGx1_ASAP7_75t_R.sv tests/xprop_tb.sv) > $(XPROP_DIR)/rtl.f
+	@$(call design_files,$(XPROP_DESIGN),d["files"],$(BENCH_MACROS) tb/cells/ICGx1_ASAP7_75t_R.sv tests/xprop_tb.sv) > $(XPROP_DIR)/rtl.f
 	@$(call design_files,designs/wab_slice.json,d["files"],$(CELL_MODELS) $(XPROP_NETLIST) $(BENCH_MACROS) tests/xprop_tb.sv) > $(XPROP_DIR)/netlist.f
 	@status=0; \
-	echo "xprop: RTL of $(TOP) with the RTL of the slices"; \
+	echo "xprop: RTL of $(TOP) from $(XPROP_DESIGN) with the RTL of the slices"; \
 	timeout $(CHECK_TIMEOUT) $(call simulate,$(XPROP_DIR)/rtl.f,xprop_tb,$(CHECK_SEED)) > $(XPROP_DIR)/rtl.log 2>&1; \
 	result=$$?; $(call xprop_summary,$(XPROP_DIR)/rtl.log); \
 	if [ $$result -ne 0 ] || ! grep -q "^xprop: PASS" $(XPROP_DIR)/rtl.log; then \
