@@ -93,7 +93,8 @@ wab_top
        in registers.
    * - register port
      - Four-phase handshake on ``reg_clk``. Every register lives in the core
-       domain, and each access crosses by handshake synchronizers.
+       domain, and each access crosses by handshake synchronizers. From release
+       1.1 it also holds the zone-wait flag and its count (section Release 1.1).
    * - reset
      - Two-stage reset synchronizers for ``rst_n`` and ``reg_rst_n``. The core
        reset is stretched by 16 cycles and reaches the slices through the stations.
@@ -786,3 +787,65 @@ damaged input.
        slice copies, timed flat one corner a session. Each copy's mean register
        arrival lies within 30 ps of the top's at SS and FF. The global register
        skew is reported as a figure.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the zone-wait status of the interface description (STATUS bit
+8, ZONE_WAIT, and ZONE_WAITS at 0x01C), so that firmware can tell a page held
+for a free zone from an idle media stream. Two core registers in the register
+port hold it. ``zone_wait`` takes, in every cycle, the media arbiter's
+``page_waiting`` (a slice holds a ready page and no page is being sent) and
+the allocator's free-zone count being 0. ``zone_waits`` adds one in each cycle
+in which that condition holds and ``zone_wait`` is still 0, so a wait is
+counted once when it begins. Both are cleared by the core reset only. The read
+multiplexer takes ``zone_wait`` into STATUS bit 8 and ``zone_waits`` at index 7.
+Both signals come from registers at the south of the spine and pass about
+150 um to the register port in one cycle. The change also stops
+``read_data`` from loading during a core reset (design review Z-2), because a
+reload there could mix two words in a read that ``reg_clk`` is taking. The
+handshake is unchanged, so an access still takes at most 12 ``reg_clk`` cycles.
+
+Release 1.1 is built as a functional ECO on the routed top of release 1.0, so
+that the release's slices, SRAMs, pins, power grid and clock tree stay as they
+are. The RTL and bench changes are a patch in ``eco/``, applied to a copy of the
+sources. The patched top is synthesized as the release's top is, and the fan-in
+cones of the changed registers (``read_data``, ``zone_wait`` and
+``zone_waits``, 65 registers of which 33 are new) are copied into the routed
+database beside the register port, while the cells of the old ``read_data``
+cones are removed. The new registers are scan flops, clocked from the leaves of
+the registers that they feed, except leaves that clock a spine station, and
+stitched into core chain 4 ahead of ``read_data[8]``. Repairs after the ECO's
+own routing size and move only the ECO's cells and buffer only the nets that
+reach them, in func and then in shift, and func once more. The ECO has its
+own sign-off configuration with the top's locked limits, a frozen table that
+starts from the release's routed top, and a ceiling on added cells.
+
+The bench runs of release 1.1 are those of release 1.0 and ``test=zone_wait``.
+The sign-off takes at most twelve runs, so ``test=credits`` and
+``test=registers`` run one after the other in one run. Between them the bench
+holds ``reg_rst_n`` low for 8 ``reg_clk`` cycles and, inside that, ``rst_n``
+for 8 cycles, and its agents and reference model start again from the state
+that the interface description gives after both resets, with the zone counts
+kept. A run of a single test is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Checks
+   * - ``test=zone_wait``
+     - Pages wait with no zone free, and STATUS bit 8 and ZONE_WAITS are read
+       while they wait, while a page is held for credits, once a zone is freed
+       and the stream resumes, and when it is idle. A reset of the register
+       domain alone and of the core alone in mid-wait, each followed by a read
+       in the first ``reg_clk`` cycle after it. Zone reads and writes timed
+       around the end of each page while zones are free, which must not count
+       as waits (design review Z-1). A core reset at each of 20 offsets after a
+       read of ZONE_WAITS starts, which must return the word before or after
+       the reset and never a mix (Z-2).
+   * - ``test=credits,registers``
+     - ``test=credits`` and then ``test=registers``, with both domains reset
+       between them.
+
