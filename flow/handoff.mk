@@ -132,5 +132,6 @@ handoff-sdc-check:
 	@python3 scripts/handoff_sdc_check.py --views $(HANDOFF_CHECK_VIEWS) \
 	    --report $(SLICE)=$(HANDOFF_CHECK_SIGNOFF)/$(HANDOFF_SLICE_SIGNOFF)/report.json \
 	    --report $(TOP)=$(HANDOFF_CHECK_SIGNOFF)/$(HANDOFF_TOP_SIGNOFF)/report.json \
+	    --layout $(SLICE)=$(SLICE_FINAL)/$(SLICE).def --layout $(TOP)=$(HANDOFF_TOP_DIR)/final/$(TOP).def \
 	    --results $(HANDOFF_CHECK_DIR)/timing --tolerance $(HANDOFF_CHECK_TOLERANCE) --table $(HANDOFF_CHECK_DIR)/handoff_sdc_check.csv \
 	    $(foreach level,$(SLICE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(foreach session,$(HANDOFF_CHECK_SESSIONS),$(level):$(mode):$(session))))

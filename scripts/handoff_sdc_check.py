@@ -51,6 +51,8 @@ def main():
     parser = argparse.ArgumentParser(description="Compare hand-off timing with the sign-off's figures")
     parser.add_argument("--views", required=True, help="hand-off folder")
     parser.add_argument("--report", action="append", required=True, help="LEVEL=PATH of the sign-off's report.json")
+    parser.add_argument("--layout", action="append", required=True,
+                        help="LEVEL=PATH of the DEF that the sign-off run names as its layout")
     parser.add_argument("--results", required=True, help="folder of the session logs")
     parser.add_argument("--tolerance", type=float, required=True, help="largest difference, ps")
     parser.add_argument("--table", required=True, help="CSV written")
@@ -61,6 +63,7 @@ def main():
     problems = []
     reports = {}
     paths = dict(item.split("=", 1) for item in arguments.report if "=" in item)
+    layouts = dict(item.split("=", 1) for item in arguments.layout if "=" in item)
     for level in sorted({item.split(":")[0] for item in arguments.sessions}):
         if level not in paths:
             problems.append(f"{level}: no sign-off report given")
@@ -75,11 +78,12 @@ def main():
             problems.append(f"{level}: cannot read {path} ({error})")
             continue
         layout = os.path.join(arguments.views, f"{level}.def")
-        signed = [digest for name, digest in inputs.items() if name.endswith(f"/{level}.def")]
+        # A run can name more than one DEF, such as an ECO's start, so the layout is taken by its path
+        signed = [digest for name, digest in inputs.items() if name == layouts.get(level)]
         if not os.path.isfile(layout):
             problems.append(f"{level}: no hand-off layout {layout}")
         elif len(signed) != 1:
-            problems.append(f"{level}: {path} names {len(signed)} layouts of {level}")
+            problems.append(f"{level}: {path} names no layout {layouts.get(level)}")
         elif sha256_of(layout) != signed[0]:
             problems.append(f"{level}: {layout} is not the layout that {path} signed off")
         else:
