@@ -437,6 +437,18 @@ maximum delay in ps:
 
 .. include:: ../runs/flat-05-tables.rst
 
+In ``func``, 46 of the 528 slice-port figures lie outside budget 2 on the top's
+side, each with positive flat slack (run flat-04 first showed them). The top was
+closed against the slice's routed views, not against its budget, so at those
+ports the top takes more of the period than budget 2 gives it, and the slack
+that the slice shows alone is already partly spent outside it. A later change
+of the slice that keeps to budget 2 alone can therefore fail flat at those ports
+although the slice's own sign-off passes. Before you change the slice, read the
+tables above for the ports that you touch, and either keep the slice's own
+slack at those ports at least at the flat figure or close the top again against
+budget 2. Release 1.1 does not re-implement the top, so the 46 figures stay;
+the Release 1.1 section gives how far they moved.
+
 Hand-off views
 --------------
 
@@ -536,3 +548,39 @@ do. Their area is the sum of the cell areas, so take the outline from the LEF.
 The slice's LEF and timing models are those from which the top was built. The
 slice's netlist and SPEF serve flat timing of the block, with each copy's
 parasitics read by its instance path.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the zone-wait status of the interface description, STATUS bit
+8 and ZONE_WAITS at 0x01C, as a functional ECO on the routed top of release
+1.0. Nothing at the block's pins changes: the ports, their budgets, the outline,
+the power grid, the SRAMs, the slices and their views, and the clock tree stand
+as they were, and a frozen check in the ECO's sign-off holds them. Only the
+top's GDS, DEF, netlist, SPEF, SDC, LEF and Liberty views are new. Inside the
+spine the register port has 33 more scan flops, stitched into chain 4, which is
+now 3,051 flops long, and the cells of its read path are new.
+
+Build release 1.0 and the ECO together with ``make signoff``, or the ECO alone
+on a built release with ``make eco``. ``make handoff`` hands off release 1.1, and
+``make handoff HANDOFF_TOP=release`` release 1.0.
+
+The register read path now binds the top's setup, at +20.9 ps at SS against
++48.6 ps in release 1.0 (run signoff-11), because the ECO sizes and moves only
+its own cells. It is a crossing from ``reg_clk`` inside the 1 ns that the
+``reg_*`` budgets leave, so a later change of those budgets must leave room for
+it.
+
+Flat slack of release 1.1 under budget 2 (run flat-06, the layouts of
+signoff-11) against release 1.0 (flat-05). Every figure is non-negative. The ECO
+moved 14 hold figures of ``u_slice_ne`` 0.8 ps further outside budget 2, and one
+more outside it, because its new wires couple to the branch that clocks that
+slice, which is reached 0.5 ps later at FF:
+
+.. include:: ../runs/flat-06-compare.rst
+
+The full tables of release 1.1, with the budget column giving each port's
+minimum and maximum delay in ps:
+
+.. include:: ../runs/flat-06-tables.rst
+

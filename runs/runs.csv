@@ -25,7 +25,7 @@ top-09,2026-12-21,top,final,0.045,0.000,0.007,0,0,29680,4933.3,ports buffered; r
 signoff-01,2026-12-21,slice,signoff,0.068,0.000,0.007,0,0,17323,2829.4,whole sign-off of the routed slice at commit 3c2fe82: 26 checks pass; mutants 25 of 30 (open); record not yet written; IR 0.88%; power 79.8 mW
 flat-01,2026-12-21,top,flat,0.046,0.000,-0.007,,,,,flat timing of wab_top with the four routed slices as netlists and parasitics at SS and FF; copies 56.5 ps setup and 9.0 ps hold; every slice port group within budget 1 (setup 507 ps or more outside scan); hold at FF -7.4 ps on host_req_data[116] because the top SDC's mean clk arrival takes in the slices' registers flat (21.4 ps earlier); pg_ outputs need a negative hold budget (-65 ps flat)
 signoff-02,2026-12-21,slice,signoff,0.068,0.000,0.007,0,0,17323,2829.4,whole sign-off with the bench of af4772c: mutants 27 of 30 and 20 of 20 pass; only the record check fails
-signoff-03,2026-12-21,top,signoff,0.048,0.000,-0.010,0,0,29680,4933.3,whole sign-off of the routed top: 21 checks pass; equiv/rtl (slice scan_in), structure, crossings, IR 4.38% on VSS, shift hold -10 ps, levels and record fail
+signoff-03,2026-12-21,top,signoff,0.048,0.000,-0.010,0,0,29680,4933.3,"whole sign-off of the routed top: 21 checks pass; equiv/rtl (slice scan_in), structure, crossings, IR 4.38% on VSS, shift hold -10 ps, levels and record fail"
 signoff-04,2026-12-21,slice,signoff,0.068,0.000,0.007,0,0,17323,2829.4,whole sign-off with --record at 78aac80: SIGNOFF PASS
 top-10,2026-12-21,top,final,0.060,0.000,0.009,0,0,30185,4982.1,acknowledge synchronizer fed by its own flop; stitch drops 19 undriven placement buffers; structure crossings equiv and rtl pass; hold in shift mode -31.6 ps at FF on 75 endpoints at sign-off
 top-11,2026-12-21,top,final,0.046,0.000,0.008,0,0,30633,5022.5,shift hold margin 80 ps from reg_clk to clk: still -30.4 ps at FF; the route stage's func setup repair removes the shift hold buffers (7 on reg_wdata[12] after the tree and none after routing)
@@ -35,7 +35,7 @@ flat-02,2026-12-21,top,flat,0.047,0.000,-0.005,,,,,flat timing and clock arrival
 signoff-05,2026-12-21,top,signoff,0.057,0.000,0.006,0,0,27018,4756.2,whole sign-off with --record of top-13 at 564bbba: 27 checks pass; ir open as a tool row (4.38% on VSS from the point load of each slice pin; own check 1.237%); levels failed since the slice's run predates the register port change
 signoff-06,2026-12-21,slice,signoff,0.068,0.000,0.007,0,0,17323,2829.4,whole sign-off with --record of the unchanged slice at 564bbba: SIGNOFF PASS with the figures of signoff-04
 ir-01,2026-12-21,top,ir,,,,,,,,own static drop check of top-13 with each slice's current spread along its M6 pins at the M5 pitch and the power of signoff-05: VDD 1.074% and VSS 1.237% at a stage register file; unspread on the top-09 layout it gives the command's 1.45% and 4.38%; fails with a slice's M7 straps removed or VSS fed from one strap
-check-02,2026-12-21,both,check,,,,,,,,floorplan check on routed DEFs: top of top-09 passes 24 of 24 (2 min 15 s); routed slice passes 9 of 10 and fails utilization at 56.3% with the tree and route-stage hold buffers; routed top copies with u_slice_ne moved 8 um north, an M3 wire in the keep-out, or a via in the keep-out and on M8 fail
+check-02,2026-12-21,both,check,,,,,,,,"floorplan check on routed DEFs: top of top-09 passes 24 of 24 (2 min 15 s); routed slice passes 9 of 10 and fails utilization at 56.3% with the tree and route-stage hold buffers; routed top copies with u_slice_ne moved 8 um north, an M3 wire in the keep-out, or a via in the keep-out and on M8 fail"
 signoff-07,2026-12-21,top,signoff,0.057,0.000,0.006,0,0,27018,4756.2,whole sign-off with --record of top-13 at 7f22736 after signoff-06: SIGNOFF OPEN with 28 checks passing; only ir open as the tool row; figures equal to signoff-05
 signoff-08,2026-12-21,slice,signoff,0.068,0.000,0.007,0,0,17323,2829.4,whole sign-off with --record at 182b9b4 with the bench's nomination case: SIGNOFF PASS; mutants 28 of 30 and 20 of 20
 signoff-09,2026-12-21,top,signoff,0.057,0.000,0.006,0,0,27018,4756.2,whole sign-off with --record at 182b9b4 after signoff-08: SIGNOFF OPEN with 28 checks passing and only the ir tool row open; mutants 29 of 30 and 20 of 20
@@ -53,4 +53,8 @@ top-18,2026-12-21,top,final,0.050,0.000,0.010,0,0,25353,4562.9,new power grid wi
 signoff-10,2026-12-22,both,signoff,0.044,0.000,0.002,0,0,42644,7402.6,clean make signoff of dd63ea9 in 55 min: SIGNOFF PASS wab_slice (28 passed) and SIGNOFF PASS wab_top (29 passed) under budget 2 with --record; own checks pass; slice setup 0.044 hold 0.0095; top setup 0.049 hold 0.0018 (shift FF); IR 0.88% and 1.07%; mutants 29 of 30 and 30 of 30
 flat-05,2026-12-22,top,flat,0.039,0.000,0.007,,,,,flat timing of signoff-10 under budget 2: all 705 figures non-negative; slice ports setup 63.5 and hold 20.9 ps; top ports setup 48.7 and hold 14.3 ps in func and 7.0 ps hold in shift; flat-clock PASS (copies +9.9 to +14.1 ps at SS and -4.1 to -1.6 ps at FF)
 ci-07,2026-12-22,both,ci,,,,,,,,clean clone of 75a5418 with an empty HOME: .ci/run gives ci: 4 passed 0 failed in 17 min 45 s
-handoff-sdc-01,2026-12-22,both,handoff,,,,,,,,plain SDC views of signoff-10 (stages slice-sdc and top-sdc) timed from the hand-off views in a fresh OpenSTA session: FAIL with the hand-off SPEF (slice func setup -4.2 ps; top shift setup -4.0 and hold +8.0 ps against sign-off); all 8 figures within 0.334 ps with the sign-off's parasitics, which became the SPEF views (check PASS at 4a57d0d); tolerance 1 ps
+handoff-sdc-01,2026-12-22,both,handoff,,,,,,,,"plain SDC views of signoff-10 (stages slice-sdc and top-sdc) timed from the hand-off views in a fresh OpenSTA session: FAIL with the hand-off SPEF (slice func setup -4.2 ps; top shift setup -4.0 and hold +8.0 ps against sign-off); all 8 figures within 0.334 ps with the sign-off's parasitics, which became the SPEF views (check PASS at 4a57d0d); tolerance 1 ps"
+eco-01,2026-12-22,top,eco,0.016,0.000,0.007,0,0,25806,4611.3,zone-wait ECO on the routed top of signoff-10: 484 cone cells and 33 scan flops copied beside the register port and 199 old cone cells removed; repairs size and move only ECO cells and buffer only nets that reach them; flow setup +15.8 ps on the register read path at a 60 ps margin; 5 func slice-port hold figures 0.1 to 0.2 ps further outside budget 2 by coupling to clock nets
+ci-08,2026-12-22,both,ci,,,,,,,,clean clone of 9fcbe71 with an empty HOME (a clean make signoff running beside it): .ci/run gives ci: 4 passed 0 failed in 22 min 39 s; CI now also runs the bench and coverage of the ECO configuration
+signoff-11,2026-12-22,both,signoff,0.021,0.000,0.0016,0,0,43097,7441.0,clean make signoff of 9fcbe71 in 92 min: SIGNOFF PASS wab_slice (28 passed) and wab_top (29 passed) with the figures of signoff-10 and SIGNOFF PASS wab_top_eco (30 passed) with --record; own checks pass on both tops; ECO top setup 0.021 and hold 0.0016 (shift FF); 652 cells added and 199 removed; hand-off SDC check PASS within 0.334 ps after the fix of adc9ddb
+flat-06,2026-12-22,top,flat,0.015,0.000,0.010,,,,,flat timing of the ECO'd top in signoff-11 under budget 2: all 705 figures non-negative; slice ports setup 63.7 and hold 21.2 ps; top ports setup 14.8 and hold 14.3 ps in func and 11.9 ps hold in shift; 14 func hold figures of u_slice_ne 0.8 ps further outside budget 2; flat-clock PASS

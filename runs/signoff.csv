@@ -32,3 +32,20 @@ wab_top,setup_slack_ns,0.048633
 wab_top,synth_cells,18483
 wab_top,timed_endpoints,34466
 wab_top,wire_length_um,310410
+wab_top_eco,bench_cycles_per_write,2
+wab_top_eco,bench_destage_pages,17
+wab_top_eco,bench_read_latency_cycles,7
+wab_top_eco,bench_write_latency_cycles,7
+wab_top_eco,cell_area_um2,4611.35
+wab_top_eco,core_area_um2,13479.4
+wab_top_eco,die_area_um2,59489.6
+wab_top_eco,excepted_endpoints,446
+wab_top_eco,exceptions,6
+wab_top_eco,hold_slack_ns,0.001556
+wab_top_eco,max_delays_ns,5
+wab_top_eco,period_ns,1.176
+wab_top_eco,power_mw,356.701
+wab_top_eco,setup_slack_ns,0.020914
+wab_top_eco,synth_cells,18909
+wab_top_eco,timed_endpoints,34598
+wab_top_eco,wire_length_um,316680
