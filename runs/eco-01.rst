@@ -125,8 +125,13 @@ shift.
 The committed stages, with the 60 ps setup margin, are those of the clean run
 signoff-11, and there the larger repair of the read path brought new wires
 beside the branch from ``clock_u_slice_ne`` to the slice's clock pin. Its net
-rose from 13.17 to 13.99 fF, with its route unchanged, so the pin is reached
-0.5 ps later at FF (99.41 to 99.90 ps) and 0.6 ps later at SS. Fourteen hold
+(``clock_u_slice_ne_out``) rose from 13.17 to 13.99 fF, with its route
+unchanged, so the pin is reached 0.5 ps later at FF (99.41 to 99.90 ps) and
+0.6 ps later at SS. The branch runs on M7 at x = 174.3 um from y = 97.4 to
+141.6 um, beside the ECO. Within 0.3 um of it now run the routed-again port
+net of ``reg_addr`` that feeds the new cones (``net3075``, 39 um alongside), a
+net of the new cones (``net7657``) and release nets that the router moved
+(``net35``, ``net33``). Fourteen hold
 figures of ``u_slice_ne`` that lay outside budget 2 moved 0.8 ps further
 outside, one more left the budget by 0.8 ps, and the same in shift (flat-06).
 No flat figure is negative. Holding those clock nets' wires would take routing
