@@ -134,9 +134,11 @@ net of the new cones (``net7657``) and release nets that the router moved
 (``net35``, ``net33``). Fourteen hold
 figures of ``u_slice_ne`` that lay outside budget 2 moved 0.8 ps further
 outside, one more left the budget by 0.8 ps, and the same in shift (flat-06).
-No flat figure is negative. Holding those clock nets' wires would take routing
-the ECO in a separate session with the held nets made special, or keeping the
-new long wires off the slice branches, which was not tried.
+No flat figure is negative. One try kept the ECO's routes on M2 to M6, below
+the branch: the edit's detailed routing then ended with 3,675 markers, since
+the nets that it routes again had used M7, and the repair stopped in extraction,
+so it was dropped. Holding those clock nets' wires would take routing the ECO
+in a separate session with the held nets made special, which was not tried.
 
 Mutant probes
 -------------
