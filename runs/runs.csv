@@ -58,3 +58,4 @@ eco-01,2026-12-22,top,eco,0.016,0.000,0.007,0,0,25806,4611.3,zone-wait ECO on th
 ci-08,2026-12-22,both,ci,,,,,,,,clean clone of 9fcbe71 with an empty HOME (a clean make signoff running beside it): .ci/run gives ci: 4 passed 0 failed in 22 min 39 s; CI now also runs the bench and coverage of the ECO configuration
 signoff-11,2026-12-22,both,signoff,0.021,0.000,0.0016,0,0,43097,7441.0,clean make signoff of 9fcbe71 in 92 min: SIGNOFF PASS wab_slice (28 passed) and wab_top (29 passed) with the figures of signoff-10 and SIGNOFF PASS wab_top_eco (30 passed) with --record; own checks pass on both tops; ECO top setup 0.021 and hold 0.0016 (shift FF); 652 cells added and 199 removed; hand-off SDC check PASS within 0.334 ps after the fix of adc9ddb
 flat-06,2026-12-22,top,flat,0.015,0.000,0.010,,,,,flat timing of the ECO'd top in signoff-11 under budget 2: all 705 figures non-negative; slice ports setup 63.7 and hold 21.2 ps; top ports setup 14.8 and hold 14.3 ps in func and 11.9 ps hold in shift; 14 func hold figures of u_slice_ne 0.8 ps further outside budget 2; flat-clock PASS
+ci-09,2026-12-22,both,ci,,,,,,,,clean clone of d21fd8b with an empty HOME and nothing else running: .ci/run gives ci: 4 passed 0 failed in 21 min 38 s
