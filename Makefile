@@ -8,7 +8,6 @@ SIGNOFF_JOBS ?= 8
 
 include $(FLOW_DIR)/flow.mk
 include $(FLOW_DIR)/top.mk
-include $(FLOW_DIR)/eco.mk
 include $(FLOW_DIR)/flat.mk
 include $(FLOW_DIR)/handoff.mk
 include scripts/checks.mk
@@ -22,38 +21,32 @@ help:
 	@echo "make sim         every bench run in the simulator"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make place       both levels through placement"
-	@echo "make signoff     both levels to GDS and views, the ECO of release 1.1, the project's checks, and the whole sign-off of each"
-	@echo "make handoff     every view of both levels (release 1.1) copied into $(BUILD)/handoff with a manifest"
-	@echo "make eco         the ECO of release 1.1 on the routed top of release 1.0"
+	@echo "make signoff     both levels to GDS and views, the project's checks, and the whole sign-off of each"
+	@echo "make handoff     every view of both levels copied into $(BUILD)/handoff with a manifest"
 	@echo "make handoff-sdc-check  the hand-off views timed in a fresh session against the sign-off's figures"
 
 place: slice-place top-place
 
-# Whole sign-off of both levels and of the ECO
-# Release 1.0 is built first and signed off as it was, the slice first, since
-# the top's check of its levels reads the slice's run. The ECO of release 1.1
-# is then applied to the release's routed top and signed off by its own
-# configuration, and the project's checks and flat timing run on both tops.
-# Each run writes its figures to runs/signoff.csv, flat timing fails on any
-# negative figure, and the views of release 1.1 are handed off and timed
-# against their sign-off.
+# Whole sign-off of both levels
+# The slice is signed off first, since the top's check of its levels reads the
+# slice's run. The project's checks and flat timing then run on the top. Each
+# run writes its figures to runs/signoff.csv, flat timing fails on any
+# negative figure, and the views are handed off and timed against their
+# sign-off.
 SIGNOFF_RECORD ?= --record
 
-signoff: slice-final slice-views top-final eco-final eco-views
+signoff: slice-final slice-views top-final top-views
 	@status=0; \
 	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
 	signoff run signoff/wab_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	signoff run signoff/wab_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	signoff run signoff/wab_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
 	$(MAKE) -k flat-timing flat-clock FLAT_REQUIRE_POSITIVE=1 || status=1; \
-	$(MAKE) -k eco-flat FLAT_REQUIRE_POSITIVE=1 || status=1; \
 	$(MAKE) handoff && $(MAKE) handoff-sdc-check || status=1; \
 	exit $$status
 
 # Bench runs in the simulator
 SIM_FILES = $(BUILD)/sim/files.f
-BENCH_RUNS := workload latency random:1 random:2 hazards model_cases fullset flush core_reset reg_reset credits registers
+BENCH_RUNS := workload latency random:1 random:2 hazards model_cases fullset flush core_reset reg_reset credits registers zone_wait
 
 $(SIM_FILES): designs/wab_top.json
 	@mkdir -p $(dir $@)
@@ -77,11 +70,10 @@ model:
 ci:
 	bash scripts/ci.sh
 
-ci-function: eco-src
-	@echo "ci: function of the slice, the top and the top of release 1.1"
+ci-function:
+	@echo "ci: function of the slice and the top"
 	signoff run signoff/wab_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/slice-function -j $(SIGNOFF_JOBS)
 	signoff run signoff/wab_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top-function -j $(SIGNOFF_JOBS)
-	signoff run signoff/wab_top_eco.toml --only lock,design,bench,coverage --out $(BUILD)/ci/eco-function -j $(SIGNOFF_JOBS)
 
 ci-flow: slice-place top-synth
 	@echo "ci: floorplan and placement targets"

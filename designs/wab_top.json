@@ -75,8 +75,8 @@
       "+test=flush",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=credits",
-      "+test=registers"
+      "+test=credits,registers",
+      "+test=zone_wait"
     ],
     "timescale": "1ns/1ps"
   },

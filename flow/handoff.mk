@@ -1,5 +1,5 @@
 # Hand-off views of both levels
-# Included after flow/eco.mk. The SDC views have stages of their own here. The
+# Included after flow/top.mk. The SDC views have stages of their own here. The
 # copy takes every view from the stage that made it and makes none again, and a
 # missing or empty view fails it before anything is copied.
 
@@ -7,12 +7,9 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
-# The top of release 1.1 is the ECO's database. Release 1.0 is handed off with
-# HANDOFF_TOP=release.
-HANDOFF_TOP ?= eco
-HANDOFF_TOP_DIR = $(if $(filter release,$(HANDOFF_TOP)),$(TOP_DIR),$(ECO_DIR))
-HANDOFF_TOP_STAGE = $(if $(filter release,$(HANDOFF_TOP)),top,eco)
-HANDOFF_TOP_SIGNOFF = $(if $(filter release,$(HANDOFF_TOP)),$(TOP),$(TOP)_eco)
+HANDOFF_TOP_DIR = $(TOP_DIR)
+HANDOFF_TOP_STAGE = top
+HANDOFF_TOP_SIGNOFF = $(TOP)
 HANDOFF_SLICE_SIGNOFF := $(SLICE)
 
 # Parasitics

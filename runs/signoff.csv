@@ -19,19 +19,6 @@ wab_top,bench_cycles_per_write,2
 wab_top,bench_destage_pages,17
 wab_top,bench_read_latency_cycles,7
 wab_top,bench_write_latency_cycles,7
-wab_top,cell_area_um2,4562.93
-wab_top,core_area_um2,13479.4
-wab_top,die_area_um2,59489.6
-wab_top,excepted_endpoints,446
-wab_top,exceptions,6
-wab_top,hold_slack_ns,0.001762
-wab_top,max_delays_ns,5
-wab_top,period_ns,1.176
-wab_top,power_mw,356.652
-wab_top,setup_slack_ns,0.048633
-wab_top,synth_cells,18483
-wab_top,timed_endpoints,34466
-wab_top,wire_length_um,310410
 wab_top_eco,bench_cycles_per_write,2
 wab_top_eco,bench_destage_pages,17
 wab_top_eco,bench_read_latency_cycles,7

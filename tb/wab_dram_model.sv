@@ -60,8 +60,13 @@ module wab_dram_model
     fall_cycle = 0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    rng = new(64'(seed) * 64'd7919 + 64'd3);
+    restart_random();
   end
+
+  // Random stream from its start, for each test of a run
+  function automatic void restart_random();
+    rng = new(64'(seed) * 64'd7919 + 64'd3);
+  endfunction
 
   always @(posedge clk) begin
     longint now;

@@ -36,8 +36,13 @@ module wab_host_agent
     rsp_held = '0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    rng = new(64'(seed) * 64'd1000003 + 64'd11);
+    restart_random();
   end
+
+  // Random stream from its start, for each test of a run
+  function automatic void restart_random();
+    rng = new(64'(seed) * 64'd1000003 + 64'd11);
+  endfunction
 
   function automatic logic [63:0] command(wab_request request);
     return {request.write, 7'b0, request.tag, 10'b0, request.addr};

@@ -47,8 +47,13 @@ module wab_media_model
       beats[i] = '0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    rng = new(64'(seed) * 64'd104729 + 64'd5);
+    restart_random();
   end
+
+  // Random stream from its start, for each test of a run
+  function automatic void restart_random();
+    rng = new(64'(seed) * 64'd104729 + 64'd5);
+  endfunction
 
   function automatic void log_page(longint now);
     page_log_t entry;

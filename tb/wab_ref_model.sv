@@ -359,6 +359,19 @@ package wab_ref_pkg;
       resolved = 0;
     endfunction
 
+    // Next test of a run: a core reset, with DRAM contents and latency samples
+    // cleared as at power-on. Zone counts stay known, as the block keeps them.
+    function void restart(longint now);
+      reset_core(now);
+      dram_data.delete();
+      dram_line.delete();
+      dram_seq.delete();
+      max_write_latency = 0;
+      max_read_latency = 0;
+      write_samples = 0;
+      read_samples = 0;
+    endfunction
+
     function string line_text(bit [29:0] line);
       return $sformatf("line 0x%010h (slice %0d set %0d tag 0x%05h)", {line, 8'h00}, line[1:0], line[9:2], line[29:10]);
     endfunction
@@ -829,6 +842,12 @@ package wab_ref_pkg;
       return pages_out.exists(number);
     endfunction
 
+    // A page can wait for a zone only once its lines have been read from DRAM.
+    // A page of no lines, which the header format allows, is not covered.
+    function bit page_may_wait();
+      return snapshots.size() > 0;
+    endfunction
+
     // Transaction layer reads of hit slots, 256 cycles after the response
     function void tick(longint now);
       while (host_reads.size() > 0 && host_reads[0].due <= now) begin
@@ -959,7 +978,7 @@ package wab_ref_pkg;
       case (address[11:2])
         10'h000: value = ID_VALUE;
         10'h001: value = {29'b0, threshold};
-        10'h002, 10'h003, 10'h004, 10'h005, 10'h006: return 0;
+        10'h002, 10'h003, 10'h004, 10'h005, 10'h006, 10'h007: return 0;
         10'h008: value = 32'(free_zones());
         10'h009: value = {22'b0, zone_index};
         10'h00A: begin

@@ -32,6 +32,7 @@ module wab_media_arbiter (
   output logic [5:0]        ack_page,
 
   // Status
+  output logic              page_waiting,
   output logic [31:0]       pages_sent,
   output logic [31:0]       pages_acked,
   output logic [8:0]        credits_held,
@@ -81,6 +82,9 @@ module wab_media_arbiter (
   end
 
   assign zone_take = ~busy & zone_ready & waiting;
+
+  // A page is ready and the stream is free for it
+  assign page_waiting = waiting & ~busy;
 
   // Send one page credit per media credit reserved
   assign send = busy & (credits_left != 9'd0) & (credits_free != 9'd0);

@@ -263,6 +263,7 @@ module wab_top (
   logic [8:0]  credits_held;
   logic        zone_allocated;
   logic [9:0]  last_zone;
+  logic        page_waiting;
 
   wab_media_arbiter u_media (
     .clk                (clk),
@@ -286,6 +287,7 @@ module wab_top (
     .media_ack_page     (media_ack_page),
     .ack_valid          (ack_valid),
     .ack_page           (ack_page),
+    .page_waiting       (page_waiting),
     .pages_sent         (pages_sent),
     .pages_acked        (pages_acked),
     .credits_held       (credits_held),
@@ -344,6 +346,7 @@ module wab_top (
     .pages_acked    (pages_acked),
     .credits_held   (credits_held),
     .free_zones     (free_zones),
+    .page_waiting   (page_waiting),
     .zone_allocated (zone_allocated),
     .last_zone      (last_zone),
     .age_threshold  (age_threshold),
