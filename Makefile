@@ -27,21 +27,35 @@ help:
 
 place: slice-place top-place
 
-# Whole sign-off of both levels
-# The slice is signed off first, since the top's check of its levels reads the
-# slice's run. The project's checks and flat timing then run on the top. Each
-# run writes its figures to runs/signoff.csv, flat timing fails on any
-# negative figure, and the views are handed off and timed against their
-# sign-off.
+# Whole sign-off of both levels, in both package variants of the top
+# The slice is signed off first, since each top's check of its levels reads
+# the slice's run. The two tops share the slice, the synthesis and the bounded
+# slice views, which are built first, and are laid out side by side. The
+# project's checks, the floorplan check, flat timing and the hand-off then run
+# on each variant. Each run writes its figures to runs/signoff.csv, and flat
+# timing fails on any negative figure.
 SIGNOFF_RECORD ?= --record
+VARIANT_LOG = $(BUILD)/logs/variant_$(1).log
 
-signoff: slice-final slice-views top-final top-views
+signoff: slice-final slice-views top-synth top-budget-views
+	@mkdir -p $(BUILD)/logs
 	@status=0; \
-	$(MAKE) -k checks CHECK_STAGE=final || status=1; \
+	for variant in $(TOP_VARIANTS); do \
+	    ( $(MAKE) top-final top-views TOP_VARIANT=$$variant > $(call VARIANT_LOG,$$variant) 2>&1 \
+	        || { echo "signoff: the $$variant top failed, see $(call VARIANT_LOG,$$variant)"; exit 1; } ) & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -hE "^(top|final|route):" $(foreach variant,$(TOP_VARIANTS),$(call VARIANT_LOG,$(variant))); \
+	[ $$status -eq 0 ] || exit 1; \
 	signoff run signoff/wab_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	signoff run signoff/wab_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) -k flat-timing flat-clock FLAT_REQUIRE_POSITIVE=1 || status=1; \
-	$(MAKE) handoff && $(MAKE) handoff-sdc-check || status=1; \
+	for variant in $(TOP_VARIANTS); do \
+	    name=$(TOP)$$( [ $$variant = release ] || echo _$$variant ); \
+	    signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	    $(MAKE) -k checks check-floorplan-top CHECK_STAGE=final FLOORPLAN_TOP_LAYOUT=$(BUILD)/$${name#wab_}/final/$(TOP).def \
+	        TOP_VARIANT=$$variant || status=1; \
+	    $(MAKE) -k flat-timing flat-clock FLAT_REQUIRE_POSITIVE=1 FLAT_REQUIRE_BUDGET=1 TOP_VARIANT=$$variant || status=1; \
+	    $(MAKE) handoff TOP_VARIANT=$$variant && $(MAKE) handoff-sdc-check TOP_VARIANT=$$variant || status=1; \
+	done; \
 	exit $$status
 
 # Bench runs in the simulator
@@ -86,4 +100,4 @@ ci-equiv: slice-place top-synth
 ci-early: slice-place top-synth
 	@echo "ci: early sign-off of both levels"
 	signoff run signoff/wab_slice.toml --early $(SLICE_DIR)/place.def --out $(BUILD)/ci/slice-early -j $(SIGNOFF_JOBS)
-	signoff run signoff/wab_top.toml --early $(TOP_DIR)/synth/wab_top.v -D slice_views=$(TOP_SYNTH_VIEWS) --out $(BUILD)/ci/top-early -j $(SIGNOFF_JOBS)
+	signoff run signoff/wab_top.toml --early $(TOP_SYNTH_DIR)/synth/wab_top.v -D slice_views=$(TOP_SYNTH_VIEWS) --out $(BUILD)/ci/top-early -j $(SIGNOFF_JOBS)

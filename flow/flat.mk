@@ -3,9 +3,10 @@
 # routed netlist and parasitics, and timed in one session for each mode and
 # corner, setup at SS and hold at FF. The two modes run side by side. A
 # negative slack is listed and reported, and fails the target only with
-# FLAT_REQUIRE_POSITIVE=1.
+# FLAT_REQUIRE_POSITIVE=1. So is a slice port whose figure lies outside the
+# slice's budget on the top's side, which fails with FLAT_REQUIRE_BUDGET=1.
 
-FLAT_DIR := $(BUILD)/flat
+FLAT_DIR := $(BUILD)/flat$(VARIANT_SUFFIX)
 FLAT_SCRIPT := $(FLOW_DIR)/flat/flat_timing.tcl
 FLAT_CHECK_SCRIPT := $(FLOW_DIR)/flat/flat_check.awk
 FLAT_TOP_DIR ?= $(TOP_FINAL)
@@ -20,6 +21,7 @@ FLAT_SDC_shift := $(TOP_SHIFT_SDC)
 FLAT_SLICE_SDC_func := $(SLICE_SDC)
 FLAT_SLICE_SDC_shift := constraints/wab_slice.shift.sdc
 FLAT_REQUIRE_POSITIVE ?= 0
+FLAT_REQUIRE_BUDGET ?= 0
 FLAT_TABLE ?= $(FLAT_DIR)/flat_timing.csv
 FLAT_MEANS ?= $(FLAT_DIR)/flat_means.csv
 FLAT_MACRO_LIBS = $(SLICE_MACRO_LIBS) $(foreach macro,$(TOP_MACROS),$(KIT_LIB)/$(macro).lib)
@@ -56,7 +58,7 @@ top_ports=$$($(call flat_ports,$(FLAT_TOP_DIR)/$(TOP).v,$(TOP))); \
 awk -F, -f $(FLAT_CHECK_SCRIPT) -v modes="$(FLAT_MODES)" -v sessions="$(FLAT_SESSIONS)" \
     -v instances="$(FLAT_INSTANCES)" -v slice_ports="$$slice_ports" -v top_ports="$$top_ports" \
     -v slice_clocks="$(FLAT_SLICE_CLOCKS)" -v top_clocks="$(FLAT_TOP_CLOCKS)" \
-    -v require=$(FLAT_REQUIRE_POSITIVE) $(1) $(2)
+    -v require=$(FLAT_REQUIRE_POSITIVE) -v require_budget=$(FLAT_REQUIRE_BUDGET) $(1) $(2)
 endef
 
 # Print the table and the means
@@ -112,7 +114,7 @@ flat-timing-check:
 # must lie within FLAT_CLOCK_BALANCE of the top's, and the other figures are
 # listed without a bound. FLAT_CLOCK_DERATE takes pairs of a copy and a factor
 # for its clock cells' delays, to see the check fail.
-FLAT_CLOCK_DIR ?= $(BUILD)/flat
+FLAT_CLOCK_DIR ?= $(BUILD)/flat$(VARIANT_SUFFIX)
 FLAT_CLOCK_SCRIPT := $(FLOW_DIR)/flat/clock_skew.tcl
 FLAT_CLOCK_BALANCE ?= 30
 FLAT_CLOCK_DERATE ?=

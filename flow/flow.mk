@@ -245,29 +245,46 @@ $(SLICE_DIR)/place_views.done: $(SLICE_DIR)/place_views.sum
 # The slices enter the top's synthesis as hardened blocks, by their timing
 # model at SS, so their RTL stays out of the file list.
 TOP := wab_top
-TOP_DIR := $(BUILD)/top
+
+# Package variants of the top
+# The monitor keep-out follows the package's hotspot. Each variant names the
+# slice that the keep-out lies beside and the keep-out's centre in die
+# coordinates (um). The release package has it beside u_slice_nw. The
+# derivative (TOP_VARIANT=se) has it beside u_slice_se, at the point
+# reflection of the release's centre through the die's centre.
+TOP_VARIANT ?= release
+TOP_VARIANTS := release se
+MONITOR_release := nw 142.386 168.216
+MONITOR_se := se 175.89 18.70
+MONITOR = $(MONITOR_$(TOP_VARIANT))
+VARIANT_SUFFIX := $(if $(filter-out release,$(TOP_VARIANT)),_$(TOP_VARIANT))
+TOP_NAME := $(TOP)$(VARIANT_SUFFIX)
+TOP_DIR := $(BUILD)/$(TOP_NAME:wab_%=%)
+
+# Both variants are built from one synthesis, in the release's folder
+TOP_SYNTH_DIR := $(BUILD)/top
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_MACROS := fakeregfile_64x64 fakeram_256x128
 TOP_LIBS_SS = $(CELL_LIBS_SS) $(foreach macro,$(TOP_MACROS),$(KIT_LIB)/$(macro).lib) $(SLICE_VIEWS)/$(SLICE)_ss.lib
 TOP_SDC := constraints/wab_top.func.sdc
 
 .PHONY: top-synth
-top-synth: $(TOP_DIR)/synth.done
+top-synth: $(TOP_SYNTH_DIR)/synth.done
 
 TOP_SYNTH_VIEWS = $(if $(filter place,$(SLICE_VIEW_STAGE)),$(SLICE_PLACE_VIEWS),$(SLICE_VIEWS))
 TOP_SYNTH_LIBS = $(filter-out $(SLICE_VIEWS)/$(SLICE)_ss.lib,$(TOP_LIBS_SS)) $(TOP_SYNTH_VIEWS)/$(SLICE)_ss.lib
 
-$(TOP_DIR)/synth.sum: $(TOP_SYNTH_VIEWS).done always
+$(TOP_SYNTH_DIR)/synth.sum: $(TOP_SYNTH_VIEWS).done always
 	$(call update_sum,$@,$(TOP) $(TOP_SYNTH_LIBS) $(SYNTH_DONT_USE_CELLS),$(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(TOP_SYNTH_VIEWS)/$(SLICE)_ss.lib)
 
-$(TOP_DIR)/synth.done: $(TOP_DIR)/synth.sum
-	@mkdir -p $(TOP_DIR)/synth $(TOP_DIR)/logs
-	@printf '%s\n' $(abspath $(TOP_RTL)) > $(TOP_DIR)/synth/files.f
+$(TOP_SYNTH_DIR)/synth.done: $(TOP_SYNTH_DIR)/synth.sum
+	@mkdir -p $(TOP_SYNTH_DIR)/synth $(TOP_SYNTH_DIR)/logs
+	@printf '%s\n' $(abspath $(TOP_RTL)) > $(TOP_SYNTH_DIR)/synth/files.f
 	@echo "top: synthesis of $(words $(TOP_RTL)) files"
-	@SYNTH_TOP=$(TOP) SYNTH_FILES=$(TOP_DIR)/synth/files.f SYNTH_LIBS="$(TOP_SYNTH_LIBS)" \
-	SYNTH_LEFS="$(TECH_LEF) $(SC_LEF)" SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(TOP_DIR)/synth \
+	@SYNTH_TOP=$(TOP) SYNTH_FILES=$(TOP_SYNTH_DIR)/synth/files.f SYNTH_LIBS="$(TOP_SYNTH_LIBS)" \
+	SYNTH_LEFS="$(TECH_LEF) $(SC_LEF)" SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(TOP_SYNTH_DIR)/synth \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
-	$(call synthesize,$(TOP_DIR)/logs/synth.log)
+	$(call synthesize,$(TOP_SYNTH_DIR)/logs/synth.log)
 	@touch $@
 
 # Equivalence checks

@@ -3,13 +3,13 @@
 # copy takes every view from the stage that made it and makes none again, and a
 # missing or empty view fails it before anything is copied.
 
-HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff$(VARIANT_SUFFIX)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
 HANDOFF_TOP_DIR = $(TOP_DIR)
 HANDOFF_TOP_STAGE = top
-HANDOFF_TOP_SIGNOFF = $(TOP)
+HANDOFF_TOP_SIGNOFF = $(TOP_NAME)
 HANDOFF_SLICE_SIGNOFF := $(SLICE)
 
 # Parasitics
@@ -90,7 +90,7 @@ handoff: $(SLICE_DIR)/views.done $(HANDOFF_TOP_DIR)/views.done $(SLICE_DIR)/sdc.
 # kit's libraries of the corner, and at the top the slice's hand-off model.
 # Setup at SS and hold at FF of each mode must lie within
 # HANDOFF_CHECK_TOLERANCE (ps) of the sign-off's figures for the same layout.
-HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
+HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check$(VARIANT_SUFFIX)
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF_DIR)
 HANDOFF_CHECK_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_CHECK_TOLERANCE ?= 1.0

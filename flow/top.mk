@@ -4,13 +4,47 @@
 
 TOP_SCRIPTS := $(FLOW_DIR)/top
 TOP_SLICE_LEF ?= $(SLICE_VIEWS)/$(SLICE).lef
-TOP_SLICE_LIB ?= $(SLICE_VIEWS)/$(SLICE)_ss.lib
+
+# Slice views bounded by the budget
+# The top's layout times each slice port against the more restrictive of the
+# slice's routed view and its budget-2 share, so that the top keeps to its
+# side of every budget and not only to what the routed slice leaves it. One
+# bounded view serves both modes, since their budgets agree but for the scan
+# ports, whose shift budgets are half periods that their lockup latches meet.
+# The margin covers the flow's estimate of each copy's mean clock arrival. The
+# hold repair adds its own margin to every bound, so the bounded view gives
+# that back at the slice ports, where the hold buffers it would add cost the
+# same paths' setup.
+TOP_BUDGET_DIR := $(BUILD)/slice/budget
+TOP_BUDGET_MARGIN ?= 3
+TOP_BUDGET_SDCS := $(SLICE_SDC) constraints/wab_slice.shift.sdc
+TOP_SLICE_LIB ?= $(TOP_BUDGET_DIR)/$(SLICE)_ss.lib
+TOP_SLICE_LIB_FF ?= $(TOP_BUDGET_DIR)/$(SLICE)_ff.lib
+
+.PHONY: top-budget-views
+top-budget-views: $(TOP_BUDGET_DIR)/budget.done
+
+$(TOP_BUDGET_DIR)/budget.sum: $(SLICE_DIR)/insertion.done always
+	$(call update_sum,$@,$(TOP_BUDGET_MARGIN) $(TOP_HOLD_MARGIN),$(TOP_BUDGET_SDCS) scripts/budget_views.py \
+	    $(foreach corner,ss ff,$(SLICE_VIEWS)/$(SLICE)_$(corner).lib $(SLICE_VIEWS)/$(SLICE)_insertion_$(corner).txt))
+
+$(TOP_BUDGET_DIR)/budget.done: $(TOP_BUDGET_DIR)/budget.sum
+	@for corner in ss ff; do \
+	    python3 scripts/budget_views.py --view $(SLICE_VIEWS)/$(SLICE)_$$corner.lib --corner $$corner \
+	        --out $(TOP_BUDGET_DIR)/$(SLICE)_$$corner.lib --report $(TOP_BUDGET_DIR)/bounds_$$corner.csv \
+	        --sdc $(word 1,$(TOP_BUDGET_SDCS)) --check-sdc $(word 2,$(TOP_BUDGET_SDCS)) \
+	        --insertion $(SLICE_VIEWS)/$(SLICE)_insertion_$$corner.txt --exempt scan_in,scan_out \
+	        --margin $(TOP_BUDGET_MARGIN) --repair-hold-margin $(TOP_HOLD_MARGIN) > $(TOP_BUDGET_DIR)/budget_$$corner.log 2>&1 \
+	        || { cat $(TOP_BUDGET_DIR)/budget_$$corner.log; exit 1; }; \
+	    grep -E "ports bounded|wrote .*lib" $(TOP_BUDGET_DIR)/budget_$$corner.log; \
+	done
+	@touch $@
 TOP_LEFS = $(foreach macro,$(TOP_MACROS),$(KIT_LEF)/$(macro).lef) $(TOP_SLICE_LEF)
 TOP_PLACE_LIBS = $(filter-out $(SLICE_VIEWS)/$(SLICE)_ss.lib,$(TOP_LIBS_SS)) $(TOP_SLICE_LIB)
-TOP_NETLIST ?= $(TOP_DIR)/synth/$(TOP).v
+TOP_NETLIST ?= $(TOP_SYNTH_DIR)/synth/$(TOP).v
 TOP_PLACE_DENSITY ?= 0.55
 
-top_env = DESIGN_NAME=$(TOP) RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
+top_env = DESIGN_NAME=$(TOP) MONITOR="$(MONITOR)" RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
     NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) LIB_FILES="$(TOP_PLACE_LIBS)" \
     TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(TOP_LEFS)" \
     DONT_USE_CELLS="$(DONT_USE_CELLS)" PLACE_DENSITY=$(TOP_PLACE_DENSITY)
@@ -23,8 +57,8 @@ top-floorplan: $(TOP_DIR)/floorplan.done
 top-place: $(TOP_DIR)/place.done
 
 # Floorplan, pins and power grid
-$(TOP_DIR)/floorplan.sum: $(TOP_DIR)/synth.done always
-	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LEFS) $(DONT_USE_CELLS),$(TOP_NETLIST) $(TOP_SDC) \
+$(TOP_DIR)/floorplan.sum: $(TOP_SYNTH_DIR)/synth.done $(TOP_BUDGET_DIR)/budget.done always
+	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LEFS) $(DONT_USE_CELLS) $(MONITOR),$(TOP_NETLIST) $(TOP_SDC) \
 	    $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_FLOORPLAN_SCRIPTS))
 
 $(TOP_DIR)/floorplan.done: $(TOP_DIR)/floorplan.sum
@@ -48,12 +82,15 @@ $(TOP_DIR)/place.done: $(TOP_DIR)/place.sum
 	@touch $@
 	@echo "top: picture"
 	@mkdir -p $(PICTURES)
-	$(top_env) PICTURE_DEF=$(TOP_DIR)/place.def PICTURE_WIDTH=640 PICTURE_FILE=$(PICTURES)/$(TOP)_placed.png \
+	$(top_env) PICTURE_DEF=$(TOP_DIR)/place.def PICTURE_WIDTH=640 PICTURE_FILE=$(PICTURES)/$(TOP_NAME)_placed.png \
 	$(call run_viewer,$(TOP_SCRIPTS)/picture.tcl,$(TOP_DIR)/logs/picture.log)
 
 # Floorplan targets of a placed layout, at either level
+FLOORPLAN_TOP_LAYOUT ?= $(TOP_DIR)/place.def
+FLOORPLAN_TOP_MONITOR ?= $(MONITOR)
 check-floorplan-top: $(TOP_DIR)/place.done
-	FLOORPLAN_LEVEL=top FLOORPLAN_LAYOUT=$(TOP_DIR)/place.def FLOORPLAN_FLOW=$(TOP_SCRIPTS)/floorplan.tcl \
+	FLOORPLAN_LEVEL=top FLOORPLAN_LAYOUT=$(FLOORPLAN_TOP_LAYOUT) FLOORPLAN_FLOW=$(TOP_SCRIPTS)/floorplan.tcl \
+	FLOORPLAN_MONITOR="$(FLOORPLAN_TOP_MONITOR)" \
 	FLOORPLAN_LEFS="$(TECH_LEF) $(SC_LEF) $(TOP_LEFS)" \
 	$(call run_viewer,scripts/check_floorplan.tcl,$(TOP_DIR)/logs/check_floorplan.log); \
 	status=$$?; grep -E "^(PASS|FAIL|floorplan check)" $(TOP_DIR)/logs/check_floorplan.log; exit $$status
@@ -65,7 +102,6 @@ check-floorplan-slice: $(SLICE_DIR)/place.done
 	status=$$?; grep -E "^(PASS|FAIL|floorplan check)" $(SLICE_DIR)/logs/check_floorplan.log; exit $$status
 
 # Both corners for the clock tree, routing and the final views
-TOP_SLICE_LIB_FF ?= $(SLICE_VIEWS)/$(SLICE)_ff.lib
 TOP_LIBS_FF = $(CELL_LIBS_FF) $(foreach macro,$(TOP_MACROS),$(KIT_LIB)/$(macro).lib) $(TOP_SLICE_LIB_FF)
 top_corner_env = $(top_env) LIB_FILES_FF="$(TOP_LIBS_FF)" SLICE_INSERTION_DIR=$(SLICE_VIEWS)
 TOP_SLICE_INSERTION = $(foreach corner,ss ff,$(SLICE_VIEWS)/$(SLICE)_insertion_$(corner).txt)
@@ -160,7 +196,7 @@ $(TOP_DIR)/final.done: $(TOP_DIR)/final.sum
 	@grep -E "^gds:" $(TOP_DIR)/logs/gds.log
 	@echo "top: picture"
 	@mkdir -p $(PICTURES)
-	@$(top_env) PICTURE_DEF=$(TOP_FINAL)/$(TOP).def PICTURE_WIDTH=480 PICTURE_FILE=$(PICTURES)/$(TOP)_routed.png \
+	@$(top_env) PICTURE_DEF=$(TOP_FINAL)/$(TOP).def PICTURE_WIDTH=480 PICTURE_FILE=$(PICTURES)/$(TOP_NAME)_routed.png \
 	$(call run_viewer,$(TOP_SCRIPTS)/picture.tcl,$(TOP_DIR)/logs/picture_routed.log)
 	@touch $@
 

@@ -426,24 +426,66 @@ if {$level eq "top"} {
             "[box_text $keepout], [um [expr {$x1 - $x0}]] x [um [expr {$y1 - $y0}]] um against 30 x 30"
         set blocked [expr {[lsearch -exact $placement_blockages $keepout] >= 0}]
         report keepout_placement $blocked "hard placement blockage on the same box: $blocked"
-        set gap [expr {$x0 - [$box_nw xMax]}]
-        set beside [expr {$y0 >= [$box_nw yMin] && $y1 <= [$box_nw yMax]}]
-        report keepout_gap [expr {$gap >= 4 * $dbu && $x1 <= $center_x && $beside}] \
-            "[um $gap] um from u_slice_nw (at least 4), in the spine's west half: [expr {$x1 <= $center_x}],\
-            beside u_slice_nw: $beside"
-        if {[info exists ::env(FLOORPLAN_FLOW)]} {
-            set position ""
-            foreach script $::env(FLOORPLAN_FLOW) {
-                set channel [open $script]
-                regexp -line {^set monitor_position \{([\d.]+) ([\d.]+)\}} [read $channel] -> px py
-                close $channel
-                if {[info exists px]} { set position [list $px $py] }
+        # Beside the named slice, in its half, clear of the edges and SRAMs
+        # The allowed places: in the spine half of the slice that FLOORPLAN_MONITOR
+        # names, at least 4 um from that slice's edge and within its height, at
+        # least 3.5 um from the die's edge, and overlapping no SRAM or register file.
+        if {![info exists ::env(FLOORPLAN_MONITOR)] || [llength $::env(FLOORPLAN_MONITOR)] != 3
+            || ![dict exists $slices [lindex $::env(FLOORPLAN_MONITOR) 0]]} {
+            report keepout_setting 0 "FLOORPLAN_MONITOR must give a slice (nw, ne, sw or se) and a centre"
+        } else {
+            lassign $::env(FLOORPLAN_MONITOR) monitor_slice monitor_x monitor_y
+            set slice_box [[dict get $slices $monitor_slice] getBBox]
+            if {[string index $monitor_slice 1] eq "w"} {
+                set gap [expr {$x0 - [$slice_box xMax]}]
+                set in_half [expr {$x1 <= $center_x}]
+            } else {
+                set gap [expr {[$slice_box xMin] - $x1}]
+                set in_half [expr {$x0 >= $center_x}]
             }
-            set expected [list [expr {[$box_nw xMax] + round([lindex $position 0] * $dbu)}] \
-                [expr {[$box_nw yMin] + round([lindex $position 1] * $dbu)}]]
-            report keepout_position [expr {$position ne "" && abs($x0 - [lindex $expected 0]) <= 1
-                && abs($y0 - [lindex $expected 1]) <= 1}] \
-                "monitor_position {$position} of the flow gives ([um [lindex $expected 0]], [um [lindex $expected 1]])"
+            set beside [expr {$y0 >= [$slice_box yMin] && $y1 <= [$slice_box yMax]}]
+            report keepout_gap [expr {$gap >= 4 * $dbu && $in_half && $beside}] \
+                "[um $gap] um from u_slice_$monitor_slice (at least 4), in its half of the spine: $in_half,\
+                beside it: $beside"
+            set edge_distance [expr {min($y0 - [$die yMin], [$die yMax] - $y1)}]
+            report keepout_edge [expr {$edge_distance >= round(3.5 * $dbu)}] \
+                "[um $edge_distance] um from the nearer die edge (at least 3.5)"
+            set centre [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+            report keepout_position [expr {abs([lindex $centre 0] - round($monitor_x * $dbu)) <= 1
+                && abs([lindex $centre 1] - round($monitor_y * $dbu)) <= 1}] \
+                "centre ([um [lindex $centre 0]], [um [lindex $centre 1]]) against the flow's $monitor_x $monitor_y"
+            set hit [lmap inst $macros {
+                expr {![string match u_slice_* [$inst getName]] && [overlaps [box_of [$inst getBBox]] $keepout]
+                    ? [$inst getName] : [continue]}
+            }]
+            report keepout_macros [expr {[llength $hit] == 0}] "SRAMs and register files overlapping it: $hit"
+
+            # No pin on M1 to M6 across it or in the routing gap on the nearer edge
+            # Such a pin could only leave through the keep-out.
+            set near_top [expr {$y0 + $y1 > 2 * $center_y}]
+            if {[string index $monitor_slice 1] eq "w"} {
+                set span [list [$slice_box xMax] $x1]
+            } else {
+                set span [list $x0 [$slice_box xMin]]
+            }
+            set blocked_pins {}
+            set over_pins 0
+            foreach bterm [$block getBTerms] {
+                foreach pin [$bterm getBPins] {
+                    foreach pin_box [$pin getBoxes] {
+                        set at_edge [expr {$near_top ? [$pin_box yMax] >= [$die yMax] : [$pin_box yMin] <= [$die yMin]}]
+                        if {!$at_edge || [$pin_box xMax] <= [lindex $span 0] || [$pin_box xMin] >= [lindex $span 1]} continue
+                        if {[layer_number [[$pin_box getTechLayer] getName]] <= 6} {
+                            lappend blocked_pins [$bterm getName]
+                        } else {
+                            incr over_pins
+                        }
+                    }
+                }
+            }
+            report keepout_pins [expr {[llength $blocked_pins] == 0}] \
+                "[llength $blocked_pins] pins on M1 to M6 on the [expr {$near_top ? "north" : "south"}] edge from the\
+                slice to the keep-out's far side [lrange $blocked_pins 0 4], $over_pins on M7 and above"
         }
 
         # Nothing inside it below M6

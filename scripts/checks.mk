@@ -3,7 +3,7 @@
 # The checks read the flow's results and build none of them, so a missing
 # input fails its check. This file is included after flow/flow.mk.
 
-CHECKS_DIR ?= $(BUILD)/checks
+CHECKS_DIR ?= $(BUILD)/checks$(VARIANT_SUFFIX)
 CHECK_STAGE ?= place
 
 # A stage's database and layout; the final ones lie in a folder of their own
@@ -38,7 +38,7 @@ design_files = python3 -c 'import json, sys; d = json.load(open("$(1)")); swap =
 
 # Four-state reset check of the top, on the RTL and on the synthesized netlist
 XPROP_DIR = $(CHECKS_DIR)/xprop
-XPROP_NETLIST ?= $(TOP_DIR)/synth/$(TOP).v
+XPROP_NETLIST ?= $(TOP_SYNTH_DIR)/synth/$(TOP).v
 XPROP_DESIGN ?= designs/wab_top.json
 xprop_summary = grep "^xprop:" $(1) | grep -v "^xprop: cycle"; grep -m 10 "^xprop: cycle" $(1)
 

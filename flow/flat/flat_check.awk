@@ -118,6 +118,13 @@ FILENAME != ARGV[1] {
         if ($11 == "na") {
             no_external[$2]++
             print "flat-timing: no external figure for " $2 " " $3 " " $4 " " $5 " " $6 ", " $13 " -> " $14
+        } else {
+            over = $6 == "setup" ? $11 - $12 : $12 - $11
+            if (over > 0) {
+                outside[$2]++
+                print "flat-timing: OUTSIDE " $2 " " $3 " " $4 " " $5 " " $6 " by " over " ps (external " $11 \
+                    ", budget " $12 ")"
+            }
         }
     } else if ($9 $10 $11 $12 != "") {
         fail("figures in the " $1 " row " FNR ": " $0)
@@ -170,9 +177,15 @@ END {
             }
         printf "flat-timing: %s %d rows without a path, %d port rows without an external figure\n", mode, \
             untimed[mode], no_external[mode]
+        printf "flat-timing: %s %d port rows outside the slice's budget on the top's side\n", mode, outside[mode]
+        outside_all += outside[mode]
     }
     if (negative) print "flat-timing: " negative " negative slack figures"
     else print "flat-timing: every slack non-negative"
     if (negative && require == 1) { print "flat-timing: FAIL, negative slack with FLAT_REQUIRE_POSITIVE=1"; exit 1 }
+    if (outside_all && require_budget == 1) {
+        print "flat-timing: FAIL, " outside_all " port rows outside the budget with FLAT_REQUIRE_BUDGET=1"
+        exit 1
+    }
     print "flat-timing: PASS, every row present and parsed"
 }

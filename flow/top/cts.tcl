@@ -328,6 +328,34 @@ detailed_placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 choose_sram_taps
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# Remove clock buffers left without loads
+# Moving the SRAMs and port registers to taps of their own can leave a leaf
+# buffer with nothing to drive, whose net then has no wire to extract.
+set idle_buffers 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                incr idle_buffers
+                set found 1
+            }
+            break
+        }
+    }
+}
+puts "cts: $idle_buffers clock buffers without loads removed"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,11 +1,13 @@
 # wab_top floorplan
 
 # Monitor keep-out
-# The position is the lower-left corner of the halo, in microns from the
-# lower spine-side corner of u_slice_nw. Its x is the routing gap to the slice.
-set monitor_position {4.32 57.024}
+# Its place follows the package's hotspot. MONITOR names the slice that it
+# lies beside and its centre in die coordinates, in microns. The spine is
+# sized for a routing gap of 4.32 um between the halo and that slice.
+lassign $::env(MONITOR) monitor_slice monitor_x monitor_y
 set monitor_size 20.0
 set monitor_halo 5.0
+set monitor_gap 4.32
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] common.tcl]
@@ -38,10 +40,6 @@ puts "slice abstract [um $slice_width] x [um $slice_height] um"
 # The spine's west half holds the routing gap, the keep-out with its halo and a
 # margin to the axis. The spine is centred, so the east half is alike.
 set monitor_total [expr {$monitor_size + 2 * $monitor_halo}]
-set monitor_gap [lindex $monitor_position 0]
-if {$monitor_gap < 4.0} {
-    error "monitor halo is [format %.2f $monitor_gap] um from u_slice_nw, under the 4 um routing gap"
-}
 set axis_margin 1.68
 set channel_width 5.376
 if {$channel_width > 12.0} {
@@ -79,15 +77,64 @@ foreach inst $slices {
     dict set quadrants $row$side $inst
 }
 
+# Find the monitor keep-out
+# The halo must lie in the named slice's half of the spine, within the slice's
+# height, at least 4 um from its edge, so that the slice's M4 pins facing it
+# can leave on M5 to the north or south.
+set monitor_inst [dict get $quadrants $monitor_slice]
+set monitor_side [string index $monitor_slice 1]
+set half_total [expr {[dbu $monitor_total] / 2}]
+set monitor_box [list [expr {[dbu $monitor_x] - $half_total}] [expr {[dbu $monitor_y] - $half_total}] \
+    [expr {[dbu $monitor_x] + $half_total}] [expr {[dbu $monitor_y] + $half_total}]]
+lassign $monitor_box mx0 my0 mx1 my1
+set slice_box [$monitor_inst getBBox]
+if {$monitor_side eq "w"} {
+    set gap [expr {$mx0 - [$slice_box xMax]}]
+    set in_half [expr {$mx1 <= $center_x}]
+} else {
+    set gap [expr {[$slice_box xMin] - $mx1}]
+    set in_half [expr {$mx0 >= $center_x}]
+}
+if {$gap < [dbu 4.0] || !$in_half} {
+    error "monitor halo is [um $gap] um from [$monitor_inst getName] (at least 4.0) and in its half of the spine: $in_half"
+}
+if {$my0 < [$slice_box yMin] || $my1 > [$slice_box yMax]} {
+    error "monitor keep-out does not lie beside [$monitor_inst getName]"
+}
+proc overlaps_monitor {box} {
+    lassign $box bx0 by0 bx1 by1
+    lassign $::monitor_box x0 y0 x1 y1
+    expr {$bx0 < $x1 && $x0 < $bx1 && $by0 < $y1 && $y0 < $by1}
+}
+proc instance_box {inst} {
+    set bounds [$inst getBBox]
+    list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]
+}
+
 # Place the zone SRAM
 # It stands on the spine's axis in the south, pins west toward the allocator,
-# with the DRAM and media logic on either side of it.
+# with the DRAM and media logic on either side of it. Where the keep-out takes
+# that place, it moves into the other half of the spine, against that half's
+# station column, mirrored so that its pins face the axis and the logic beside
+# the keep-out. It then stands over most of the DRAM and media pins, so it is
+# raised to leave a band below it for their port registers.
 set zone_inst [lindex $zone 0]
 set zone_width [[$zone_inst getMaster] getWidth]
 set zone_height [[$zone_inst getMaster] getHeight]
 set zone_x [snap [expr {$center_x - $zone_width / 2}] $x_grid]
 set zone_y [snap [dbu 0.96] $y_grid]
-place_fixed $zone_inst $zone_x $zone_y R0
+set zone_orient R0
+if {[overlaps_monitor [list $zone_x $zone_y [expr {$zone_x + $zone_width}] [expr {$zone_y + $zone_height}]]]} {
+    set station_depth [dbu 10.8]
+    if {$monitor_side eq "e"} {
+        set zone_x [expr {int(ceil(double($spine_left + $station_depth) / $x_grid)) * $x_grid}]
+        set zone_orient MY
+    } else {
+        set zone_x [expr {int(floor(double($spine_right - $station_depth - $zone_width) / $x_grid)) * $x_grid}]
+    }
+    set zone_y [snap [dbu 15.36] $y_grid]
+}
+place_fixed $zone_inst $zone_x $zone_y $zone_orient
 
 # Place the staging register files
 # Two pairs on the spine's axis, MY beside R0, with their pins facing across a
@@ -119,21 +166,8 @@ foreach side {w e} {
 }
 
 # Block the monitor keep-out
-set nw [dict get $quadrants nw]
-set halo_x [expr {[[$nw getBBox] xMax] + [dbu $monitor_gap]}]
-set halo_y [expr {[[$nw getBBox] yMin] + [dbu [lindex $monitor_position 1]]}]
-set monitor_box [list $halo_x $halo_y [expr {$halo_x + [dbu $monitor_total]}] \
-    [expr {$halo_y + [dbu $monitor_total]}]]
-if {[lindex $monitor_box 2] > $center_x} {
-    error "monitor keep-out reaches past the spine's axis"
-}
-if {[lindex $monitor_box 1] < [[$nw getBBox] yMin] || [lindex $monitor_box 3] > [[$nw getBBox] yMax]} {
-    error "monitor keep-out does not lie beside u_slice_nw"
-}
 foreach inst [concat $staging $zone] {
-    set bounds [$inst getBBox]
-    if {[$bounds xMin] < [lindex $monitor_box 2] && [lindex $monitor_box 0] < [$bounds xMax]
-        && [$bounds yMin] < [lindex $monitor_box 3] && [lindex $monitor_box 1] < [$bounds yMax]} {
+    if {[overlaps_monitor [instance_box $inst]]} {
         error "monitor keep-out overlaps [$inst getName]"
     }
 }
@@ -142,14 +176,14 @@ remove_rows $monitor_box
 foreach layer {M1 M2 M3 M4 M5} {
     odb::dbObstruction_create $block [$tech findLayer $layer] {*}$monitor_box
 }
-puts "monitor halo at ([um [lindex $monitor_box 0]], [um [lindex $monitor_box 1]]),\
-    [um [expr {[lindex $monitor_box 0] - [[$nw getBBox] xMax]}]] um from u_slice_nw"
+puts "monitor halo at ([um $mx0], [um $my0]), [um $gap] um from [$monitor_inst getName]"
 
 # Keep each slice's station at its pin rows
 # Left alone, the placer spreads half of every station up to 60 um into the
 # spine, where the budget counts a register at the slice pins. The regions are
-# inclusive, so other logic may share them. Beside the monitor the NW station
-# moves past the keep-out.
+# inclusive, so other logic may share them. Beside the monitor the station
+# column stops at the halo, and the registers of the pins that face it get a
+# box beyond the halo, clear of the spine's SRAMs.
 set station_depth [dbu 10.8]
 dict for {quadrant inst} $quadrants {
     set side [string index $quadrant 1]
@@ -157,16 +191,32 @@ dict for {quadrant inst} $quadrants {
     set y0 [$bounds yMin]
     set y1 [$bounds yMax]
     if {$side eq "e"} {
-        set columns [list [list [expr {[$bounds xMin] - $station_depth}] $y0 [$bounds xMin] $y1]]
+        set edge [$bounds xMin]
+        set inward [expr {-$station_depth}]
     } else {
-        set columns [list [list [$bounds xMax] $y0 [expr {[$bounds xMax] + $station_depth}] $y1]]
-    }
-    if {$inst eq $nw} {
-        lassign $monitor_box - my0 mx1 my1
         set edge [$bounds xMax]
-        set columns [list [list $edge $y0 [expr {$edge + $station_depth}] $my0] \
-            [list $edge $my1 [expr {$edge + $station_depth}] $y1] \
-            [list $mx1 $my0 [expr {$mx1 + $station_depth}] $my1]]
+        set inward $station_depth
+    }
+    set column [list [expr {min($edge, $edge + $inward)}] [expr {max($edge, $edge + $inward)}]]
+    set columns [list [list [lindex $column 0] $y0 [lindex $column 1] $y1]]
+    if {$inst eq $monitor_inst} {
+        set beyond [expr {$side eq "e" ? $mx0 : $mx1}]
+        set reach [list [expr {min($beyond, $beyond + $inward)}] [expr {max($beyond, $beyond + $inward)}]]
+        foreach macro [concat $staging $zone] {
+            lassign [instance_box $macro] bx0 by0 bx1 by1
+            if {$by0 < $my1 && $my0 < $by1} {
+                if {$side eq "e" && $bx1 > [lindex $reach 0] && $bx0 < $beyond} {
+                    lset reach 0 [expr {$bx1 + [dbu 0.432]}]
+                }
+                if {$side eq "w" && $bx0 < [lindex $reach 1] && $bx1 > $beyond} {
+                    lset reach 1 [expr {$bx0 - [dbu 0.432]}]
+                }
+            }
+        }
+        set columns [list [list [lindex $column 0] $y0 [lindex $column 1] $my0] \
+            [list [lindex $column 0] $my1 [lindex $column 1] $y1] \
+            [list [lindex $reach 0] $my0 [lindex $reach 1] $my1]]
+        puts "station region $quadrant: box beyond the halo [um [lindex $reach 0]] to [um [lindex $reach 1]] um"
     }
     set region [odb::dbRegion_create $block station_$quadrant]
     $region setRegionType INCLUSIVE

@@ -41,5 +41,21 @@ foreach net_name {VDD VSS} {
 set excluded [lsort -unique -stride 2 -index 1 $excluded]
 puts "pins: [expr {[llength $excluded] / 2}] stretches of the north and south edges beside M5 straps closed to pins"
 
-# Place the rest on M5 and M7, two tracks apart
-place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks {*}$excluded
+# Close the edge from the monitor's slice to past the keep-out
+# A pin across the keep-out would have to leave through it, where M1 to M5
+# are barred, and pins in the routing gap would take the tracks by which that
+# slice's M4 pins leave past it.
+set near_north [expr {$my0 + $my1 > 2 * $center_y}]
+set edge_name [expr {$near_north ? "top" : "bottom"}]
+if {$monitor_side eq "w"} {
+    set closed [list [um $spine_left] [expr {[um $mx1] + 1.0}]]
+} else {
+    set closed [list [expr {[um $mx0] - 1.0}] [um $spine_right]]
+}
+lappend excluded -exclude $edge_name:[join $closed -]
+
+# Place the rest on M3, M5 and M7, two tracks apart
+# The edge beside the keep-out keeps about half the spine for its pins (707 on
+# the south edge), which M5 and M7 alone cannot hold two tracks apart. Pins on
+# every track left spacing faults beside their vias that routing did not clear.
+place_pins -hor_layers M4 -ver_layers {M3 M5 M7} -min_distance 2 -min_distance_in_tracks {*}$excluded
