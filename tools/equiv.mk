@@ -62,7 +62,7 @@ slice-equiv: $(SLICE_DIR)/place.done
 TOP_EQUIV := $(TOP_DIR)/equiv
 TOP_EQUIV_LIBS = $(filter-out $(SLICE_VIEWS)/$(SLICE)_ss.lib,$(TOP_LIBS_SS))
 
-top-equiv: $(TOP_DIR)/synth.done
+top-equiv: $(TOP_SYNTH_DIR)/synth.done
 	@rm -rf $(TOP_EQUIV)/in
 	@mkdir -p $(TOP_EQUIV)/in $(TOP_DIR)/logs
 	@echo "top equiv: reference from $(words $(TOP_RTL)) files, $(SLICE) as a black box"
@@ -71,7 +71,7 @@ top-equiv: $(TOP_DIR)/synth.done
 	    $(TOP_RTL) $(filter %/$(SLICE).sv,$(SLICE_RTL)) > $(TOP_DIR)/logs/equiv_reference.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/logs/equiv_reference.log; exit 1; }
 	@$(call equiv_findings,$(TOP_EQUIV)/in/reference.findings,top equiv)
-	@cp $(TOP_DIR)/synth/$(TOP).v $(TOP_EQUIV)/in/$(TOP).net.v
+	@cp $(TOP_SYNTH_DIR)/synth/$(TOP).v $(TOP_EQUIV)/in/$(TOP).net.v
 	@$(call equiv_job,$(TOOLS_DIR)/equiv_top.yaml,$(TOP_EQUIV_LIBS),$(TOP_EQUIV)/job.yaml)
 	@echo "top equiv: check with $(EQUIV_THREADS) threads, at most $(EQUIV_WALL_S) s"
 	@$(call equiv_run,$(TOP_EQUIV),top equiv)
