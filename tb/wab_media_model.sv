@@ -181,9 +181,12 @@ module wab_media_model
         end
       end
       env.credits_due = credit_due.size();
-      if (media_credit_ready && env.credits_owed > 0 && !env.credit_hold && rng.percent(env.credit_percent)) begin
+      if (media_credit_ready && env.credits_owed > 0 && !env.credit_hold && env.credit_budget != 0
+          && rng.percent(env.credit_percent)) begin
         media_credit <= 1'b1;
         env.credits_owed--;
+        if (env.credit_budget > 0)
+          env.credit_budget--;
       end else begin
         media_credit <= 1'b0;
       end

@@ -77,6 +77,13 @@ module wab_reg_agent
     end
     reg_rst_n <= 1'b0;
     reg_req <= 1'b0;
+    // The access has ended, so the bus may take other values during the reset
+    if (env.reg_reset_bus != null) begin
+      reg_addr <= env.reg_reset_bus.address;
+      reg_write <= env.reg_reset_bus.write;
+      reg_wdata <= env.reg_reset_bus.wdata;
+      env.reg_reset_bus = null;
+    end
     reset_left = env.reg_reset_length;
     env.reg_reset_length = 0;
     state = PORT_RESET;

@@ -244,15 +244,19 @@ module wab_tb;
   always @(posedge reg_ack)
     reg_ack_rise_cycle = longint'(cycle);
 
-  // Page headers and last beats on the media port, for accesses timed against them
+  // Page headers, beats and last beats on the media port, for accesses timed against them
   int          media_headers;
   longint      media_header_cycle;
   longint      media_last_cycle;
+  longint      media_beat_cycle;
+  int          media_page_beats;
 
   initial begin
     media_headers = 0;
     media_header_cycle = -1;
     media_last_cycle = -1;
+    media_beat_cycle = -1;
+    media_page_beats = 0;
   end
 
   always @(posedge clk)
@@ -260,10 +264,21 @@ module wab_tb;
       if (media_wr_first === 1'b1) begin
         media_headers++;
         media_header_cycle = longint'(cycle);
+        media_page_beats = 0;
       end
+      media_page_beats++;
+      media_beat_cycle = longint'(cycle);
       if (media_wr_last === 1'b1)
         media_last_cycle = longint'(cycle);
     end
+
+  // Time of the last rising edge of reg_clk, which runs at a fixed 10 ns
+  realtime     reg_edge_time;
+
+  initial reg_edge_time = 0.0;
+
+  always @(posedge reg_clk)
+    reg_edge_time = $realtime;
 
   // L0 slots of each slice taken by host lookups and acknowledge clears, counted
   // at the top's ports. Every remaining slot is a sweep visit.
@@ -1270,6 +1285,7 @@ module wab_tb;
   task automatic hazard_tracker_fill();
     localparam int EXTRA = 8;
     bit [29:0] lines [4][$];
+    bit [29:0] spare [4][$];
     line_list_t held [4];
     bit [3:0]  written [bit [29:0]];
     bit [3:0]  rewritten [bit [29:0]];
@@ -1393,7 +1409,33 @@ module wab_tb;
           end
       end
     end
+
+    // Write hits in every way and sector of a set that no entry holds. They
+    // must add nothing to the redirty mask of any entry.
+    for (int slice = 0; slice < 4; slice++) begin
+      bit [7:0] set;
+      bit clash;
+      set = 8'd1;
+      do begin
+        set += 8'd2;
+        clash = 0;
+        for (int i = 0; i < TRACKER_ENTRIES + EXTRA; i++)
+          if (set == 8'((i * 37 + 11 * slice + 5) % 256))
+            clash = 1;
+      end while (clash);
+      for (int way = 0; way < 8; way++) begin
+        bit [29:0] line;
+        line = make_line(20'(rng.next()), set, slice[1:0]);
+        spare[slice].push_back(line);
+        for (int s = 0; s < 5; s++)
+          push_write(line, 2'(s % 4));
+      end
+    end
     wait_idle(8000, "tracker rewrites");
+    foreach (spare[slice])
+      foreach (spare[slice][i])
+        if (!model.line_slot.exists(spare[slice][i]))
+          bench_error($sformatf("tracker fill: %s is not buffered", model.line_text(spare[slice][i])));
 
     // Acknowledge the pages out of order, some back to back
     set_threshold(7);
@@ -1435,6 +1477,8 @@ module wab_tb;
         if (expect_dirty[line] != 0)
           dirty_expected++;
       end
+    foreach (spare[slice])
+      dirty_expected += spare[slice].size();
     reg_read_unchecked(REG_DIRTY_LINES, value);
     if (value != 32'(dirty_expected))
       bench_error($sformatf("tracker fill: DIRTY_LINES %0d after the acknowledges, expected %0d", value, dirty_expected));
@@ -2031,7 +2075,7 @@ module wab_tb;
       for (int j = 0; j < NOMINATION_SETS; j++) begin
         bit found_set;
         found_set = 0;
-        for (int offset = 0; offset < 6 && !found_set; offset++) begin
+        for (int offset = 0; offset < 10 && !found_set; offset++) begin
           bit [7:0] set;
           set = set_at(slice, longint'(cycle) + 16 * j + offset, slice_slots[slice]);
           found_set = set[0] == j[0];
@@ -2220,6 +2264,49 @@ module wab_tb;
     drain("read waits on set");
   endtask
 
+  // Two dirty lines of one set reach the threshold at one visit, the older in
+  // the higher way. The visit must nominate the older line alone.
+  task automatic flush_oldest_first();
+    bit [29:0] younger;
+    bit [29:0] older;
+    longint start;
+    longint older_read;
+    longint younger_read;
+    bench_note("flush: two lines of one set over the threshold, the older in the higher way");
+    younger = make_line(20'(rng.next()), 8'd200, 2'd0);
+    older = make_line(20'(rng.next()), 8'd200, 2'd0);
+    push_write(younger, 2'd0);
+    push_write(older, 2'd1);
+    wait_idle(2000, "oldest first lines");
+    if (model.line_slot[younger] > model.line_slot[older]) begin
+      bit [29:0] swap;
+      swap = younger;
+      younger = older;
+      older = swap;
+    end
+
+    // Two visits age both lines, then the rewrite leaves the lower way younger
+    wait_cycles(600);
+    push_write(younger, 2'd2);
+    wait_idle(2000, "oldest first rewrite");
+    wait_cycles(300);
+    set_threshold(1);
+    start = longint'(cycle);
+    while (!(read_between(older, start, start + 3000) && read_between(younger, start, start + 3000))
+           && longint'(cycle) < start + 3000)
+      @(posedge clk);
+    older_read = read_between(older, start, start + 3000) ? model.slot_read_cycle[model.line_slot[older]] : -1;
+    younger_read = read_between(younger, start, start + 3000) ? model.slot_read_cycle[model.line_slot[younger]] : -1;
+    if (older_read < 0 || younger_read < 0)
+      bench_error("oldest first: a line of the set was not destaged");
+    else if (older_read + 200 > younger_read)
+      bench_error($sformatf("oldest first: the line in way %0d was read at %0d, the younger line in way %0d at %0d, not a visit later",
+                            model.line_slot[older] % 8, older_read, model.line_slot[younger] % 8, younger_read));
+    wait_for_page(older, 3000);
+    wait_for_page(younger, 3000);
+    set_threshold(7);
+  endtask
+
   // Threshold 0 with 20 dirty lines in one slice
   task automatic test_flush();
     bit [29:0] lines [$];
@@ -2228,6 +2315,7 @@ module wab_tb;
     int largest;
     watchdog_cycles = 200000;
     startup(24, 7);
+    flush_oldest_first();
     for (int i = 0; i < 20; i++) begin
       lines.push_back(make_line(20'(rng.next()), 8'(i * 11 + 3), 2'd1));
       push_write(lines[i], 2'(i % 4));
@@ -2628,19 +2716,29 @@ module wab_tb;
       if (order.size() != 8 || order[i] != band_order[i])
         bench_error($sformatf("zones taken in order %p, expected band order %p", order, band_order));
 
-    // An acknowledge of a page not outstanding is ignored
+    // An acknowledge of a page not outstanding is ignored, for a page never
+    // sent and for one acknowledged already
     begin
       bit [7:0] stray;
+      bit [7:0] again;
       bit [31:0] acked;
       stray = 8'hC5;
       while (model.page_outstanding(stray))
         stray++;
+      again = env.page_log[env.page_log.size() - 1].number;
+      if (model.page_outstanding(again))
+        bench_error($sformatf("page 0x%02h is still outstanding after the band order", again));
       reg_read_unchecked(REG_PAGES_ACKED, acked);
       env.ack_release.push_back('{number: stray, due: longint'(cycle) + 2});
       wait_cycles(100);
       reg_read_unchecked(REG_PAGES_ACKED, value);
       if (value != acked)
         bench_error("PAGES_ACKED counted an acknowledge of a page not outstanding");
+      env.ack_release.push_back('{number: again, due: longint'(cycle) + 2});
+      wait_cycles(100);
+      reg_read_unchecked(REG_PAGES_ACKED, value);
+      if (value != acked)
+        bench_error($sformatf("PAGES_ACKED counted a second acknowledge of page 0x%02h", again));
     end
 
     // Status, counters and credits when idle
@@ -2770,6 +2868,259 @@ module wab_tb;
     rst_n <= 1'b1;
   endtask
 
+  // Index of the first clk rising edge after a time, as the cycle count reads
+  // at that edge. Rising edges lie half a period after each cycle starts. An
+  // edge within 20 ps of the time leaves the order of the two clocks open, and
+  // gives -1.
+  function automatic longint clk_edge_after(realtime at);
+    real position;
+    real fraction;
+    position = at / period_ns - 0.5;
+    fraction = position - $floor(position);
+    if (fraction < 0.02 / period_ns || fraction > 1.0 - 0.02 / period_ns)
+      return -1;
+    return longint'($floor(position)) + 1;
+  endfunction
+
+  // Cycles from a credit to the beat that it pays for, once measured
+  int credit_beat_latency = -1;
+
+  task automatic wait_media_quiet(int cycles, int limit);
+    longint start;
+    start = longint'(cycle);
+    while (longint'(cycle) < media_beat_cycle + cycles && longint'(cycle) < start + limit)
+      @(posedge clk);
+  endtask
+
+  // Hold the credits until the page on the media stream stalls, then let it
+  // run to one beat short of its end. Only the last credit is then missing,
+  // so the bench can place the last beat at a clk edge of its choice.
+  task automatic page_stall_before_last(output bit ok);
+    int sent;
+    longint release_edge;
+    longint last_beat;
+    ok = 0;
+    env.credit_hold = 1;
+    wait_media_quiet(24, 2000);
+    sent = media_page_beats == 261 ? 0 : media_page_beats;
+    if ((sent == 0 || sent == 260) && credit_beat_latency < 0) begin
+      env.credit_hold = 0;
+      return;
+    end
+
+    // Credits for all but the last beat, the first of them timed
+    @(negedge clk);
+    last_beat = media_beat_cycle;
+    release_edge = longint'(cycle);
+    env.credit_budget = 260 - sent;
+    env.credit_hold = 0;
+    // A page stalled between its first and last beat has spent every credit,
+    // so its next beat shows the latency
+    if (sent > 0 && sent < 260) begin
+      while (media_beat_cycle == last_beat && longint'(cycle) < release_edge + 100)
+        @(posedge clk);
+      if (media_beat_cycle == last_beat) begin
+        bench_error("page end: no beat after credits were returned to a stalled page");
+        env.credit_budget = -1;
+        return;
+      end
+      if (credit_beat_latency >= 0 && media_beat_cycle - release_edge != credit_beat_latency)
+        bench_error($sformatf("page end: a credit returned at %0d paid for a beat at %0d, %0d cycles later, before %0d",
+                              release_edge, media_beat_cycle, media_beat_cycle - release_edge, credit_beat_latency));
+      credit_beat_latency = int'(media_beat_cycle - release_edge);
+    end
+    while (env.credit_budget > 0 && longint'(cycle) < release_edge + 2000)
+      @(posedge clk);
+    wait_cycles(credit_beat_latency + 4);
+    wait_media_quiet(24, 2000);
+    ok = media_page_beats == 260 && env.credit_budget == 0;
+    if (!ok) begin
+      bench_note($sformatf("page end: the page stalled after %0d beats, not 260", media_page_beats));
+      env.credit_budget = -1;
+    end
+  endtask
+
+  // Return the last credit so that the last beat is seen at a clk edge, then
+  // let credits flow again
+  task automatic page_last_beat_at(longint edge_at);
+    @(negedge clk);
+    while (longint'(cycle) < edge_at - credit_beat_latency)
+      @(negedge clk);
+    if (longint'(cycle) > edge_at - credit_beat_latency)
+      bench_error($sformatf("page end: too late to place the last beat at %0d", edge_at));
+    env.credit_budget = 1;
+    @(negedge clk);
+    env.credit_budget = -1;
+  endtask
+
+  // Time at which to raise reg_req, three or more reg_clk edges ahead. The
+  // block takes reg_req at the reg_clk edge after that, and the first clk edge
+  // after it is the request edge, which timed accesses are placed against.
+  // Returns the first request edge from a given edge on.
+  function automatic longint reg_access_edge(longint not_before, output realtime raise_at);
+    longint request_edge;
+    raise_at = reg_edge_time + 30.0;
+    forever begin
+      request_edge = clk_edge_after(raise_at + 10.0);
+      if (request_edge >= not_before && clk_edge_after(raise_at) >= 0)
+        return request_edge;
+      raise_at += 10.0;
+    end
+  endfunction
+
+  // Queue an access in the reg_clk cycle before it is to start, with the
+  // register reset that is to cut it, if any
+  task automatic reg_raise_at(wab_reg_request request, realtime raise_at, int reset_after = 0, int reset_length = 0,
+                              wab_reg_request reset_bus = null);
+    while ($realtime < raise_at - 6.0)
+      @(negedge reg_clk);
+    if (u_reg.current != null || env.reg_queue.size() > 0 || reg_ack !== 1'b0)
+      bench_error("page end: the register port is busy at a timed access");
+    env.reg_reset_after = reset_after;
+    env.reg_reset_length = reset_length;
+    env.reg_reset_bus = reset_bus;
+    env.reg_queue.push_back(request);
+  endtask
+
+  // STATUS reads whose request edge lies from 3 cycles before to 1 after the
+  // last beat of a page, with another page ready and zones free. A page waits
+  // for the stream only in the cycle after the last beat, and ZONE_WAIT must
+  // stay 0 there, since a zone is free. Each offset counts once the next
+  // header has followed at the shortest gap seen, so that a page was ready at
+  // the end.
+  task automatic zone_wait_page_end_reads();
+    localparam int FIRST = -1;
+    localparam int LAST = 3;
+    bit [31:0] value;
+    longint gap [FIRST:LAST];
+    int pages;
+    int placed;
+    int offset;
+    longint narrowest;
+    string seen;
+
+    bench_note("zone wait: STATUS reads placed on page ends while zones are free");
+    reg_read_unchecked(REG_ZONE_FREE, value);
+    if (value < 16)
+      load_zones(16 - int'(value));
+    foreach (gap[k])
+      gap[k] = -1;
+    pages = 0;
+    placed = 0;
+    offset = FIRST;
+    while (offset <= LAST && pages < 12) begin
+      bit ok;
+      int headers;
+      realtime raise_at;
+      longint request_edge;
+      longint last_edge;
+      wab_reg_request read;
+      pages++;
+      page_stall_before_last(ok);
+      if (!ok)
+        continue;
+
+      // The last beat lands the offset after the request edge
+      request_edge = reg_access_edge(longint'(cycle) + 3 + credit_beat_latency - offset, raise_at);
+      last_edge = request_edge + offset;
+      read = new(1'b0, REG_STATUS, '0, 1'b0);
+      headers = media_headers;
+      fork
+        reg_raise_at(read, raise_at);
+        page_last_beat_at(last_edge);
+      join
+      while (!read.finished)
+        @(posedge reg_clk);
+      while (media_headers == headers && longint'(cycle) < last_edge + 200)
+        @(posedge clk);
+
+      if (read.rdata !== 32'h0000_00F1)
+        bench_error($sformatf("zone wait: STATUS 0x%08h with zones free, request edge %0d, last beat %0d, expected 0x000000F1",
+                              read.rdata, request_edge, media_last_cycle));
+      if (read.start_cycle != clk_edge_after(raise_at) || media_last_cycle != last_edge || media_headers == headers) begin
+        bench_note($sformatf("zone wait: page end at %0d, planned for %0d, with reg_req at %0d; placed again",
+                             media_last_cycle, last_edge, read.start_cycle));
+        continue;
+      end
+      gap[offset] = media_header_cycle - media_last_cycle;
+      placed++;
+      offset++;
+    end
+
+    // Every offset with a page ready
+    narrowest = 1000;
+    foreach (gap[k])
+      if (gap[k] >= 0 && gap[k] < narrowest)
+        narrowest = gap[k];
+    seen = "";
+    foreach (gap[k]) begin
+      seen = {seen, $sformatf(" %0d:%0d", k, gap[k])};
+      if (gap[k] != narrowest)
+        bench_error($sformatf("zone wait: no STATUS read at offset %0d from a page end with the next page ready", k));
+    end
+    bench_note($sformatf("zone wait: %0d STATUS reads over %0d page ends, offset:gap%s", placed, pages, seen));
+  endtask
+
+  // A ZONE_COUNT write cut by a register reset while a page takes its zone,
+  // so that the allocator starts the write only after the pick. The host
+  // leaves a write of an unlisted alias of ZONE_COUNT on the bus during the
+  // reset, which must not reach the cut write. The count must read as it was
+  // or as written.
+  task automatic zone_wait_cut_count_write(int reserve);
+    localparam bit [31:0] OLD_COUNT = 32'd500;
+    localparam bit [31:0] NEW_COUNT = 32'd600;
+    localparam bit [31:0] BUS_COUNT = 32'd700;
+    bit [31:0] value;
+    bit ok;
+    int zone;
+    realtime raise_at;
+    longint request_edge;
+    longint last_edge;
+    wab_reg_request cut;
+    wab_reg_request bus;
+
+    bench_note("zone wait: ZONE_COUNT write cut by a register reset while a page takes its zone");
+    zone = -1;
+    for (int z = 1023; z >= 0 && zone < 0; z--)
+      if (!model.zone_free[z] && z != reserve)
+        zone = z;
+    reg_write_task(REG_ZONE_INDEX, 32'(zone));
+    reg_write_task(REG_ZONE_COUNT, OLD_COUNT);
+    ok = 0;
+    for (int attempt = 0; attempt < 3 && !ok; attempt++)
+      page_stall_before_last(ok);
+    if (!ok) begin
+      bench_error("zone wait: no page stalled before its last beat for the cut write");
+      return;
+    end
+
+    // The pick starts at the last beat, one cycle after the request edge
+    request_edge = reg_access_edge(longint'(cycle) + 2 + credit_beat_latency, raise_at);
+    last_edge = request_edge + 1;
+    cut = new(1'b1, REG_ZONE_COUNT, NEW_COUNT, 1'b1);
+    bus = new(1'b1, 12'h068, BUS_COUNT, 1'b0);
+    fork
+      reg_raise_at(cut, raise_at, 2, 4, bus);
+      page_last_beat_at(last_edge);
+    join
+    while (!cut.finished)
+      @(posedge reg_clk);
+    while (!reg_rst_n)
+      @(posedge reg_clk);
+    if (cut.done)
+      bench_error("zone wait: the ZONE_COUNT write ended before the register reset");
+    if (media_last_cycle != last_edge)
+      bench_note($sformatf("zone wait: page end at %0d, planned for %0d", media_last_cycle, last_edge));
+
+    reg_read_unchecked(REG_ZONE_COUNT, value);
+    bench_note($sformatf("zone wait: zone %0d counts %0d after the cut write of %0d", zone, value, NEW_COUNT));
+    if (value != OLD_COUNT && value != NEW_COUNT)
+      bench_error($sformatf("zone wait: zone %0d counts %0d after a cut write of %0d, was %0d; the bus left during the reset reached it",
+                            zone, value, NEW_COUNT, OLD_COUNT));
+    reg_write_task(REG_ZONE_COUNT, OLD_COUNT);
+    reg_read_task(REG_ZONE_STATE, value);
+  endtask
+
   // Zone accesses at page ends while zones are free. Each burst starts with a
   // zone access queued at one of five offsets from the predicted last beat of
   // a page, and the four kinds of burst rotate so that every kind meets every
@@ -2798,8 +3149,8 @@ module wab_tb;
     offsets = '{-24, -16, -8, 0, 8};
     reg_read_unchecked(REG_ZONE_WAITS, waits);
     reg_read_unchecked(REG_ZONE_FREE, value);
-    if (value < 26)
-      load_zones(26 - int'(value));
+    if (value < 36)
+      load_zones(36 - int'(value));
     reserve = last_free_zone();
     bench_note($sformatf("zone wait: %0d zones free, zone %0d freed again at page ends", model.free_zones(), reserve));
 
@@ -2807,7 +3158,7 @@ module wab_tb;
     // buffer fills behind it. The held page is being sent, so this is no wait.
     env.credit_hold = 1;
     for (int slice = 0; slice < 4; slice++)
-      for (int i = 0; i < 96; i++)
+      for (int i = 0; i < 128; i++)
         push_write(make_line(20'(rng.next()), 8'((i * 8 + slice * 2) % 256 + i / 32), slice[1:0]), 2'(i % 4));
     wait_idle(4000, "allocator work lines");
     set_threshold(0);
@@ -2878,6 +3229,9 @@ module wab_tb;
       end
       bursts++;
     end
+
+    zone_wait_page_end_reads();
+    zone_wait_cut_count_write(reserve);
 
     // ZONE_WAITS holds every rise that the STATUS reads could miss
     reg_read_unchecked(REG_ZONE_WAITS, value);

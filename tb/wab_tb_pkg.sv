@@ -66,6 +66,7 @@ package wab_tb_pkg;
     // Media stream
     int initial_credits;
     bit credit_hold;
+    int credit_budget;
     int credit_percent;
     int credit_delay_min;
     int credit_delay_max;
@@ -96,6 +97,7 @@ package wab_tb_pkg;
     int         reg_reset_length;
     int         reg_reset_after;
     wab_reg_request reg_offer;
+    wab_reg_request reg_reset_bus;
     longint     reg_release_cycle;
 
     function new();
@@ -122,6 +124,7 @@ package wab_tb_pkg;
       reg_reset_length = 0;
       reg_reset_after = 0;
       reg_offer = null;
+      reg_reset_bus = null;
       reg_release_cycle = -1;
     endfunction
 
@@ -141,6 +144,7 @@ package wab_tb_pkg;
       rd_hold = 0;
       initial_credits = 64;
       credit_hold = 0;
+      credit_budget = -1;
       credit_percent = 100;
       credit_delay_min = 2;
       credit_delay_max = 2;
