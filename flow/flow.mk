@@ -28,12 +28,14 @@ SYNTH_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQ
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* DHL* DLL*
 
 # Restart by content
-# A stage's sum file changes only when one of its inputs or settings does.
+# A stage's sum file changes only when one of its inputs or settings does. The
+# new sum goes to a file of the shell's own, since the two top variants are
+# built side by side and both read the shared stages' sums.
 .PHONY: always
 define update_sum
 	@mkdir -p $(dir $(1))
-	@{ echo '$(2)'; sha256sum $(3); } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+	@new=$(1).new.$$$$; { echo '$(2)'; sha256sum $(3); } > $$new; \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "$(1): inputs changed"; fi
 endef
 
 # Slice

@@ -11,10 +11,10 @@ TOP_SLICE_LEF ?= $(SLICE_VIEWS)/$(SLICE).lef
 # side of every budget and not only to what the routed slice leaves it. One
 # bounded view serves both modes, since their budgets agree but for the scan
 # ports, whose shift budgets are half periods that their lockup latches meet.
-# The margin covers the flow's estimate of each copy's mean clock arrival. The
-# hold repair adds its own margin to every bound, so the bounded view gives
-# that back at the slice ports, where the hold buffers it would add cost the
-# same paths' setup.
+# Each maximum is tightened by a small margin, and flat timing, which counts
+# from each copy's own mean clock arrival, decides. The hold repair adds its
+# own margin to every bound, so the bounded view gives that back at the slice
+# ports, where the hold buffers it would add cost the same paths' setup.
 TOP_BUDGET_DIR := $(BUILD)/slice/budget
 TOP_BUDGET_MARGIN ?= 3
 TOP_BUDGET_SDCS := $(SLICE_SDC) constraints/wab_slice.shift.sdc
