@@ -2254,57 +2254,123 @@ module wab_tb;
     wait_idle(30000, "read waits on set");
   endtask
 
+  // Oldest line first for every pair of ways. Seven sets of each slice hold
+  // a line in every way, and set j takes the pairs of round-robin matching j
+  // of the eight ways, one pair a round. In each round the higher way of the
+  // pair is written one sweep pass ahead of the lower, both reach the
+  // threshold at one visit, and that visit must nominate the higher way
+  // alone, the lower at its next visit.
+  localparam int PAIR_SETS = 7;
+
+  bit [29:0] pair_lines [4][PAIR_SETS][$];
+
+  function automatic void pair_of_ways(int set_index, int round, output int low, output int high);
+    int a;
+    int b;
+    if (round == 0) begin
+      a = 7;
+      b = set_index;
+    end else begin
+      a = (set_index + round) % 7;
+      b = (set_index + 7 - round) % 7;
+    end
+    low = a < b ? a : b;
+    high = a < b ? b : a;
+  endfunction
+
+  task automatic pair_lines_write();
+    for (int slice = 0; slice < 4; slice++)
+      for (int j = 0; j < PAIR_SETS; j++) begin
+        pair_lines[slice][j].delete();
+        for (int k = 0; k < 8; k++) begin
+          bit [29:0] line;
+          line = make_line(20'(rng.next()), 8'(100 + j), slice[1:0]);
+          pair_lines[slice][j].push_back(line);
+          push_write(line, 2'(k % 4));
+        end
+      end
+  endtask
+
+  task automatic oldest_of_pairs();
+    bit [29:0] by_way [4][PAIR_SETS][8];
+    bit [31:0] value;
+    longint start;
+    int checked;
+
+    bench_note("full set: the older of two dirty lines first, for every pair of ways in every slice");
+    for (int slice = 0; slice < 4; slice++)
+      for (int j = 0; j < PAIR_SETS; j++) begin
+        bit [7:0] seen;
+        seen = '0;
+        foreach (pair_lines[slice][j][k]) begin
+          bit [29:0] line;
+          line = pair_lines[slice][j][k];
+          if (model.line_slot.exists(line)) begin
+            by_way[slice][j][model.line_slot[line] % 8] = line;
+            seen[model.line_slot[line] % 8] = 1'b1;
+          end
+        end
+        if (seen != 8'hFF) begin
+          bench_error($sformatf("oldest first: set %0d of slice %0d holds ways 0x%02h, not all eight", 100 + j, slice, seen));
+          return;
+        end
+      end
+    reg_read_unchecked(REG_ZONE_FREE, value);
+    if (value < 20)
+      load_zones(20 - int'(value));
+    set_threshold(7);
+    checked = 0;
+    for (int round = 0; round < 4; round++) begin
+      // The higher way first, the lower one sweep pass later
+      for (int order = 0; order < 2; order++) begin
+        for (int slice = 0; slice < 4; slice++)
+          for (int j = 0; j < PAIR_SETS; j++) begin
+            int low;
+            int high;
+            pair_of_ways(j, round, low, high);
+            push_write(by_way[slice][j][order == 0 ? high : low], 2'(round));
+          end
+        wait_idle(2000, "oldest first writes");
+        wait_cycles(300);
+      end
+      start = longint'(cycle);
+      set_threshold(1);
+      for (int slice = 0; slice < 4; slice++)
+        for (int j = 0; j < PAIR_SETS; j++) begin
+          int low;
+          int high;
+          bit [29:0] older;
+          bit [29:0] younger;
+          pair_of_ways(j, round, low, high);
+          older = by_way[slice][j][high];
+          younger = by_way[slice][j][low];
+          while (!(read_between(older, start, start + 2000) && read_between(younger, start, start + 2000))
+                 && longint'(cycle) < start + 2000)
+            @(posedge clk);
+          if (!read_between(older, start, start + 2000) || !read_between(younger, start, start + 2000))
+            bench_error($sformatf("oldest first: ways %0d and %0d of set %0d in slice %0d were not both destaged",
+                                  high, low, 100 + j, slice));
+          else if (model.slot_read_cycle[model.line_slot[older]] + 200 > model.slot_read_cycle[model.line_slot[younger]])
+            bench_error($sformatf("oldest first: way %0d of set %0d in slice %0d was read at %0d, the younger way %0d at %0d, not a visit later",
+                                  high, 100 + j, slice, model.slot_read_cycle[model.line_slot[older]], low,
+                                  model.slot_read_cycle[model.line_slot[younger]]));
+          else
+            checked++;
+        end
+      set_threshold(7);
+    end
+    bench_note($sformatf("full set: %0d pairs nominated oldest first", checked));
+  endtask
+
   task automatic test_fullset();
     watchdog_cycles = 120000;
     startup(24, 7);
+    pair_lines_write();
     full_set(2'd2, 8'd77);
     drain("full set");
-    set_threshold(7);
+    oldest_of_pairs();
     read_waits_on_set(2'd3, 8'd150);
     drain("read waits on set");
-  endtask
-
-  // Two dirty lines of one set reach the threshold at one visit, the older in
-  // the higher way. The visit must nominate the older line alone.
-  task automatic flush_oldest_first();
-    bit [29:0] younger;
-    bit [29:0] older;
-    longint start;
-    longint older_read;
-    longint younger_read;
-    bench_note("flush: two lines of one set over the threshold, the older in the higher way");
-    younger = make_line(20'(rng.next()), 8'd200, 2'd0);
-    older = make_line(20'(rng.next()), 8'd200, 2'd0);
-    push_write(younger, 2'd0);
-    push_write(older, 2'd1);
-    wait_idle(2000, "oldest first lines");
-    if (model.line_slot[younger] > model.line_slot[older]) begin
-      bit [29:0] swap;
-      swap = younger;
-      younger = older;
-      older = swap;
-    end
-
-    // Two visits age both lines, then the rewrite leaves the lower way younger
-    wait_cycles(600);
-    push_write(younger, 2'd2);
-    wait_idle(2000, "oldest first rewrite");
-    wait_cycles(300);
-    set_threshold(1);
-    start = longint'(cycle);
-    while (!(read_between(older, start, start + 3000) && read_between(younger, start, start + 3000))
-           && longint'(cycle) < start + 3000)
-      @(posedge clk);
-    older_read = read_between(older, start, start + 3000) ? model.slot_read_cycle[model.line_slot[older]] : -1;
-    younger_read = read_between(younger, start, start + 3000) ? model.slot_read_cycle[model.line_slot[younger]] : -1;
-    if (older_read < 0 || younger_read < 0)
-      bench_error("oldest first: a line of the set was not destaged");
-    else if (older_read + 200 > younger_read)
-      bench_error($sformatf("oldest first: the line in way %0d was read at %0d, the younger line in way %0d at %0d, not a visit later",
-                            model.line_slot[older] % 8, older_read, model.line_slot[younger] % 8, younger_read));
-    wait_for_page(older, 3000);
-    wait_for_page(younger, 3000);
-    set_threshold(7);
   endtask
 
   // Threshold 0 with 20 dirty lines in one slice
@@ -2315,7 +2381,6 @@ module wab_tb;
     int largest;
     watchdog_cycles = 200000;
     startup(24, 7);
-    flush_oldest_first();
     for (int i = 0; i < 20; i++) begin
       lines.push_back(make_line(20'(rng.next()), 8'(i * 11 + 3), 2'd1));
       push_write(lines[i], 2'(i % 4));
@@ -2716,29 +2781,24 @@ module wab_tb;
       if (order.size() != 8 || order[i] != band_order[i])
         bench_error($sformatf("zones taken in order %p, expected band order %p", order, band_order));
 
-    // An acknowledge of a page not outstanding is ignored, for a page never
-    // sent and for one acknowledged already
+    // An acknowledge of a page not outstanding is ignored. With no page
+    // outstanding, every page number is acknowledged in two cycles in a row,
+    // those of the pages just acknowledged among them.
     begin
-      bit [7:0] stray;
-      bit [7:0] again;
       bit [31:0] acked;
-      stray = 8'hC5;
-      while (model.page_outstanding(stray))
-        stray++;
-      again = env.page_log[env.page_log.size() - 1].number;
-      if (model.page_outstanding(again))
-        bench_error($sformatf("page 0x%02h is still outstanding after the band order", again));
+      longint start;
+      start = longint'(cycle);
+      while (model.pages_out.size() > 0 && longint'(cycle) < start + 2000)
+        @(posedge clk);
+      wait_cycles(20);
       reg_read_unchecked(REG_PAGES_ACKED, acked);
-      env.ack_release.push_back('{number: stray, due: longint'(cycle) + 2});
-      wait_cycles(100);
+      for (int page = 0; page < 256; page++)
+        for (int again = 0; again < 2; again++)
+          env.ack_release.push_back('{number: 8'(page), due: longint'(cycle) + 2 + 2 * page + again});
+      wait_cycles(600);
       reg_read_unchecked(REG_PAGES_ACKED, value);
       if (value != acked)
-        bench_error("PAGES_ACKED counted an acknowledge of a page not outstanding");
-      env.ack_release.push_back('{number: again, due: longint'(cycle) + 2});
-      wait_cycles(100);
-      reg_read_unchecked(REG_PAGES_ACKED, value);
-      if (value != acked)
-        bench_error($sformatf("PAGES_ACKED counted a second acknowledge of page 0x%02h", again));
+        bench_error($sformatf("PAGES_ACKED went from %0d to %0d with acknowledges of pages not outstanding", acked, value));
     end
 
     // Status, counters and credits when idle
@@ -3062,17 +3122,19 @@ module wab_tb;
   endtask
 
   // A ZONE_COUNT write cut by a register reset while a page takes its zone,
-  // so that the allocator starts the write only after the pick. The host
-  // leaves a write of an unlisted alias of ZONE_COUNT on the bus during the
-  // reset, which must not reach the cut write. The count must read as it was
-  // or as written.
+  // so that the allocator starts the write only after the pick. During the
+  // reset the host leaves a write of another zone to an unlisted alias of
+  // ZONE_FREE on the bus, which must not reach the cut write. The zone must
+  // count as it did or as written, stay allocated, and the other zone must
+  // keep its count.
   task automatic zone_wait_cut_count_write(int reserve);
     localparam bit [31:0] OLD_COUNT = 32'd500;
     localparam bit [31:0] NEW_COUNT = 32'd600;
-    localparam bit [31:0] BUS_COUNT = 32'd700;
+    localparam bit [31:0] OTHER_COUNT = 32'd700;
     bit [31:0] value;
     bit ok;
     int zone;
+    int other;
     realtime raise_at;
     longint request_edge;
     longint last_edge;
@@ -3081,9 +3143,16 @@ module wab_tb;
 
     bench_note("zone wait: ZONE_COUNT write cut by a register reset while a page takes its zone");
     zone = -1;
-    for (int z = 1023; z >= 0 && zone < 0; z--)
-      if (!model.zone_free[z] && z != reserve)
-        zone = z;
+    other = -1;
+    for (int z = 1023; z >= 0 && other < 0; z--)
+      if (!model.zone_free[z] && z != reserve) begin
+        if (zone < 0)
+          zone = z;
+        else
+          other = z;
+      end
+    reg_write_task(REG_ZONE_INDEX, 32'(other));
+    reg_write_task(REG_ZONE_COUNT, OTHER_COUNT);
     reg_write_task(REG_ZONE_INDEX, 32'(zone));
     reg_write_task(REG_ZONE_COUNT, OLD_COUNT);
     ok = 0;
@@ -3098,7 +3167,7 @@ module wab_tb;
     request_edge = reg_access_edge(longint'(cycle) + 2 + credit_beat_latency, raise_at);
     last_edge = request_edge + 1;
     cut = new(1'b1, REG_ZONE_COUNT, NEW_COUNT, 1'b1);
-    bus = new(1'b1, 12'h068, BUS_COUNT, 1'b0);
+    bus = new(1'b1, REG_ZONE_FREE + 12'h040, 32'(other), 1'b0);
     fork
       reg_raise_at(cut, raise_at, 2, 4, bus);
       page_last_beat_at(last_edge);
@@ -3112,13 +3181,19 @@ module wab_tb;
     if (media_last_cycle != last_edge)
       bench_note($sformatf("zone wait: page end at %0d, planned for %0d", media_last_cycle, last_edge));
 
+    // Counts and states of both zones, then the free count
     reg_read_unchecked(REG_ZONE_COUNT, value);
     bench_note($sformatf("zone wait: zone %0d counts %0d after the cut write of %0d", zone, value, NEW_COUNT));
     if (value != OLD_COUNT && value != NEW_COUNT)
-      bench_error($sformatf("zone wait: zone %0d counts %0d after a cut write of %0d, was %0d; the bus left during the reset reached it",
-                            zone, value, NEW_COUNT, OLD_COUNT));
+      bench_error($sformatf("zone wait: zone %0d counts %0d after a cut write of %0d, was %0d", zone, value, NEW_COUNT, OLD_COUNT));
     reg_write_task(REG_ZONE_COUNT, OLD_COUNT);
     reg_read_task(REG_ZONE_STATE, value);
+    reg_write_task(REG_ZONE_INDEX, 32'(other));
+    reg_read_unchecked(REG_ZONE_COUNT, value);
+    if (value != OTHER_COUNT)
+      bench_error($sformatf("zone wait: zone %0d counts %0d after a cut write to zone %0d, was %0d", other, value, zone, OTHER_COUNT));
+    reg_read_task(REG_ZONE_STATE, value);
+    reg_read_task(REG_ZONE_FREE, value);
   endtask
 
   // Zone accesses at page ends while zones are free. Each burst starts with a
