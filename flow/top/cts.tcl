@@ -212,8 +212,12 @@ for {set step 0} {$step < $balance_steps} {incr step} {
 # Bring the reg_clk tree level with the clk flops that it exchanges data with
 # In shift mode both clock pins carry the shift clock, and the register port's
 # crossings are then timed as synchronous. Delay buffers go in at the reg_clk
-# pin until its flops are level with the clk flops on the other side of their
-# crossings, found through the logic between them.
+# pin until its flops are no earlier at FF than the clk flops on the other
+# side of their crossings, found through the logic between them. FF is where
+# these crossings' hold binds, and func bounds their setup without clock
+# latency. Levelled on the mean of both corners instead, the reg_clk flops
+# stayed 19 ps early at FF, and the derivative's shift hold from reg_write
+# into zone_op_kind read -6.5 ps at sign-off (signoff-12, first run).
 proc crossing_partners {} {
     set names {}
     foreach cell [all_registers -clock reg_clk -edge_triggered] {
@@ -306,14 +310,14 @@ set register_delays {}
 lassign [register_gap] gap gap_ss gap_ff
 for {set step 0} {$step < $::env(CTS_REGISTER_STEPS)} {incr step} {
     puts [format "cts: reg_clk step %d, the clk flops %.1f ps (ss) and %.1f ps (ff) after the reg_clk flops" $step $gap_ss $gap_ff]
-    if {$gap <= $::env(CTS_BALANCE_TOLERANCE)} {
+    if {$gap_ff <= 0} {
         break
     }
     delay_at_port reg_clk reg_clock_delay_$step
     estimate_parasitics -placement
-    set previous $gap
+    set previous $gap_ff
     lassign [register_gap] gap gap_ss gap_ff
-    if {abs($gap) >= abs($previous)} {
+    if {abs($gap_ff) >= abs($previous)} {
         puts [format "cts: reg_clk step %d would leave the clk flops %.1f ps (ss) and %.1f ps (ff) after, so it is taken back" \
             $step $gap_ss $gap_ff]
         remove_delay reg_clock_delay_$step
