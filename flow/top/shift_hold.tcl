@@ -8,6 +8,25 @@ read_db $build/cts.odb
 # crossings, which func leaves without a hold check, are timed as synchronous.
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
+
+# Widen hold into the register port's registers but read_data
+# This repair comes before routing, and routing moved the crossings from the
+# reg_* inputs into the port's clk registers by about 15 ps at FF (the
+# derivative's first clean run: +8.0 ps here, -6.5 ps at sign-off on reg_write
+# into zone_op_kind). read_data is left out: widened on the whole crossing,
+# the repair put seven hold buffers on reg_write ahead of read_data too and
+# cost the func read path 47 ps of setup.
+set port_clocks {}
+foreach pin [get_pins u_reg_port.*/CLK] {
+    if {![string match "u_reg_port.read_data*" [get_full_name $pin]]} {
+        lappend port_clocks $pin
+    }
+}
+if {[llength $port_clocks] == 0} {
+    error "no clock pins of u_reg_port registers"
+}
+set_clock_uncertainty -hold [expr {10 + $::env(SHIFT_CROSSING_HOLD)}] $port_clocks
+puts "shift hold: [llength $port_clocks] register port registers get $::env(SHIFT_CROSSING_HOLD) ps more hold"
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_by_extraction_rules $platform/rcx_patterns.rules
