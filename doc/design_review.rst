@@ -1,10 +1,12 @@
 Ruwenzori-WAB design review
 ===========================
 
-The plan was reviewed in two rounds by engineers who had no part in it, working
-concrete cases through it step by step, and the table keeps the result. The
-change of release 1.1, the zone-wait status, had a review of its own, given the
-requirements and the changed plan (rows Z-1 to Z-3).
+The plan had two rounds of review against the requirements, in which concrete
+cases were worked through it step by step, and the table keeps the result. The
+change of release 1.1, the zone-wait status, had one review, given the
+requirements and the changed plan (rows Z-1 to Z-3). So had the floorplan change
+of release 1.2, which places the monitor keep-out by package, before the first
+layout of the derivative (rows P-1 to P-8).
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +184,80 @@ requirements and the changed plan (rows Z-1 to Z-3).
        equivalence proofs of the ECO's netlist against the patched RTL cover its
        top bits. A mutant there that the bench cannot reach is listed.
      - not covered by a bench run; the equivalence check of the ECO
+   * - P-1
+     - The requirements place the monitor beside the northwest slice, and a
+       second top for a package whose hotspot lies beside ``u_slice_se`` gives a
+       second GDS and four more placements to sign off.
+     - high
+     - No change. The requirements let the monitor's place follow the package
+       hotspot. Each package's top is its own design built from the same flow,
+       netlist and slice views, and each is signed off in its four placements by
+       its own configuration with the same locked limits. The release package
+       keeps the northwest place.
+     - signoff-12, both tops
+   * - P-2
+     - Beside the keep-out, the SE slice's ``pg_data`` pins reach their station
+       registers only around or over the halo, up to 45 um of wire with no room
+       for a repeater, and budget 2 came from the release's layout alone. The
+       slice is not re-implemented, so a short budget cannot be fixed at the
+       slice.
+     - high
+     - The top of each variant is timed and repaired against the budget-2 share
+       of every slice port, with a slice view bounded by the budget, and flat
+       timing fails on any figure outside budget 2 on the top's side. No
+       figure needed a new budget.
+     - flat-07 and flat-08, 0 figures outside budget 2 in either mode
+   * - P-3
+     - The plan put the media pins, the south group with the least time inside
+       the block (551 ps after the 590 ps budget and 35 ps of uncertainty),
+       across the halo on M7. The other 566 south pins do not fit two tracks
+       apart on M5 and M7 in the 36 um left beside the halo.
+     - medium
+     - No pin stands across the keep-out. The pins take M3 as well as M5 and M7,
+       two tracks apart, on both edges. Media pins across the halo were tried
+       first and overflowed global routing in the strip under the halo (top-19),
+       and pins on every track left spacing faults at their vias (top-19).
+     - the floorplan check's ``keepout_pins``; signoff-12, both variants routed with no marker
+   * - P-4
+     - Pins between the halo and ``u_slice_se`` would take the only M5 tracks by
+       which that slice's M4 pins beside the halo leave.
+     - medium
+     - The edge is closed to pins from the slice's edge to 1 um past the halo's
+       far side, in both variants.
+     - the floorplan check's ``keepout_pins``
+   * - P-5
+     - With the zone SRAM against the SW station column and the halo beside the
+       SE slice, rail pieces in the narrow columns beside them could be left
+       without a strap.
+     - medium
+     - No change needed. The grid stage's connection check finds every shape of
+       VDD and VSS connected in both variants, and the sign-off's grid and ir
+       checks pass.
+     - the floorplan logs and the ``grid`` and ``ir`` checks of signoff-12
+   * - P-6
+     - The halo and the moved zone SRAM take about a third of the south spine
+       that held the DRAM and media logic, and no area was checked before the
+       move.
+     - medium
+     - The first global route of the derivative overflowed at the halo's west
+       edge with DRAM pin nets, whose port registers had no room above their
+       pins (top-19). The zone SRAM now stands 15.36 um above the south edge,
+       leaving a band for them, and the staging register files above it.
+     - signoff-12, placement and global route with no overflow
+   * - P-7
+     - The plan gave the staging channel as 10.8 um on the axis, where the
+       layout has 10.648 um, 0.13 um east of it.
+     - low
+     - No layout change. The channel follows from the register files' snap to
+       the placement grid, and the plan's text was wrong.
+     - none needed
+   * - P-8
+     - The allowed positions let the halo reach the die's edge, which removes
+       the strip by which the slice's pins below it leave, and let it approach
+       the clock trunk on the axis.
+     - low
+     - The floorplan check requires the halo to be at least 3.5 um from the
+       die's edge and inside the named slice's half of the spine, and checks
+       every built layout and a bad position.
+     - the floorplan check on both variants and on a halo moved onto an SRAM
+       (check-03)

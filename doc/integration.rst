@@ -18,55 +18,65 @@ freeze. Its abstract is of class BLOCK and obstructs every layer from M1 to M9
 over the whole outline, so no chip wiring may cross it. Place the transaction
 layer at the north edge and the DRAM and media controllers at the south edge.
 
-All 1,147 signal pins lie over the spine, between x = 124.09 um and
-x = 194.17 um, on the north and the south edge. They alternate between M5 and
-M7, two tracks apart, and keep clear of the M5 supply straps that reach the
-edge. The clock pin sits on the spine's axis, at x = 159.120 um on the north
-edge, so that the tree inside runs straight down to the die's center.
+All 1,147 signal pins lie over the spine, on the north and the south edge, on
+M3, M5 and M7, two tracks apart. They keep clear of the M5 supply straps that
+reach the edge and of the keep-out's stretch of the nearer edge (section Monitor
+keep-out). The clock pin sits on the spine's axis, at x = 159.120 um on the north
+edge, so that the tree inside runs straight down to the die's centre. The pin
+placer sets each pin's place from the logic that it serves, so the two variants
+differ in where each group lies.
 
-.. list-table:: Pins of the top, the same in top-13 and signoff-10
+.. list-table:: Pins of the top in each variant (run signoff-12)
    :header-rows: 1
-   :widths: 10 34 8 12 36
+   :widths: 8 30 7 20 20 15
 
    * - Edge
      - Ports
      - Pins
-     - M5, M7
+     - ``release``: x (um), M3/M5/M7
+     - ``se``: x (um), M3/M5/M7
      - External delay
    * - north
      - ``clk``
      - 1
-     - 0, 1
+     - 159.12, M7
+     - 159.12, M7
      - clock
    * - north
      - ``rst_n``
      - 1
-     - 0, 1
+     - 182.35, M7
+     - 159.90, M5
      - none
    * - north
      - ``host_*``
      - 356
-     - 207, 149
+     - 158.42 to 194.17, 154/120/82
+     - 124.11 to 194.17, 160/109/87
      - 530 ps on ``clk``
    * - north
      - ``reg_*``, with ``reg_clk`` and ``reg_rst_n``
      - 81
-     - 46, 35
+     - 171.90 to 193.37, 33/27/21
+     - 124.09 to 160.46, 37/24/20
      - 4 ns on ``reg_clk``
    * - south
      - ``dram_*``
      - 547
-     - 304, 243
+     - 130.51 to 191.77, 246/180/121
+     - 127.57 to 159.89, 240/179/128
      - 470 ps on ``clk``
    * - south
      - ``media_*``
      - 142
-     - 90, 52
+     - 138.93 to 186.38, 62/47/33
+     - 126.16 to 148.05, 57/44/41
      - 590 ps on ``clk``
    * - south
      - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - 19
-     - 12, 7
+     - 124.09 to 194.17, 7/7/5
+     - 124.09 to 142.42, 7/7/5
      - none in ``func``, 3 ns in ``shift``
 
 The external delays are the specification's (section Timing budgets). Your side
@@ -75,8 +85,8 @@ for hold, both counted from the mean clock arrival at the block's registers.
 ``rst_n`` and the scan ports have no functional budget in the specification, and
 the block is closed with half the period outside on them. Every input is driven
 by ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF. Under these budgets
-the block meets setup at SS with 48.6 ps of slack, and hold at FF with 9.9 ps
-in func and 1.8 ps in shift (signoff-10). Both figures are estimates where a path touches an SRAM,
+the release package meets setup at SS with 35.3 ps of slack and hold at FF
+with 8.7 ps in both modes, and the derivative 18.4 ps and 9.1 ps (signoff-12). Both figures are estimates where a path touches an SRAM,
 because the kit gives only typical timing views of the SRAMs.
 
 Inside the block
@@ -89,7 +99,7 @@ slices are placed R0 and the west slices mirrored (MY, which DEF writes as FN),
 so every slice's pin edge faces the spine. A change to the slice therefore
 changes all four instances together.
 
-.. list-table:: Slice placements, the same in top-13 and signoff-10
+.. list-table:: Slice placements, the same in every release and variant
    :header-rows: 1
 
    * - Instance
@@ -117,42 +127,68 @@ The north and the south slice of a side are separated by a plain channel of
 5.472 um that holds no cells. The spine holds the host ingress and the register
 port at the north, a station at the pin rows of each slice, the four staging
 register files at the die's center, and the DRAM and media logic around the
-zone SRAM at the south.
+zone SRAM at the south. In the derivative the zone SRAM stands in the spine's
+west half, above a band for the port registers (section Release 1.2).
 
 Monitor keep-out
 ----------------
 
 The thermal and process monitor takes a keep-out of 20 x 20 um with a 5 um halo,
-30 x 30 um in all, in the west half of the spine beside ``u_slice_nw``. In
-signoff-10 the halo's lower-left corner is at (127.386, 153.216) um, 4.32 um from
-the slice's edge. No cells are placed in the halo, and M1 to M5 stay free of
-wiring there. M6 and M7 may cross it.
+30 x 30 um in all. No cells are placed in the halo, and M1 to M5 stay free of
+wiring there. M6 and M7 may cross it. Its place follows the package's hotspot,
+so the top is built in one variant for each package, from the same netlist and
+the same slice views. Select the variant with ``TOP_VARIANT``.
 
-The position is the variable ``monitor_position`` at the head of the top's
-floorplan script (``flow/top/floorplan.tcl``). It holds the halo's lower-left
-corner in microns from the lower, spine-side corner of ``u_slice_nw``. The first
-value is the routing gap to the slice and the second the height along the slice
-edge. To follow the package hotspot, change the height. With the die and the
-SRAMs as they stand, the height can lie between 48.736 um, where the halo
-reaches the northern staging register files, and 60.720 um, where it reaches the
-slice's north edge. The gap must stay at 4 um or more, so that the slice's M4
-pins facing the monitor can leave on M5. A wider gap widens the spine and the
-die beyond the outline fixed at RTL freeze. The floorplan stops with an error
-when the keep-out overlaps an SRAM, leaves the side of ``u_slice_nw``, crosses
-the spine's axis or comes nearer the slice than 4 um. A hotspot outside that
-range needs the staging register files moved as well.
+.. list-table:: Keep-out of each variant, in die coordinates
+   :header-rows: 1
+   :widths: 16 16 22 46
 
-The floorplan script is an input of the top's floorplan stage, so a new
-position rebuilds the top from its floorplan. The slices and their views stay
-as they are. Run the following after the change:
+   * - ``TOP_VARIANT``
+     - Beside
+     - Centre (um)
+     - Halo
+   * - ``release``
+     - ``u_slice_nw``
+     - 142.386, 168.216
+     - (127.386, 153.216) to (157.386, 183.216), 4.32 um east of the slice,
+       3.70 um below the north edge
+   * - ``se``
+     - ``u_slice_se``
+     - 175.89, 18.70
+     - (160.89, 3.70) to (190.89, 33.70), 4.32 um west of the slice, 3.70 um
+       above the south edge
 
-- ``make top-final``, which builds the top through routing to its GDS
-- ``make check-floorplan-top`` for the keep-out, its gap and the pin sides
-- ``make flat-timing flat-clock``, because the stations of ``u_slice_nw`` move
-  around the keep-out and its budget must hold at the new position
-- the top's sign-off, ``signoff run signoff/wab_top.toml``, whose ``ir`` check
-  gives the static drop at the new position
-- ``make handoff`` for a new set of views
+The derivative's centre is the point reflection of the release's through the
+die's centre, (159.138, 93.456) um, rounded to 10 nm. Each variant's setting
+is a line ``MONITOR_<variant>`` in ``flow/flow.mk`` that names the slice and the
+centre. The allowed places are these: in the spine half of the named slice, at
+least 4 um from that slice's edge, so that its M4 pins facing the keep-out can
+leave on M5, within the slice's height, at least 3.5 um from the die's edge,
+and over no SRAM or register file. The floorplan stops on a place outside these
+rules, and ``make check-floorplan-top`` checks them on the built layout, with
+the pins beside the keep-out. That check failed as it should on a layout whose
+keep-out was moved onto a staging register file (run check-03).
+
+What moves with the keep-out:
+
+- The edge nearest the keep-out takes no pins from the named slice's edge to
+  1 um past the halo's far side, since a pin across the halo could only leave
+  through it, and pins in the routing gap would take the tracks by which the
+  slice's own pins leave.
+- The station region of the named slice stops at the halo's height range, and
+  the registers of the pins facing the halo get a box 10.8 um deep beyond the
+  halo, clear of the SRAMs.
+- Where the halo overlaps the zone SRAM's place on the spine's axis, as it does
+  beside ``u_slice_se``, the SRAM moves into the other half of the spine
+  (section Release 1.2).
+
+A new place rebuilds the top from its floorplan; the slices and their views stay
+as they are. Add a variant to ``TOP_VARIANTS`` with its own ``MONITOR_`` line
+and a sign-off configuration like ``signoff/wab_top_se.toml``, then run
+``make top-final top-views TOP_VARIANT=<variant>``, ``make check-floorplan-top``,
+``make flat-timing flat-clock FLAT_REQUIRE_BUDGET=1``, the variant's sign-off,
+whose ``ir`` check gives the static drop at the new place, and ``make handoff``,
+each with the same ``TOP_VARIANT``.
 
 Layers
 ------
@@ -437,28 +473,41 @@ maximum delay in ps:
 
 .. include:: ../runs/flat-05-tables.rst
 
-In ``func``, 46 of the 528 slice-port figures lie outside budget 2 on the top's
-side, each with positive flat slack (run flat-04 first showed them). The top was
-closed against the slice's routed views, not against its budget, so at those
-ports the top takes more of the period than budget 2 gives it, and the slack
-that the slice shows alone is already partly spent outside it. A later change
-of the slice that keeps to budget 2 alone can therefore fail flat at those ports
-although the slice's own sign-off passes. Before you change the slice, read the
-tables above for the ports that you touch, and either keep the slice's own
-slack at those ports at least at the flat figure or close the top again against
-budget 2. Release 1.1 does not re-implement the top, so the 46 figures stay;
-the Release 1.1 section gives how far they moved.
+Releases 1.0 and 1.1 closed the top against the slice's routed views, not
+against its budget, so 46 and 47 of the 528 ``func`` slice-port figures lay
+outside budget 2 on the top's side, each with positive flat slack (runs flat-05
+and flat-06). At those ports the top took more of the period than budget 2
+gives it, and spent slack that only the routed slice had. From release 1.2 the
+top's layout times every slice port against the more restrictive of the slice's
+routed view and the port's budget-2 share, in both modes, by a slice view
+bounded by the budget (``scripts/budget_views.py``), and flat timing fails on
+any figure outside budget 2. In both variants no figure lies outside it (runs
+flat-07 and flat-08). A later change of the slice that keeps to budget 2 in its
+own sign-off therefore keeps every flat figure non-negative with the top as
+built, since the top relies on nothing that the slice leaves beyond its budget.
+The cost is in the top's hold buffers at the slice ports, where budget 2's
+minimum delays ask for more delay than the routed slice needs (section Release
+1.2).
+
+Flat slack of release 1.2 under budget 2, release package (run flat-07), with
+the budget column giving each port's minimum and maximum delay in ps:
+
+.. include:: ../runs/flat-07-tables.rst
+
+Flat slack of release 1.2 under budget 2, derivative (run flat-08):
+
+.. include:: ../runs/flat-08-tables.rst
 
 Hand-off views
 --------------
 
-``make handoff`` copies every view of both levels into ``build/handoff/`` from
-the flow stage that made it, and nothing is made again on the way. The top's
-views are those of release 1.1, the ECO's database (section Release 1.1 below).
-``make handoff HANDOFF_TOP=release`` hands off the top of release 1.0 instead.
+``make handoff`` copies every view of the slice and of one top variant, the one
+that ``TOP_VARIANT`` selects, from the flow stage that made it, and nothing is
+made again on the way. The release package's views go into ``build/handoff/``
+and the derivative's into ``build/handoff_se/``, each with its own manifest.
 The GDS, DEF and the slice's LEF and Liberty files are those that the sign-off
 runs read. The target fails when a view is missing or empty. The file
-``build/handoff/MANIFEST`` lists, in CSV, each file with its level, view, corner
+``MANIFEST`` in each folder lists, in CSV, each file with its level, view, corner
 or mode, size in bytes, SHA-256, the stage that made it, its source and the git
 commit, marked ``-dirty`` when the working tree had changes.
 
@@ -473,23 +522,23 @@ commit, marked ``-dirty`` when the working tree had changes.
    * - GDS
      - ``wab_slice.gds``, ``wab_top.gds``
      - none
-     - ``slice-final``, ``eco-final``
+     - ``slice-final``, ``top-final``
    * - DEF
      - ``wab_slice.def``, ``wab_top.def``
      - none
-     - ``slice-final``, ``eco-final``
+     - ``slice-final``, ``top-final``
    * - LEF
      - ``wab_slice.lef``, ``wab_top.lef``
      - none
-     - ``slice-views``, ``eco-views``
+     - ``slice-views``, ``top-views``
    * - Liberty
      - ``wab_slice_<corner>.lib``, ``wab_top_<corner>.lib``
      - SS, TT, FF
-     - ``slice-views``, ``eco-views``
+     - ``slice-views``, ``top-views``
    * - netlist
      - ``wab_slice.v``, ``wab_top.v``
      - none
-     - ``slice-final``, ``eco-final``
+     - ``slice-final``, ``top-final``
    * - SPEF
      - ``wab_slice_<corner>.spef``, ``wab_top_<corner>.spef``
      - SS, TT, FF
@@ -497,7 +546,7 @@ commit, marked ``-dirty`` when the working tree had changes.
    * - SDC
      - ``wab_slice.<mode>.sdc``, ``wab_top.<mode>.sdc``
      - ``func``, ``shift``
-     - ``slice-sdc``, ``eco-sdc``
+     - ``slice-sdc``, ``top-sdc``
 
 The top's GDS holds the four slices merged. Both GDS files leave the kit's SRAMs
 and register files empty, since the kit has no layout for them. The netlists
@@ -526,7 +575,9 @@ SDC alone, with the kit's libraries and, at the top, the slice's hand-off
 Liberty, in a fresh OpenSTA session, setup at SS and hold at FF in both modes.
 Each worst slack must lie within 1 ps of the figure of that level's sign-off
 run on the same DEF. On release 1.0 all eight figures came within 0.34 ps (run
-handoff-sdc-01). The remainder comes from the reference register, which sign-off
+handoff-sdc-01), and on release 1.2 within 0.334 ps for the release package.
+For the derivative seven came within 0.334 ps and func setup at SS 2.633 ps
+below sign-off (15.782 against 18.415 ps, signoff-12), which is open. The remainder comes from the reference register, which sign-off
 picks for each corner on its own. With the flow's extraction in place of the
 sign-off's, three figures differed by up to 8 ps, which is why the SPEF views
 are the sign-off's.
@@ -561,9 +612,9 @@ top's GDS, DEF, netlist, SPEF, SDC, LEF and Liberty views are new. Inside the
 spine the register port has 33 more scan flops, stitched into chain 4, which is
 now 3,051 flops long, and the cells of its read path are new.
 
-Build release 1.0 and the ECO together with ``make signoff``, or the ECO alone
-on a built release with ``make eco``. ``make handoff`` hands off release 1.1, and
-``make handoff HANDOFF_TOP=release`` release 1.0.
+Release 1.1 is built from its commit, 9fcbe71, where ``make signoff`` builds
+release 1.0 and the ECO together. Release 1.2 folds the change into the RTL and
+re-implements the top (section Release 1.2).
 
 The register read path now binds the top's setup, at +20.9 ps at SS against
 +48.6 ps in release 1.0 (run signoff-11), because the ECO sizes and moves only
@@ -584,3 +635,133 @@ minimum and maximum delay in ps:
 
 .. include:: ../runs/flat-06-tables.rst
 
+
+Release 1.2
+-----------
+
+Release 1.2 builds the top for two module packages and closes it against budget
+2 at every slice port. The RTL is that of release 1.1, now in the sources, and
+the slice and its views are those of release 1.0, byte for byte. Each variant
+has its own GDS, DEF, netlist, SPEF, SDC, LEF and Liberty views, and its own
+sign-off configuration (``signoff/wab_top.toml`` for the release package,
+``signoff/wab_top_se.toml`` for the derivative) with the same locked limits.
+The ports, their budgets, the outline, the slices' places and the pin edges are
+the same in both, so either drops into the chip where the other stood.
+
+.. figure:: ../runs/pictures/wab_top_se_placed.png
+   :width: 480
+
+   The placed derivative (run signoff-12). The keep-out (dark square) stands
+   beside ``u_slice_se`` at the south edge, and the zone SRAM in the spine's
+   west half above the south pins.
+
+In the derivative the south of the spine is laid out again around the keep-out:
+
+- The zone SRAM stands at (133.920, 15.360) um, mirrored, with its pins facing
+  the axis. Its place on the axis lies under the halo, and the spine's east half
+  has no 84 um of height beside the halo. It stands against the SW station
+  column so that the 10 um column between its pins and the halo stays free.
+  It starts 15.36 um above the edge because it stands over most of the south
+  pins, and a first layout with it at the edge routed the DRAM pins' nets along
+  the edge to port registers that had no room above their pins (run top-19).
+- The allocator's registers lie east of the zone SRAM's pins, mostly in the
+  spine's east half between the halo and the staging register files (the
+  middle 80% of its cells in each direction lie between x = 155 and 183 um
+  and between y = 52 and 142 um).
+- The staging register files keep their pairs on the axis and move up to
+  start 1.92 um above the zone SRAM, at y = 101.376 um.
+- The media arbiter lies beside and above the halo, around (167, 37) um, and
+  the SE station's ``pg_data`` registers in the box west of the halo and in
+  the station column above it.
+- The DRAM read and fill logic spreads from the band below the zone SRAM up the
+  column beside it to the staging register files, where most of it lies.
+- All 707 south pins lie between x = 124 and 160 um, on M3, M5 and M7, since
+  the edge from the halo to ``u_slice_se`` takes none (design review P-3, P-4).
+
+The clock tree keeps its shape: the trunk runs down the axis, 1.75 um west of
+the halo, and the branch to ``u_slice_se``'s clock pin passes 11.7 um above it.
+The derivative's spine tree came out about 50 ps deeper than the release's, and
+the balance step put eight delay buffers ahead of the four slice branches alike,
+so each copy's registers are clocked within 10.2 ps of the top's mean in
+flat timing (flat-08). In the release package the copies came out 27.4 to
+31.4 ps late at SS, one of them past the 30 ps bound (flat-07), because the
+clock tree stage reads the slice branches about 23 ps early on its estimates.
+
+.. list-table:: Release 1.2 against releases 1.0 and 1.1 (runs signoff-10, signoff-11 and signoff-12)
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Figure
+     - 1.0
+     - 1.1 (ECO)
+     - 1.2 release package
+     - 1.2 derivative
+   * - Setup at SS (ps)
+     - +48.6
+     - +20.9
+     - +35.3
+     - +18.4
+   * - Hold at FF, func (ps)
+     - +9.9
+     - +9.9
+     - +8.7
+     - +9.1
+   * - Hold at FF, shift (ps)
+     - +1.8
+     - +1.6
+     - +8.7
+     - +9.1
+   * - Hold buffers
+     - 3,149
+     - 3,146
+     - 3,994
+     - 4,476
+   * - Routed cells of the top
+     - 25,353
+     - 25,806
+     - 26,695
+     - 27,161
+   * - Power at TT (mW)
+     - 356.7
+     - 356.7
+     - 356.7
+     - 356.8
+   * - Static drop VDD, VSS (%)
+     - 1.060, 1.073
+     - 1.060, 1.073
+     - 1.063, 1.077
+     - 1.038, 1.089
+   * - Slice-port figures outside budget 2, func
+     - 46
+     - 47
+     - 0
+     - 0
+
+The causes, read from the paths:
+
+- Setup. In release 1.1 the register read path from ``reg_addr`` into
+  ``read_data`` bound at +20.9 ps because the ECO sized only its own cells.
+  Laid out again, the release package's worst setup is on that path once more,
+  at +35.3 ps: it is the path that shares its input buffers with the shift
+  repair's margin at the register port (top-20). The derivative's worst setup
+  (+18.4 ps) runs from ``host_req_valid`` into ``host_req_ready``, an input
+  port path whose budget counts from the spine's mean clock arrival; its
+  cause was not read further.
+- Hold. Budget 2's minimum delays at the slice ports ask for more delay than
+  the routed slice needs, so about 1,580 hold buffers in each variant sit on
+  paths into or out of slice ports. The shift repair's 20 ps margin at the
+  register port (top-20) adds 324 and 525 more. The worst hold is a scan path,
+  the same in both modes: inside the NE station (+8.7 ps, release package) and
+  inside the reorder buffer (+9.1 ps, derivative), both near the repair's 8 ps
+  margin.
+- Static drop. The worst node is the upper staging register files in every
+  variant; in the derivative they stand 14.4 um further north, and VSS reads
+  1.089% there against 1.077%.
+- Power. The workload and the slices are unchanged, so the block's power
+  moves by 0.1 mW at most.
+
+Flat slack of each variant against release 1.1 (flat-06):
+
+.. include:: ../runs/flat-07-compare.rst
+
+.. include:: ../runs/flat-08-compare.rst

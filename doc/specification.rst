@@ -460,8 +460,8 @@ ASAP7). The clock pin is on M6 at the middle of that edge, so the four clock pin
 are symmetric about the die's center. A slice has 366 signal pins. With about
 half on each layer, M6 pins on every fourth track and the M4 spacing that the
 monitor needs (see below), the spine-facing edge must be at least about 92 um
-long. The top's pins are on M5 and M7. Host, register, clock and reset pins lie
-on the north edge over the spine, and DRAM, media and scan pins on the south
+long. The top's pins are on M3, M5 and M7. Host, register, clock and reset pins
+lie on the north edge over the spine, and DRAM, media and scan pins on the south
 edge.
 
 Inside a slice the macro pins face the logic that uses them. The tag register
@@ -475,15 +475,18 @@ rows, the staging register files at the middle, and the DRAM arbiters, fill,
 media arbiter and zone allocator at the south.
 
 A thermal and process monitor occupies a 20 x 20 um keep-out with a 5 um halo, 30 x
-30 um in all, in the west half of the spine beside ``u_slice_nw``. No cells and no
-routing on M1 to M5 enter it, and M6 and M7 may cross it. Its position is a
-variable of the top's floorplan script, set from the package hotspot. A routing
-gap of at least 4 um separates the halo from the slice edge, so that M4 pins facing
-the monitor can leave on M5 to the north or the south (DR-9). The gap holds about
-80 M5 tracks. Because the same abstract serves every position of the monitor, no
-30 um stretch of the slice edge may hold more than 60 M4 pins. The stations of
-``u_slice_nw`` move around the monitor by up to its 30 um, so the slice budget
-must hold for that instance as well as for the nearest one.
+30 um in all, in the spine beside one slice. No cells and no routing on M1 to M5
+enter it, and M6 and M7 may cross it. Its place follows the package's hotspot,
+so the top has one variant for each package, built from the same netlist and
+slice views: the release package has it in the west half beside
+``u_slice_nw``, and the derivative in the east half beside ``u_slice_se``, at
+the point reflection of the release's place through the die's centre. A routing
+gap of at least 4 um separates the halo from the slice edge, so that M4 pins
+facing the monitor can leave on M5 to the north or the south (DR-9). The gap
+holds about 80 M5 tracks. Because the same abstract serves every place of the
+monitor, no 30 um stretch of the slice edge may hold more than 60 M4 pins. The
+stations of the slice beside the monitor move around it by up to its 30 um, so
+the slice budget must hold for that instance as well as for the nearest one.
 
 Slice signals use M1 to M6, and top signals M1 to M7. M8 and M9 carry only power.
 
@@ -495,12 +498,13 @@ their halos, of which the macros alone take 5,056 um². The cell area comes from
 the first synthesis after scan insertion, and it and the outline are recorded in
 the run records.
 
-The spine must hold the monitor's 30 um and the 4 um gap in its west half, and it
+The spine must hold the monitor's 30 um and the 4 um gap in either half, and it
 stays centered on the die so that the clock pins stay symmetric. It is therefore
 at least 68 um wide. At that width the staging register files (33.4 um side by
-side) and the zone SRAM (16.7 um) fit across it, and one pin on every second M5
-and M7 track gives about 1,200 pin sites against 708 south pins and 439 north
-pins. The spine is widened beyond 68 um only if the top's cells need it, and the
+side) and the zone SRAM (16.7 um) fit across it. The edge nearest the monitor
+loses its stretch from the slice to past the halo, about 36 um of the 72 um, so
+pins take every second track of M3, M5 and M7, which gives about 700 sites
+there against 707 south pins, less those beside the M5 straps. The spine is widened beyond 68 um only if the top's cells need it, and the
 first floorplan's figure is recorded in the run records. The top's outline then
 follows from the slices, the two channels and the spine.
 
@@ -523,7 +527,13 @@ the address and data registers next to the macro pins absorb the skew in their
 setup, and the read path gains the same time.
 
 ``reg_clk`` has its own small tree in the top. In mode ``shift`` both trees carry
-the shift clock.
+the shift clock, and the register port's crossings are timed as synchronous.
+Delay buffers at the ``reg_clk`` pin bring its registers level, at FF, with the
+``clk`` registers that they exchange data with, since hold binds there and func
+bounds the crossings' setup without clock latency. Routing moves these
+crossings by about 15 ps after the shift-mode hold repair, so that repair asks
+20 ps more hold at the register port's registers, all but ``read_data``, whose
+func read path shares the ``reg_*`` input buffers (run top-20).
 
 Power
 -----
@@ -727,14 +737,20 @@ DRAM write and media page with the reference model. Its runs are the following.
        and acknowledges out of order, and a host write exactly one lookup slot
        behind the nomination of its line for every tracker entry and way of
        every slice. The written sector must still be dirty at the line's next
-       nomination. A sweep visit two lookup slots behind the visit of the
-       other set of its tag row, which takes the row from L3, must nominate a
-       line at age 2 with the threshold at 2, in each way of each slice.
+       nomination. While the tracker is full, write hits in every way and
+       sector of a set that no entry holds must leave every acknowledge
+       clearing the sectors that were not rewritten. A sweep visit two lookup
+       slots behind the visit of the other set of its tag row, which takes the
+       row from L3, must nominate a line at age 2 with the threshold at 2, in
+       each way of each slice.
    * - ``test=model_cases``
      - The counterexamples of the protocol models, each repeated over a range
        of offsets from the sweep position.
    * - ``test=fullset``
      - Nine writes to one set, a write held for lack of a way and its release.
+       For every pair of ways of every slice, two dirty lines of one set that
+       reach the threshold at one visit, the older in the higher way. The
+       visit must nominate the older line alone, and the next visit the other.
    * - ``test=flush``
      - Threshold 0 with a dirty count that is not a multiple of 16.
    * - ``test=core_reset``
@@ -753,7 +769,9 @@ DRAM write and media page with the reference model. Its runs are the following.
      - No credit and no free zone, a single zone, and credits running out in the
        middle of a page.
    * - ``test=registers``
-     - Every register, zone allocation and wear bands.
+     - Every register, zone allocation and wear bands. With no page
+       outstanding, an acknowledge of every page number in two cycles in a
+       row, which PAGES_ACKED must not count.
 
 Besides the sign-off command, the project runs checks of its own. Each of them
 fails when an input is missing or cannot be read, and each was seen to fail on a
@@ -806,18 +824,18 @@ Both signals come from registers at the south of the spine and pass about
 reload there could mix two words in a read that ``reg_clk`` is taking. The
 handshake is unchanged, so an access still takes at most 12 ``reg_clk`` cycles.
 
-Release 1.1 is built as a functional ECO on the routed top of release 1.0, so
+Release 1.1 was built as a functional ECO on the routed top of release 1.0, so
 that the release's slices, SRAMs, pins, power grid and clock tree stay as they
-are. The RTL and bench changes are a patch in ``eco/``, applied to a copy of the
-sources. The patched top is synthesized as the release's top is, and the fan-in
+were. The RTL and bench changes were a patch, applied to a copy of the
+sources. The patched top was synthesized as the release's top is, and the fan-in
 cones of the changed registers (``read_data``, ``zone_wait`` and
-``zone_waits``, 65 registers of which 33 are new) are copied into the routed
+``zone_waits``, 65 registers of which 33 are new) were copied into the routed
 database beside the register port, while the cells of the old ``read_data``
-cones are removed. The new registers are scan flops, clocked from the leaves of
+cones were removed. The new registers are scan flops, clocked from the leaves of
 the registers that they feed, except leaves that clock a spine station, and
 stitched into core chain 4 ahead of ``read_data[8]``. Repairs after the ECO's
 own routing size and move only the ECO's cells and buffer only the nets that
-reach them, in func and then in shift, and func once more. The ECO has its
+reach them, in func and then in shift, and func once more. The ECO had its
 own sign-off configuration with the top's locked limits, a frozen table that
 starts from the release's routed top, and a ceiling on added cells.
 
@@ -842,10 +860,76 @@ kept. A run of a single test is unchanged.
        domain alone and of the core alone in mid-wait, each followed by a read
        in the first ``reg_clk`` cycle after it. Zone reads and writes timed
        around the end of each page while zones are free, which must not count
-       as waits (design review Z-1). A core reset at each of 20 offsets after a
-       read of ZONE_WAITS starts, which must return the word before or after
+       as waits (design review Z-1). STATUS reads whose request reaches the
+       ``clk`` domain from three cycles before to one after the last beat of a
+       page, which the bench places by holding back the page's last credit,
+       with the next page ready and zones free. A page waits for the stream in the cycle after the last
+       beat, and ZONE_WAIT must read 0 there. A ZONE_COUNT write cut by a
+       register reset while a page takes its zone, with a write of another
+       zone to an unlisted alias of ZONE_FREE left on the bus during the reset.
+       The zone must count as before or as written and stay allocated, and the
+       other zone must keep its count. A core reset at each of 20 offsets after
+       a read of ZONE_WAITS starts, which must return the word before or after
        the reset and never a mix (Z-2).
    * - ``test=credits,registers``
      - ``test=credits`` and then ``test=registers``, with both domains reset
        between them.
 
+
+Release 1.2
+-----------
+
+Release 1.2 makes the change of release 1.1 part of the RTL and bench, builds the
+top for a second module package, and closes the top against budget 2 at every
+slice port. The slice is not built again: both tops use the slice of release
+1.0 and its views.
+
+The second package puts the die's hottest point in the spine beside
+``u_slice_se``, near the south edge, so the derivative's monitor keep-out stands
+there (section Floorplan). Its halo then covers the zone SRAM's place on the
+axis. The SRAM moves into the west half of the spine, against the SW station
+column, mirrored so that its pins face the axis and the allocator, and 15.36 um
+above the south edge. Below it lies a band for the DRAM and media port
+registers, since it stands over most of their pins. The staging register files
+keep their place above it. The south edge takes no pins from ``u_slice_se`` to
+1 um west of the halo, so all 707 south pins lie between x = 124 um and 160 um.
+
+The top's layout times each slice port against budget 2 through slice timing
+views bounded by the budget. For each budgeted port, an arc of the routed view
+is replaced wherever the budget is tighter, with T the period, U the clock
+uncertainty, I the slice's mean register insertion at the view's corner, and the
+top's derates of 1.05 late and 0.95 early on the clock-to-output arcs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Budget
+     - Arc, corner
+     - Bound
+   * - input, maximum D
+     - setup, SS
+     - at least T - U\ :sub:`setup` - I - D
+   * - input, minimum d
+     - hold, FF
+     - at least I + d - U\ :sub:`hold`
+   * - output, maximum O
+     - clock to output, SS
+     - at least (T - U\ :sub:`setup` + I - O) / 1.05
+   * - output, minimum o
+     - clock to output, FF
+     - at most (I + U\ :sub:`hold` - o) / 0.95
+
+A port's timing in the top with such a view is that of a slice that meets its
+budget exactly, so repair keeps the top to its own side of the budget. Every
+maximum is tightened by 3 ps. The hold repair adds its own margin of 8 ps to
+every hold check, so the bounded view gives that back on every minimum, and a
+slice port gets 1 ps beyond its budget rather than 11 ps, since each hold buffer
+there costs the same path's setup. Flat timing, which decides, counts each
+copy's figures from that copy's own mean clock arrival, which came out 5 to
+10 ps later than the flow's estimate of the slice's clock pin plus the slice's
+insertion (runs flat-07 and flat-08). That moves input figures toward their
+minimum and output figures toward their maximum, and in both variants every
+figure still lies inside budget 2. One bounded view serves both modes, since
+the modes' budgets agree but for the scan ports, whose shift budgets are half
+periods that their lockup latches meet.

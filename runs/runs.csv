@@ -59,3 +59,12 @@ ci-08,2026-12-22,both,ci,,,,,,,,clean clone of 9fcbe71 with an empty HOME (a cle
 signoff-11,2026-12-22,both,signoff,0.021,0.000,0.0016,0,0,43097,7441.0,clean make signoff of 9fcbe71 in 92 min: SIGNOFF PASS wab_slice (28 passed) and wab_top (29 passed) with the figures of signoff-10 and SIGNOFF PASS wab_top_eco (30 passed) with --record; own checks pass on both tops; ECO top setup 0.021 and hold 0.0016 (shift FF); 652 cells added and 199 removed; hand-off SDC check PASS within 0.334 ps after the fix of adc9ddb
 flat-06,2026-12-22,top,flat,0.015,0.000,0.010,,,,,flat timing of the ECO'd top in signoff-11 under budget 2: all 705 figures non-negative; slice ports setup 63.7 and hold 21.2 ps; top ports setup 14.8 and hold 14.3 ps in func and 11.9 ps hold in shift; 14 func hold figures of u_slice_ne 0.8 ps further outside budget 2; flat-clock PASS
 ci-09,2026-12-22,both,ci,,,,,,,,clean clone of d21fd8b with an empty HOME and nothing else running: .ci/run gives ci: 4 passed 0 failed in 21 min 38 s
+top-19,2026-12-22,top,route,,,,,,,,first layouts of both package variants with bounded slice views; derivative overflowed global routing under and beside the halo until pins left the halo span and the zone SRAM rose 15.36 um; pins on every track left DRT spacing markers; M3 pins two tracks apart routed clean
+top-20,2026-12-22,top,route,0.0184,0.000,0.0091,0,0,27161,4764.1,derivative shift hold at the register port: -6.5 ps at sign-off; reg_clk levelled at FF and 20 ps more shift hold at the register port but read_data; both variants PASS --only slack
+check-03,2026-12-22,top,check,,,,,,,,floorplan check with the keep-out rules: 27 pass on the release package; 3 FAIL on a DEF with the keep-out moved onto a staging register file
+bench-02,2026-12-22,both,bench,,,,,,,,cases for the seed-2 and seed-3 survivors and STATUS bit 8; seed 2 29/30 and 19/20, seed 3 30/30 and 18/20; four survivors left (three proved equivalent packer enables, one staging read enable unproved)
+ci-10,2026-12-22,both,ci,,,,,,,,clean clone of fcdfef5 with an empty HOME beside a clean make signoff: ci: 4 passed 0 failed in 13 min 2 s
+ci-11,2026-12-22,both,ci,,,,,,,,clean clone of de9b13e with an empty HOME beside the clean make signoff: ci: 4 passed 0 failed in 11 min 33 s
+signoff-12,2026-12-22,both,signoff,0.0184,0.000,0.0087,0,0,27161,4764.1,clean make signoff of de9b13e in 52 min: SIGNOFF PASS wab_slice (28) wab_top (29) wab_top_se (29) with --record; flat timing PASS both with 0 figures outside budget 2; flat-clock FAIL release package (31.4 ps); floorplan check FAIL derivative (2 rules); hand-off SDC check FAIL derivative (2.6 ps)
+flat-07,2026-12-22,top,flat,0.0349,0.000,0.0087,,,,,release package under budget 2: 728 rows non-negative; slice ports +117.8/+35.8 ps; 0 figures outside budget 2
+flat-08,2026-12-22,top,flat,0.0082,0.000,0.0097,,,,,derivative under budget 2: 728 rows non-negative; slice ports +126.3/+38.3 ps; top ports +8.2 ps setup; 0 figures outside budget 2
