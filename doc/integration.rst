@@ -182,9 +182,35 @@ What moves with the keep-out:
   beside ``u_slice_se``, the SRAM moves into the other half of the spine
   (section Release 1.2).
 
+``make check-floorplan-top`` also holds the SRAMs to the variant's plan, which
+a line ``SRAM_PLAN_<variant>`` in ``flow/top.mk`` names:
+
+.. list-table:: SRAM plans of the floorplan check
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Plan
+     - Variant
+     - Zone SRAM
+   * - ``axis``
+     - ``release``
+     - on the spine's axis in its south half, R0
+   * - ``west``
+     - ``se``
+     - in the spine's west half against the west station column (10.8 um
+       deep), MY, at least 15.36 um above the south edge
+
+In both plans the staging register files must stand on the axis in two facing
+pairs, one above the other and 1.92 um apart, centred on the die's middle or,
+where the zone SRAM reaches that far, starting 1.92 um above it. Places are
+checked to one grid step (0.432 um across, 0.192 um up). A keep-out beside
+``u_slice_sw`` would move the zone SRAM into the east half, for which the check
+has no plan yet.
+
 A new place rebuilds the top from its floorplan; the slices and their views stay
-as they are. Add a variant to ``TOP_VARIANTS`` with its own ``MONITOR_`` line
-and a sign-off configuration like ``signoff/wab_top_se.toml``, then run
+as they are. Add a variant to ``TOP_VARIANTS`` with its own ``MONITOR_`` and
+``SRAM_PLAN_`` lines and a sign-off configuration like
+``signoff/wab_top_se.toml``, then run
 ``make top-final top-views TOP_VARIANT=<variant>``, ``make check-floorplan-top``,
 ``make flat-timing flat-clock FLAT_REQUIRE_BUDGET=1``, the variant's sign-off,
 whose ``ir`` check gives the static drop at the new place, and ``make handoff``,

@@ -85,12 +85,19 @@ $(TOP_DIR)/place.done: $(TOP_DIR)/place.sum
 	$(top_env) PICTURE_DEF=$(TOP_DIR)/place.def PICTURE_WIDTH=640 PICTURE_FILE=$(PICTURES)/$(TOP_NAME)_placed.png \
 	$(call run_viewer,$(TOP_SCRIPTS)/picture.tcl,$(TOP_DIR)/logs/picture.log)
 
+# SRAM plan of each variant
+# The zone SRAM stands on the spine's axis unless the keep-out takes that
+# place, as in the derivative, where it stands in the spine's west half.
+SRAM_PLAN_release := axis
+SRAM_PLAN_se := west
+
 # Floorplan targets of a placed layout, at either level
 FLOORPLAN_TOP_LAYOUT ?= $(TOP_DIR)/place.def
 FLOORPLAN_TOP_MONITOR ?= $(MONITOR)
+FLOORPLAN_TOP_SRAMS ?= $(SRAM_PLAN_$(TOP_VARIANT))
 check-floorplan-top: $(TOP_DIR)/place.done
 	FLOORPLAN_LEVEL=top FLOORPLAN_LAYOUT=$(FLOORPLAN_TOP_LAYOUT) FLOORPLAN_FLOW=$(TOP_SCRIPTS)/floorplan.tcl \
-	FLOORPLAN_MONITOR="$(FLOORPLAN_TOP_MONITOR)" \
+	FLOORPLAN_MONITOR="$(FLOORPLAN_TOP_MONITOR)" FLOORPLAN_SRAMS="$(FLOORPLAN_TOP_SRAMS)" \
 	FLOORPLAN_LEFS="$(TECH_LEF) $(SC_LEF) $(TOP_LEFS)" \
 	$(call run_viewer,scripts/check_floorplan.tcl,$(TOP_DIR)/logs/check_floorplan.log); \
 	status=$$?; grep -E "^(PASS|FAIL|floorplan check)" $(TOP_DIR)/logs/check_floorplan.log; exit $$status

@@ -374,33 +374,76 @@ if {$level eq "top"} {
     report top_pins [expr {[llength $misses] == 0}] \
         "$counted ports, [llength $misses] not on their edge over the spine [lrange $misses 0 4]"
 
-    # Staging register files in facing pairs, zone SRAM in the south of the spine
-    set staging [lmap inst $macros {
-        expr {[[$inst getMaster] getName] eq "fakeregfile_64x64" ? $inst : [continue]}
-    }]
-    set unpaired [pair_misses $staging facing 20.0]
-    set outside {}
-    foreach inst $staging {
-        set box [$inst getBBox]
-        if {[$box xMin] < $spine_left || [$box xMax] > $spine_right
-            || abs(([$box yMin] + [$box yMax]) / 2 - $center_y) > 40 * $dbu} {
-            lappend outside [$inst getName]
-        }
-    }
-    report staging_files [expr {[llength $staging] == 4 && [llength $unpaired] == 0 && [llength $outside] == 0}] \
-        "[llength $staging] in facing pairs (MY then R0, channel at most 20 um) within 40 um of the die's middle,\
-        unpaired: $unpaired, outside: $outside"
+    # Zone SRAM where the variant's plan puts it
+    # FLOORPLAN_SRAMS names the plan, axis or west. In the west plan the SRAM
+    # stands over most of the south pins, so it is raised 15.36 um to leave a
+    # band below it for their port registers.
+    set plan [expr {[info exists ::env(FLOORPLAN_SRAMS)] ? $::env(FLOORPLAN_SRAMS) : ""}]
+    set x_step [expr {round(0.432 * $dbu)}]
+    set y_step [expr {round(0.192 * $dbu)}]
+    set station_column [expr {$spine_left + round(10.8 * $dbu)}]
+    set port_band [expr {round(15.36 * $dbu)}]
     set zone [lmap inst $macros {
         expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? $inst : [continue]}
     }]
     set zone_ok [expr {[llength $zone] == 1}]
+    set zone_top [$die yMin]
+    set found {}
     foreach inst $zone {
         set box [$inst getBBox]
-        if {[$box xMin] < $spine_left || [$box xMax] > $spine_right || [$box yMax] > $center_y} {
+        set orient [$inst getOrient]
+        set zone_top [$box yMax]
+        lappend found "[box_text [box_of $box]] $orient"
+        if {$plan eq "axis"} {
+            set off_axis [expr {abs(([$box xMin] + [$box xMax]) / 2 - $center_x)}]
+            set ok [expr {$off_axis <= $x_step && [$box yMax] <= $center_y && $orient eq "R0"}]
+        } else {
+            set ok [expr {[$box xMin] >= $station_column && [$box xMin] - $station_column < $x_step
+                && [$box xMax] <= $center_x && [$box yMin] - [$die yMin] >= $port_band && $orient eq "MY"}]
+        }
+        if {!$ok} { set zone_ok 0 }
+    }
+    switch -- $plan {
+        axis { set rule "on the spine's axis (within 0.432 um) in its south half, R0" }
+        west {
+            set rule "in the spine's west half, within 0.432 um east of the station column at [um $station_column],\
+                MY, at least 15.36 um above the south edge"
+        }
+        default {
+            set rule "in no plan: FLOORPLAN_SRAMS must be axis or west, not '$plan'"
             set zone_ok 0
         }
     }
-    report zone_sram $zone_ok "[llength $zone] zone SRAM in the spine's south half"
+    report zone_sram $zone_ok "[llength $zone] zone SRAM $rule, found [join $found {, }]"
+
+    # Staging register files on the axis, above the zone SRAM
+    # Both plans stack two facing pairs 1.92 um apart, centred on the die's
+    # middle or, where the zone SRAM reaches that far, 1.92 um above it.
+    set staging [lmap inst $macros {
+        expr {[[$inst getMaster] getName] eq "fakeregfile_64x64" ? $inst : [continue]}
+    }]
+    set unpaired [pair_misses $staging facing 20.0]
+    set staging_ok [expr {[llength $staging] == 4 && [llength $unpaired] == 0}]
+    set stack_gap [expr {round(1.92 * $dbu)}]
+    set stack [box_of $die]
+    if {[llength $staging] > 0} {
+        set stack [box_of [[lindex $staging 0] getBBox]]
+        foreach inst $staging {
+            lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+            set stack [list [expr {min([lindex $stack 0], $x0)}] [expr {min([lindex $stack 1], $y0)}] \
+                [expr {max([lindex $stack 2], $x1)}] [expr {max([lindex $stack 3], $y1)}]]
+        }
+    }
+    lassign $stack x0 y0 x1 y1
+    set rf_height [expr {[llength $staging] ? [[[lindex $staging 0] getMaster] getHeight] : 0}]
+    set start [expr {max($center_y - ($y1 - $y0) / 2, $zone_top + $stack_gap)}]
+    if {abs(($x0 + $x1) / 2 - $center_x) > $x_step || abs($y1 - $y0 - 2 * $rf_height - $stack_gap) > $y_step
+        || abs($y0 - $start) > $y_step} {
+        set staging_ok 0
+    }
+    report staging_files $staging_ok \
+        "[llength $staging] in facing pairs (MY then R0, channel at most 20 um), two rows 1.92 um apart on the\
+        spine's axis from y = [um $start] um (within 0.192), found [box_text $stack], unpaired: $unpaired"
 
     # Monitor keep-out: one 30 x 30 um box blocked for cells and for M1 to M5
     set keepout_size [expr {round(30.0 * $dbu)}]
