@@ -11,7 +11,7 @@ check_layout = $(if $(filter final,$(CHECK_STAGE)),$(1)/final/$(2).$(3),$(1)/$(C
 CHECK_TIMEOUT ?= 600
 CHECK_SEED ?= 1
 
-.PHONY: checks check-xprop check-slvt check-scan-slice check-scan-top check-util
+.PHONY: checks check-xprop check-slvt check-scan-slice check-scan-top check-util hold-cells
 
 checks: check-xprop check-slvt check-scan-slice check-util check-scan-top
 
@@ -88,6 +88,21 @@ check-util:
 	    --halo $(UTIL_HALO) --target 52 --tolerance 0.5 2>&1 | tee $(CHECKS_DIR)/util.log; \
 	status=$${PIPESTATUS[0]}; \
 	if [ $$status -eq 0 ]; then echo "check-util: PASS"; else echo "check-util: FAIL"; fi; exit $$status
+
+# Hold cells of the routed top by cause
+# Every instance whose name begins with the prefix counts, whatever its master,
+# since the hold repair may take buffers or the kit's delay cells.
+HOLD_CELLS_NETLIST ?= $(TOP_DIR)/final/$(TOP).v
+HOLD_CELLS_PATTERN ?= hold
+HOLD_CELLS_LEFS = $(TECH_LEF) $(SC_LEF) $(TOP_LEFS)
+
+hold-cells:
+	@mkdir -p $(TOP_DIR)/reports
+	@python3 scripts/hold_cells.py --netlist $(HOLD_CELLS_NETLIST) $(addprefix --lef ,$(HOLD_CELLS_LEFS)) \
+	    --pattern $(HOLD_CELLS_PATTERN) --label $(TOP_VARIANT) --csv $(TOP_DIR)/reports/hold_cells.csv 2>&1 \
+	    | tee $(TOP_DIR)/reports/hold_cells.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ]; then echo "hold-cells: done"; else echo "hold-cells: FAIL"; fi; exit $$status
 
 # Scan shift through every chain of a layout's netlist
 # $(call scan_shift,folder,top,chains,tracer options,netlists)
