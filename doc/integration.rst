@@ -534,8 +534,9 @@ and the derivative's into ``build/handoff_se/``, each with its own manifest.
 The GDS, DEF and the slice's LEF and Liberty files are those that the sign-off
 runs read. The target fails when a view is missing or empty. The file
 ``MANIFEST`` in each folder lists, in CSV, each file with its level, view, corner
-or mode, size in bytes, SHA-256, the stage that made it, its source and the git
-commit, marked ``-dirty`` when the working tree had changes.
+or mode (both, as in ``func/ss``, for an SDC view), size in bytes, SHA-256, the
+stage that made it, its source and the git commit, marked ``-dirty`` when the
+working tree had changes.
 
 .. list-table::
    :header-rows: 1
@@ -570,8 +571,8 @@ commit, marked ``-dirty`` when the working tree had changes.
      - SS, TT, FF
      - the sign-off run of each level
    * - SDC
-     - ``wab_slice.<mode>.sdc``, ``wab_top.<mode>.sdc``
-     - ``func``, ``shift``
+     - ``wab_slice_<corner>.<mode>.sdc``, ``wab_top_<corner>.<mode>.sdc``
+     - ``func``, ``shift``, each at SS, TT, FF
      - ``slice-sdc``, ``top-sdc``
 
 The top's GDS holds the four slices merged. Both GDS files leave the kit's SRAMs
@@ -586,27 +587,31 @@ models and flat timing use that extraction. The kit has one set of extraction
 rules, so the three SPEF files of a level hold the same extraction.
 
 The SDC views are plain SDC, which your timer reads without the project's flow
-or the sign-off command. The SDC stages read each mode's committed constraints
-on the routed layout with the sign-off's parasitics at SS, TT and FF, with the
-clock tree built and, in ``func``, ``scan_en`` held at 0 as sign-off holds it.
-The timer then writes them back. Every port delay names its reference register
-with ``-reference_pin``, the register nearest the mean clock arrival at all
-three corners together, and the clocks are propagated. The files hold no
-``source``, no Tcl variables and no control flow. They state their units (ps and
-fF) with ``set_units``, and ``set_driving_cell`` names no library, so each
-corner takes ``BUFx2_ASAP7_75t_R`` from its own.
+or the sign-off command. Each mode has one view for each corner, and you read
+the view of the corner that you time. The SDC stages read each mode's committed
+constraints on the routed DEF with the sign-off's parasitics and libraries of
+one corner, with the clock tree built and, in ``func``, ``scan_en`` held at 0
+as sign-off holds it. The timer then writes them back. Every port delay names
+its reference register with ``-reference_pin``, the register nearest the mean
+clock arrival at that corner, and the clocks are propagated. These are the
+registers that sign-off picks at each corner, so the views of two corners can
+name different registers. The files hold no ``source``, no Tcl variables and no
+control flow. They state their units (ps and fF) with ``set_units``, and
+``set_driving_cell`` names no library, so your timer takes
+``BUFx2_ASAP7_75t_R`` from the corner's own library.
 
 ``make handoff-sdc-check`` times each level from its hand-off netlist, SPEF and
 SDC alone, with the kit's libraries and, at the top, the slice's hand-off
 Liberty, in a fresh OpenSTA session, setup at SS and hold at FF in both modes.
 Each worst slack must lie within 1 ps of the figure of that level's sign-off
-run on the same DEF. On release 1.0 all eight figures came within 0.34 ps (run
-handoff-sdc-01), and on release 1.2 within 0.334 ps for the release package.
-For the derivative seven came within 0.334 ps and func setup at SS 2.633 ps
-below sign-off (15.782 against 18.415 ps, signoff-12), which is open. The remainder comes from the reference register, which sign-off
-picks for each corner on its own. With the flow's extraction in place of the
-sign-off's, three figures differed by up to 8 ps, which is why the SPEF views
-are the sign-off's.
+run on the same DEF. On release 1.2 all eight figures of each package variant
+agree with sign-off within 0.001 ps (run handoff-sdc-02). With one view for all
+three corners, as the hand-off of release 1.2 had it, the derivative's func
+setup at SS read 15.782 ps against 18.415 ps, because that view's reference
+register on ``clk`` reaches the clock 2.6 ps later at SS than the register that
+sign-off picks there. With the flow's extraction in place of the sign-off's,
+three figures differed by up to 8 ps, which is why the SPEF views are the
+sign-off's.
 
 In ``shift``, read the kit's SEQ libraries with the ``when`` condition taken off
 the clock gates' falling ``CLK`` to ``GCLK`` arcs. With ``scan_en`` at 1 that

@@ -21,46 +21,63 @@ signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
 upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
 # SDC views
-# Each mode's committed constraints are read on the routed layout with the
-# sign-off's parasitics at all three corners, and the timer writes them back as
-# plain SDC with every port budget's reference register resolved. Each mode has
-# a session of its own, since a port delay with a reference pin cannot be
-# replaced.
+# Each mode's committed constraints are read on the routed DEF with the
+# sign-off's parasitics and libraries of one corner, and the timer writes them
+# back as plain SDC with every port budget's reference register resolved.
+# Sign-off picks the reference register for each corner on its own, so each
+# mode has a view for each corner, and each view a session of its own, since a
+# port delay with a reference pin cannot be replaced. OpenROAD stands in for
+# the layout tool here, which times with delays of its own and averages a
+# different set of registers in the helper (run handoff-sdc-02).
 SDC_VIEWS_SCRIPT := $(FLOW_DIR)/handoff/sdc_views.tcl
 SDC_HELPER := /opt/signoff/sdc.tcl
+SDC_GATE_ARCS := scripts/clock_gate_arcs.py
 
-# Libraries of a corner: $(call LEVEL_sdc_libs,CORNER,corner)
-slice_sdc_libs = $(CELL_LIBS_$(1)) $(SLICE_MACRO_LIBS)
-top_sdc_libs = $(CELL_LIBS_$(1)) $(TOP_VIEW_MACRO_LIBS) $(SLICE_VIEWS)/$(SLICE)_$(2).lib
+# Libraries of a corner, with the SEQ libraries as sign-off reads them:
+# $(call LEVEL_sdc_libs,CORNER,corner,copies folder)
+seq_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
+gate_arc_libs = $(foreach lib,$(CELL_LIBS_$(1)),$(if $(call seq_libs,$(lib)),$(2)/$(notdir $(lib)),$(lib)))
+slice_sdc_libs = $(call gate_arc_libs,$(1),$(3)) $(SLICE_MACRO_LIBS)
+top_sdc_libs = $(call gate_arc_libs,$(1),$(3)) $(TOP_VIEW_MACRO_LIBS) $(SLICE_VIEWS)/$(SLICE)_$(2).lib
+slice_sdc_lefs = $(TECH_LEF) $(SC_LEF) $(SLICE_LEFS)
+top_sdc_lefs = $(TECH_LEF) $(SC_LEF) $(TOP_LEFS)
 
-# Write a level's views: $(call sdc_views,level,design,stage folder,libraries,sign-off run)
+# Write a level's views: $(call sdc_views,level,design,stage folder,libraries,sign-off run,LEF files)
 define sdc_views
 mkdir -p $(3)/views $(3)/logs; \
-for mode in $(HANDOFF_MODES); do \
-    echo "$(1): SDC view of $$mode"; \
-    SDC_DESIGN=$(2) SDC_FINAL=$(3)/final SDC_MODE=$$mode SDC_FILE=constraints/$(2).$$mode.sdc \
-    SDC_OUT=$(3)/views/$(2).$$mode.sdc SDC_LIBS_SS="$(call $(4),SS,ss)" SDC_LIBS_TT="$(call $(4),TT,tt)" \
-    SDC_LIBS_FF="$(call $(4),FF,ff)" SDC_SPEF_SS=$(call signoff_spef,$(5),SS) SDC_SPEF_TT=$(call signoff_spef,$(5),TT) \
-    SDC_SPEF_FF=$(call signoff_spef,$(5),FF) \
-    $(call run_layout,$(SDC_VIEWS_SCRIPT),$(3)/logs/sdc_$$mode.log) || exit 1; \
-    grep -E "^sdc view: $(2) $$mode[ ,]" $(3)/logs/sdc_$$mode.log; \
-done
+python3 $(SDC_GATE_ARCS) --out $(3)/sdc_liberty $(call seq_libs,$(CELL_LIBS_SS) $(CELL_LIBS_TT) $(CELL_LIBS_FF)) \
+    > $(3)/logs/sdc_liberty.log || { cat $(3)/logs/sdc_liberty.log; exit 1; }; \
+for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+    case $$corner in \
+        ss) libs="$(call $(4),SS,ss,$(3)/sdc_liberty)"; spef=$(call signoff_spef,$(5),SS);; \
+        tt) libs="$(call $(4),TT,tt,$(3)/sdc_liberty)"; spef=$(call signoff_spef,$(5),TT);; \
+        ff) libs="$(call $(4),FF,ff,$(3)/sdc_liberty)"; spef=$(call signoff_spef,$(5),FF);; \
+    esac; \
+    echo "$(1): SDC view of $$mode at $$corner"; \
+    SDC_DESIGN=$(2) SDC_DEF=$(3)/final/$(2).def SDC_LEFS="$(6)" SDC_MODE=$$mode SDC_CORNER=$$corner \
+    SDC_FILE=constraints/$(2).$$mode.sdc SDC_OUT=$(3)/views/$(2)_$$corner.$$mode.sdc SDC_LIBS="$$libs" SDC_SPEF=$$spef \
+    $(call run_viewer,$(SDC_VIEWS_SCRIPT),$(3)/logs/sdc_$${mode}_$${corner}.log) || { tail -20 $(3)/logs/sdc_$${mode}_$${corner}.log; exit 1; }; \
+    grep -E "^sdc view: $(2) $$mode $$corner[ ,]" $(3)/logs/sdc_$${mode}_$${corner}.log; \
+done; done
 endef
 
-# A level's SDC stage: $(call sdc_stage,level,design,stage folder,libraries,sign-off run,more inputs)
+# A level's SDC stage: $(call sdc_stage,level,design,stage folder,libraries,sign-off run,LEF files)
+sdc_stage_libs = $(sort $(foreach corner,ss tt ff,$(call $(2),$(call upper,$(corner)),$(corner),$(1)/sdc_liberty)))
 define sdc_stage
 $(3)/sdc.sum: $(3)/final.done always
-	$$(call update_sum,$$@,$(5) $$(foreach corner,SS TT FF,$$(call $(4),$$(corner),x)),$(3)/final/$(2).odb \
-	    $$(foreach corner,SS TT FF,$$(call signoff_spef,$(5),$$(corner))) $(6) \
-	    $$(foreach mode,$$(HANDOFF_MODES),constraints/$(2).$$(mode).sdc) $$(SDC_HELPER) $$(SDC_VIEWS_SCRIPT))
+	$$(call update_sum,$$@,$(5) $$(call sdc_stage_libs,$(3),$(4)) $(6),$(3)/final/$(2).def \
+	    $$(foreach corner,SS TT FF,$$(call signoff_spef,$(5),$$(corner))) \
+	    $$(filter-out $$(KIT_LIB)/% $(3)/sdc_liberty/%,$$(call sdc_stage_libs,$(3),$(4))) $$(filter-out $$(KIT_LEF)/%,$(6)) \
+	    $$(call seq_libs,$$(CELL_LIBS_SS) $$(CELL_LIBS_TT) $$(CELL_LIBS_FF)) $$(foreach mode,$$(HANDOFF_MODES),constraints/$(2).$$(mode).sdc) \
+	    $$(SDC_HELPER) $$(SDC_VIEWS_SCRIPT) $$(SDC_GATE_ARCS))
 
 $(3)/sdc.done: $(3)/sdc.sum
-	@$$(call sdc_views,$(1),$(2),$(3),$(4),$(5))
+	@$$(call sdc_views,$(1),$(2),$(3),$(4),$(5),$(6))
 	@touch $$@
 endef
 
-$(eval $(call sdc_stage,slice,$(SLICE),$(SLICE_DIR),slice_sdc_libs,$(HANDOFF_SLICE_SIGNOFF),))
-$(eval $(call sdc_stage,$(HANDOFF_TOP_STAGE),$(TOP),$(HANDOFF_TOP_DIR),top_sdc_libs,$(HANDOFF_TOP_SIGNOFF),$(foreach corner,ss tt ff,$(SLICE_VIEWS)/$(SLICE)_$(corner).lib)))
+$(eval $(call sdc_stage,slice,$(SLICE),$(SLICE_DIR),slice_sdc_libs,$(HANDOFF_SLICE_SIGNOFF),$(slice_sdc_lefs)))
+$(eval $(call sdc_stage,$(HANDOFF_TOP_STAGE),$(TOP),$(HANDOFF_TOP_DIR),top_sdc_libs,$(HANDOFF_TOP_SIGNOFF),$(top_sdc_lefs)))
 
 .PHONY: slice-sdc top-sdc
 slice-sdc: $(SLICE_DIR)/sdc.done
@@ -75,7 +92,7 @@ handoff_level = \
     $(foreach corner,$(HANDOFF_CORNERS),$(1):liberty:$(corner):$(2)-views:$(3)/views/$(1)_$(corner).lib) \
     $(1):netlist:-:$(2)-final:$(3)/final/$(1).v \
     $(foreach corner,$(HANDOFF_CORNERS),$(1):spef:$(corner):signoff:$(call signoff_spef,$(4),$(call upper,$(corner))):$(1)_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(1):sdc:$(mode):$(2)-sdc:$(3)/views/$(1).$(mode).sdc)
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1):sdc:$(mode)/$(corner):$(2)-sdc:$(3)/views/$(1)_$(corner).$(mode).sdc))
 HANDOFF_VIEWS = $(call handoff_level,$(SLICE),slice,$(SLICE_DIR),$(HANDOFF_SLICE_SIGNOFF)) \
     $(call handoff_level,$(TOP),$(HANDOFF_TOP_STAGE),$(HANDOFF_TOP_DIR),$(HANDOFF_TOP_SIGNOFF))
 
@@ -99,8 +116,7 @@ HANDOFF_CHECK_SESSIONS := ss:setup ff:hold
 HANDOFF_CHECK_LIBERTY = $(HANDOFF_CHECK_DIR)/liberty
 
 # Libraries of a session: $(call check_libs,design,CORNER,corner)
-seq_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
-check_cell_libs = $(foreach lib,$(CELL_LIBS_$(1)),$(if $(call seq_libs,$(lib)),$(HANDOFF_CHECK_LIBERTY)/$(notdir $(lib)),$(lib)))
+check_cell_libs = $(call gate_arc_libs,$(1),$(HANDOFF_CHECK_LIBERTY))
 check_libs = $(call check_cell_libs,$(2)) \
     $(if $(filter $(TOP),$(1)),$(TOP_VIEW_MACRO_LIBS) $(HANDOFF_CHECK_VIEWS)/$(SLICE)_$(3).lib,$(SLICE_MACRO_LIBS))
 

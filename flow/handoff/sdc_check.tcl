@@ -17,7 +17,7 @@ foreach lib $::env(CHECK_LIBS) {
 set_cmd_units -time ps -capacitance fF
 read_verilog $views/$design.v
 link_design $design
-read_sdc $views/$design.$mode.sdc
+read_sdc $views/${design}_$corner.$mode.sdc
 read_spef $views/${design}_$corner.spef
 
 # Report the annotation and the worst paths

@@ -1,26 +1,24 @@
-# Plain SDC view of one mode
+# Plain SDC view of one mode at one corner
 
 set design $::env(SDC_DESIGN)
-set final $::env(SDC_FINAL)
 set mode $::env(SDC_MODE)
+set corner $::env(SDC_CORNER)
 set out $::env(SDC_OUT)
-set corners {ss tt ff}
-puts "sdc view: $design $mode from $final and $::env(SDC_FILE)"
+puts "sdc view: $design $mode $corner from $::env(SDC_DEF) and $::env(SDC_FILE)"
 
-# Read the routed layout at every corner, with the sign-off's parasitics
-# The port reference is the register nearest the mean clock arrival at all
-# three corners at once, so that one file serves each of them.
+# Read the routed layout at one corner, with the sign-off's parasitics
+# Sign-off resolves every port reference in a session of one corner, from the
+# DEF, with the macros known as blocks, so that the helper's mean leaves them
+# out. The view is made the same way.
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners {*}$corners
-foreach corner $corners {
-    foreach lib $::env(SDC_LIBS_[string toupper $corner]) {
-        read_liberty -corner $corner $lib
-    }
+foreach lef $::env(SDC_LEFS) {
+    read_lef $lef
 }
-read_db $final/$design.odb
-foreach corner $corners {
-    read_spef -corner $corner $::env(SDC_SPEF_[string toupper $corner])
+read_def $::env(SDC_DEF)
+foreach lib $::env(SDC_LIBS) {
+    read_liberty $lib
 }
+read_spef $::env(SDC_SPEF)
 
 # Read the constraints as sign-off does
 # The parasitics are read first, so that the mean arrival counts the routed
@@ -48,12 +46,11 @@ foreach line $lines {
 }
 
 # Drop the library from the port drivers, and repeated commands
-# The writer names the slow corner's library in set_driving_cell, which a
-# session at another corner does not hold, so the name is taken out and each
-# corner finds the driver in its own libraries. A macro's derates come once
-# for each corner's copy of its library, and one of them is kept. The units
-# are stated after current_design, so that a timer whose libraries count in
-# other units warns instead of reading every figure in its own.
+# The writer names the library of the session in set_driving_cell. The name is
+# taken out, so that a timer whose copy of the corner's library has another
+# name still finds the driver. The units are stated after current_design, so
+# that a timer whose libraries count in other units warns instead of reading
+# every figure in its own.
 set kept {}
 set seen {}
 set drivers 0
@@ -74,7 +71,7 @@ foreach command $commands {
     lappend kept $text
     if {[string match {current_design *} $text]} {
         lappend kept [format "set_units -time %s -capacitance %s" \
-            [sta::unit_scaled_suffix time] [sta::unit_scaled_suffix capacitance]]
+            [sta::unit_scale_abbrev_suffix time] [sta::unit_scale_abbrev_suffix capacitance]]
     }
 }
 
@@ -117,9 +114,9 @@ foreach {match clock pin} [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\]
     dict set references $clock $pin
 }
 set count [llength [lsearch -all -not -regexp $kept {^(#|\s*$)}]]
-puts [format "sdc view: %s %s, %d commands, %d port delays, %d drivers without library, %d repeats dropped" \
-    $design $mode $count $delays $drivers $repeats]
+puts [format "sdc view: %s %s %s, %d commands, %d port delays, %d drivers without library, %d repeats dropped" \
+    $design $mode $corner $count $delays $drivers $repeats]
 dict for {clock pin} $references {
-    puts "sdc view: $design $mode $clock reference $pin"
+    puts "sdc view: $design $mode $corner $clock reference $pin"
 }
 puts "sdc view: wrote $out"
