@@ -19,6 +19,7 @@ synthesize = gatesyn $(TOOLS_DIR)/synth.tcl > $(1) 2>&1 || { tail -20 $(1); exit
 
 # Layout Tcl: $(call run_layout,script,log)
 export LAYOUT_HOOKS := $(abspath $(TOOLS_DIR)/layout_hooks.tcl)
+export TOP_HOOKS := $(abspath $(TOOLS_DIR)/top_hooks.tcl)
 run_layout = laypnr -threads $(PNR_THREADS) -no_splash -no_init -exit -log $(2) $(1) > /dev/null \
     || { tail -20 $(2); exit 1; }
 
