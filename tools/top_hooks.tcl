@@ -13,6 +13,7 @@ proc repair_hold_at_misses {margin buffer_percent {routed 0}} {
 }
 
 # Repair setup on a routed layout by sizing and buffering, moving no cell
+# Buffers stay, since most of them there are hold cells.
 proc repair_setup_in_place {margin} {
-    repair_timing -setup -setup_margin $margin -skip_cell_moves
+    repair_timing -setup -setup_margin $margin -skip_cell_moves -skip_buffer_removal
 }
