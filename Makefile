@@ -53,6 +53,7 @@ signoff: slice-final slice-views top-synth top-budget-views
 	    signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	    $(MAKE) -k checks check-floorplan-top CHECK_STAGE=final FLOORPLAN_TOP_LAYOUT=$(BUILD)/$${name#wab_}/final/$(TOP).def \
 	        TOP_VARIANT=$$variant || status=1; \
+	    $(MAKE) hold-cells TOP_VARIANT=$$variant || status=1; \
 	    $(MAKE) -k flat-timing flat-clock FLAT_REQUIRE_POSITIVE=1 FLAT_REQUIRE_BUDGET=1 TOP_VARIANT=$$variant || status=1; \
 	    $(MAKE) handoff TOP_VARIANT=$$variant && $(MAKE) handoff-sdc-check TOP_VARIANT=$$variant || status=1; \
 	done; \

@@ -110,7 +110,7 @@ check-floorplan-slice: $(SLICE_DIR)/place.done
 
 # Both corners for the clock tree, routing and the final views
 TOP_LIBS_FF = $(CELL_LIBS_FF) $(foreach macro,$(TOP_MACROS),$(KIT_LIB)/$(macro).lib) $(TOP_SLICE_LIB_FF)
-top_corner_env = $(top_env) LIB_FILES_FF="$(TOP_LIBS_FF)" SLICE_INSERTION_DIR=$(SLICE_VIEWS)
+top_corner_env = $(top_env) LIB_FILES_FF="$(TOP_LIBS_FF)" SLICE_INSERTION_DIR=$(SLICE_VIEWS) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC)
 TOP_SLICE_INSERTION = $(foreach corner,ss ff,$(SLICE_VIEWS)/$(SLICE)_insertion_$(corner).txt)
 
 # Clock tree and repair
@@ -121,25 +121,30 @@ TOP_SLICE_INSERTION = $(foreach corner,ss ff,$(SLICE_VIEWS)/$(SLICE)_insertion_$
 # needs hold cells, since its budget counts from the mean arrival, early, and
 # the register that it reaches takes the clock late, about 400 ps into the
 # tree, so the cap on hold buffers is raised.
+# Every hold repair pads only the ends that miss its margin, and the last one,
+# on the routed layout, times both modes on extracted wires. The kit's delay
+# cells serve hold alone.
 TOP_CTS_MAX_SKEW ?= 30
 TOP_PORT_CLOCK_LEAD ?= 30
 TOP_SETUP_MARGIN ?= 10
-TOP_HOLD_MARGIN ?= 8
+TOP_HOLD_MARGIN ?= 13
 TOP_HOLD_BUFFER_PERCENT ?= 50
-TOP_SHIFT_CROSSING_HOLD ?= 20
+TOP_SCAN_ORDER_STEP ?= 4
+TOP_HOLD_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 TOP_CTS_SETTINGS = CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-    HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
+    HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) HOLD_CELLS="$(TOP_HOLD_CELLS)" \
     CTS_TRUNK_BUFFER=BUFx16f_ASAP7_75t_R CTS_BRANCH_BUFFER=BUFx16f_ASAP7_75t_R CTS_DELAY_BUFFER=BUFx2_ASAP7_75t_R \
     CTS_BALANCE_STEPS=16 CTS_REGISTER_STEPS=24 CTS_BALANCE_TOLERANCE=10 \
     SRAM_CLOCK_LEAD=50 SRAM_CLOCK_BUFFER=BUFx12f_ASAP7_75t_R SRAM_CLOCK_REACH=15 SRAM_TAP_REACH=80 \
     SRAM_TAP_TRIALS=8 SRAM_BUFFER_DELAY=30 \
     PORT_CLOCK_LEAD=$(TOP_PORT_CLOCK_LEAD) PORT_CLOCK_BUFFER=BUFx12f_ASAP7_75t_R PORT_TAP_REACH=160 PORT_TAP_TRIALS=8 \
-    PORT_GATE_OTHERS=5 SHIFT_CROSSING_HOLD=$(TOP_SHIFT_CROSSING_HOLD)
-TOP_CORNER_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,lefs.tcl corners.tcl) $(LAYOUT_HOOKS)
+    PORT_GATE_OTHERS=5 SCAN_ORDER_STEP=$(TOP_SCAN_ORDER_STEP)
+TOP_CORNER_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,lefs.tcl corners.tcl) $(LAYOUT_HOOKS) $(TOP_HOOKS)
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-hold top-final
 top-cts: $(TOP_DIR)/cts.done
 top-route: $(TOP_DIR)/route.done
+top-hold: $(TOP_DIR)/hold.done
 top-final: $(TOP_DIR)/final.done
 
 # Shift mode gets a hold repair of its own after the tree, from its own
@@ -149,30 +154,50 @@ TOP_SHIFT_SDC := constraints/wab_top.shift.sdc
 $(TOP_DIR)/cts.sum: $(TOP_DIR)/place.done $(SLICE_DIR)/insertion.done always
 	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LIBS_FF) $(DONT_USE_CELLS) $(TOP_CTS_SETTINGS),$(TOP_DIR)/place.odb $(TOP_SDC) \
 	    $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SLICE_INSERTION) $(TOP_SHIFT_SDC) $(TOP_CORNER_SCRIPTS) \
-	    $(addprefix $(TOP_SCRIPTS)/,common.tcl cts.tcl sram_clock.tcl port_clock.tcl shift_hold.tcl))
+	    $(addprefix $(TOP_SCRIPTS)/,common.tcl cts.tcl sram_clock.tcl port_clock.tcl scan_order.tcl shift_hold.tcl clock_figures.tcl))
 
 $(TOP_DIR)/cts.done: $(TOP_DIR)/cts.sum
 	@echo "top: clock tree"
 	@$(top_corner_env) $(TOP_CTS_SETTINGS) $(call run_layout,$(TOP_SCRIPTS)/cts.tcl,$(TOP_DIR)/logs/cts.log)
 	@grep -E "^(cts|sram clock):" $(TOP_DIR)/logs/cts.log || true
 	@echo "top: hold in shift mode"
-	@$(top_corner_env) $(TOP_CTS_SETTINGS) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
-	    $(call run_layout,$(TOP_SCRIPTS)/shift_hold.tcl,$(TOP_DIR)/logs/shift_hold.log)
+	@$(top_corner_env) $(TOP_CTS_SETTINGS) $(call run_layout,$(TOP_SCRIPTS)/shift_hold.tcl,$(TOP_DIR)/logs/shift_hold.log)
 	@grep -E "^shift hold:" $(TOP_DIR)/logs/shift_hold.log || true
 	@touch $@
 
 # Routing and fill
 # The global routes get the same repair margins as the tree.
-TOP_ROUTE_SETTINGS = SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT)
+TOP_ROUTE_SETTINGS = SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+    HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) HOLD_CELLS="$(TOP_HOLD_CELLS)"
 
 $(TOP_DIR)/route.sum: $(TOP_DIR)/cts.done always
 	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LIBS_FF) $(DONT_USE_CELLS) $(TOP_ROUTE_SETTINGS),$(TOP_DIR)/cts.odb $(TOP_SDC) \
-	    $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_CORNER_SCRIPTS) $(TOP_SCRIPTS)/route.tcl)
+	    $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_CORNER_SCRIPTS) $(addprefix $(TOP_SCRIPTS)/,route.tcl clock_figures.tcl))
 
 $(TOP_DIR)/route.done: $(TOP_DIR)/route.sum
 	@echo "top: routing"
 	@$(top_corner_env) $(TOP_ROUTE_SETTINGS) $(call run_layout,$(TOP_SCRIPTS)/route.tcl,$(TOP_DIR)/logs/route.log)
 	@grep -E "^route:|^Total .*%" $(TOP_DIR)/logs/route.log || true
+	@touch $@
+
+# Hold repair on the routed layout
+# Both modes at both corners are timed on extracted wires, hold is repaired to
+# its margin with setup kept, and the new cells are placed and routed into the
+# layout as it stands.
+TOP_ROUTED_SETUP_MARGIN ?= 3
+TOP_SHIFT_CROSSING_HOLD ?= 8
+TOP_HOLD_SETTINGS = SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) SHIFT_CROSSING_HOLD=$(TOP_SHIFT_CROSSING_HOLD) \
+    HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) HOLD_CELLS="$(TOP_HOLD_CELLS)"
+TOP_SCENE_SCRIPTS := $(addprefix $(TOP_SCRIPTS)/,lefs.tcl scenes.tcl clock_figures.tcl) $(LAYOUT_HOOKS) $(TOP_HOOKS)
+
+$(TOP_DIR)/hold.sum: $(TOP_DIR)/route.done always
+	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LIBS_FF) $(DONT_USE_CELLS) $(TOP_HOLD_SETTINGS),$(TOP_DIR)/route.odb $(TOP_SDC) \
+	    $(TOP_SHIFT_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(TOP_SCENE_SCRIPTS) $(TOP_SCRIPTS)/hold.tcl)
+
+$(TOP_DIR)/hold.done: $(TOP_DIR)/hold.sum
+	@echo "top: hold on the routed layout"
+	@$(top_corner_env) $(TOP_HOLD_SETTINGS) $(call run_layout,$(TOP_SCRIPTS)/hold.tcl,$(TOP_DIR)/logs/hold.log)
+	@grep -E "^hold:" $(TOP_DIR)/logs/hold.log || true
 	@touch $@
 
 # Final layout, netlist, parasitics, GDS and picture
@@ -188,9 +213,9 @@ TOP_LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 TOP_GDS_CELLS = $(TOP_KIT_GDS) $(wildcard $(SLICE_GDS))
 TOP_GDS_EMPTY = $(if $(wildcard $(SLICE_GDS)),fake.*,fake.*|$(SLICE))
 
-$(TOP_DIR)/final.sum: $(TOP_DIR)/route.done always
-	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LIBS_FF) $(TOP_KIT_GDS) $(TOP_GDS_EMPTY),$(TOP_DIR)/route.odb $(TOP_SDC) $(TOP_SLICE_INSERTION) \
-	    $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(wildcard $(SLICE_GDS)) $(TOP_CORNER_SCRIPTS) \
+$(TOP_DIR)/final.sum: $(TOP_DIR)/hold.done always
+	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LIBS_FF) $(TOP_KIT_GDS) $(TOP_GDS_EMPTY),$(TOP_DIR)/hold.odb $(TOP_SDC) $(TOP_SLICE_INSERTION) \
+	    $(TOP_SHIFT_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) $(wildcard $(SLICE_GDS)) $(TOP_SCENE_SCRIPTS) \
 	    $(addprefix $(TOP_SCRIPTS)/,final.tcl gds.py picture.tcl))
 
 $(TOP_DIR)/final.done: $(TOP_DIR)/final.sum

@@ -26,7 +26,7 @@ CHECKS = {
     ("output", "max"): "max delay",
     ("output", "min"): "min delay",
 }
-FIELDS = ["port", "direction", "check", "budget_ps", "bound_ps", "view_worst_ps", "winner"]
+FIELDS = ["port", "direction", "check", "budget_ps", "bound_at_ideal_clock_ps", "view_worst_ps", "winner"]
 
 
 class ViewError(Exception):
@@ -216,23 +216,28 @@ def parse_number(text, where):
 
 # Bound one table in place
 # Returns the view's worst entry and how many entries the bound replaced.
-def bound_table(lines, table, bound, keep, path):
+def bound_table(lines, table, bound_at, keep, path, index, by_row):
     if table.values is None:
         raise ViewError(f"{path}:{table.line}: {table.kind} has no values")
     first, last = table.values
     worst = None
     replaced = 0
+    row = 0
     for number in range(first, last):
         pieces = []
         position = 0
         line = lines[number]
         for match in QUOTED.finditer(line):
             tokens = match.group(1).split(",")
+            if by_row and len(index) <= row:
+                raise ViewError(f"{path}:{number + 1}: {table.kind} has more rows than its index")
+            if not by_row and len(tokens) != len(index):
+                raise ViewError(f"{path}:{number + 1}: {table.kind} has {len(tokens)} entries for {len(index)} transitions")
             out = []
-            for token in tokens:
+            for column, token in enumerate(tokens):
                 value = parse_number(token.strip(), f"{path}:{number + 1}")
                 worst = value if worst is None else keep(worst, value)
-                chosen = keep(value, bound)
+                chosen = keep(value, round(bound_at(index[row] if by_row else index[column]), 2))
                 if chosen != value:
                     replaced += 1
                     out.append(format_number(chosen))
@@ -241,9 +246,31 @@ def bound_table(lines, table, bound, keep, path):
             pieces.append(line[position:match.start(1)])
             pieces.append(",".join(out))
             position = match.end(1)
+            row += 1
         pieces.append(line[position:])
         lines[number] = "".join(pieces)
+    if by_row and row != len(index):
+        raise ViewError(f"{path}:{table.line}: {table.kind} has {row} rows for {len(index)} transitions")
     return worst, replaced
+
+
+# Clock transitions of a table's first index
+# Every bounded table is indexed first by the transition at the clock pin, so
+# that the bound can follow the slices' insertion at that transition.
+CLOCK_INDEX = ("related_pin_transition", "input_net_transition")
+
+
+def clock_index(table, templates, path):
+    template = templates.get(table.name)
+    if template is None:
+        raise ViewError(f"{path}:{table.line}: {table.kind} uses an unknown template {table.name}")
+    if template.attributes.get("variable_1") not in CLOCK_INDEX:
+        raise ViewError(f"{path}:{table.line}: template {table.name} is not indexed first by the clock transition")
+    text = table.attributes.get("index_1") or template.attributes.get("index_1")
+    if text is None:
+        raise ViewError(f"{path}:{table.line}: template {table.name} has no index_1")
+    index = [parse_number(token.strip(), f"{path}:{table.line}") for token in unquote(text).split(",")]
+    return index, "variable_2" in template.attributes
 
 
 # Pick the timing groups that a corner bounds
@@ -288,15 +315,32 @@ def envelope_bound(direction, bound, figure, options, insertion):
     return (insertion + options.hold_uncertainty - figure) / options.early_derate
 
 
+# Read the mean register insertion for each clock transition, ps
 def read_insertion(path):
+    points = []
     with open(path) as file:
-        words = file.read().split()
-    if len(words) != 1:
-        raise ViewError(f"{path}: expected one number, found {len(words)} words")
-    value = parse_number(words[0], path)
-    if value <= 0:
-        raise ViewError(f"{path}: insertion {value} ps is not positive")
-    return value
+        for number, line in enumerate(file, start=1):
+            words = line.split()
+            if len(words) != 2:
+                raise ViewError(f"{path}:{number}: expected a transition and an insertion, found '{line.strip()}'")
+            transition, value = (parse_number(word, f"{path}:{number}") for word in words)
+            if value <= 0:
+                raise ViewError(f"{path}:{number}: insertion {value} ps is not positive")
+            if points and transition <= points[-1][0]:
+                raise ViewError(f"{path}:{number}: transitions must rise")
+            points.append((transition, value))
+    if len(points) < 2:
+        raise ViewError(f"{path}: {len(points)} points, at least two are needed")
+    return points
+
+
+def insertion_at(points, transition, path):
+    if transition < points[0][0] or transition > points[-1][0]:
+        raise ViewError(f"{path}: clock transition {transition} ps lies outside {points[0][0]} to {points[-1][0]} ps")
+    for (low, low_value), (high, high_value) in zip(points, points[1:]):
+        if transition <= high:
+            return low_value + (high_value - low_value) * (transition - low) / (high - low)
+    return points[-1][1]
 
 
 def run(options):
@@ -326,7 +370,9 @@ def run(options):
     print(f"budget views: func and shift budgets agree on every port but {' '.join(UNBUDGETED + tuple(options.exempt))}")
 
     insertion = read_insertion(options.insertion)
-    print(f"budget views: corner {options.corner}, insertion {insertion:.1f} ps, period {options.period:g} ps, "
+    templates = {group.name: group for group in root.find("library")[0].find("lu_table_template")}
+    print(f"budget views: corner {options.corner}, insertion {insertion[0][1]:.1f} to {insertion[-1][1]:.1f} ps "
+          f"over clock transitions of {insertion[0][0]:g} to {insertion[-1][0]:g} ps, period {options.period:g} ps, "
           f"margin {options.margin:g} ps, repair hold margin {options.repair_hold_margin:g} ps")
 
     # Bound the arcs of every budgeted port
@@ -343,7 +389,10 @@ def run(options):
             tightened = figure - options.margin
         else:
             tightened = figure + options.margin - options.repair_hold_margin
-        limit = envelope_bound(direction, bound, tightened, options, insertion)
+        def bound_at(transition):
+            return envelope_bound(direction, bound, tightened, options,
+                                  insertion_at(insertion, transition, options.insertion))
+        limit = bound_at(0)
         keep = min if (direction, bound) == ("output", "min") else max
         tables, groups = arcs_to_bound(port, name, options.corner, options.view)
         if groups > 1:
@@ -352,7 +401,8 @@ def run(options):
         replaced = 0
         entries = 0
         for table in tables:
-            table_worst, table_replaced = bound_table(lines, table, round(limit, 2), keep, options.view)
+            index, by_row = clock_index(table, templates, options.view)
+            table_worst, table_replaced = bound_table(lines, table, bound_at, keep, options.view, index, by_row)
             worst = table_worst if worst is None else keep(worst, table_worst)
             replaced += table_replaced
             first, last = table.values
@@ -361,7 +411,7 @@ def run(options):
         winner = "view" if replaced == 0 else "bound" if replaced == entries else "mixed"
         counts[winner] += 1
         rows.append({"port": name, "direction": direction, "check": CHECKS[(direction, bound)],
-                     "budget_ps": format_number(figure), "bound_ps": format_number(limit),
+                     "budget_ps": format_number(figure), "bound_at_ideal_clock_ps": format_number(limit),
                      "view_worst_ps": format_number(worst), "winner": winner})
     print(f"budget views: {len(rows)} ports bounded, the bound won on {counts['bound']}, "
           f"the view on {counts['view']}, mixed on {counts['mixed']}")
@@ -384,7 +434,8 @@ def main():
     parser.add_argument("--corner", required=True, choices=sorted(CORNERS))
     parser.add_argument("--sdc", required=True, help="functional SDC with the port budgets")
     parser.add_argument("--check-sdc", required=True, help="shift SDC, whose budgets must match")
-    parser.add_argument("--insertion", required=True, help="file with the mean register insertion, ps")
+    parser.add_argument("--insertion", required=True,
+                        help="file of clock transitions and the mean register insertion at each, ps")
     parser.add_argument("--period", type=float, default=1176.0)
     parser.add_argument("--setup-uncertainty", type=float, default=35.0)
     parser.add_argument("--hold-uncertainty", type=float, default=10.0)

@@ -9,6 +9,7 @@ file mkdir $reports
 source [file join [file dirname [info script]] lefs.tcl]
 source $platform/liberty_suppressions.tcl
 source $::env(LAYOUT_HOOKS)
+source $::env(TOP_HOOKS)
 define_corners ss ff
 foreach lib $::env(LIB_FILES) {
     read_liberty -corner ss $lib
@@ -44,25 +45,4 @@ proc center_of {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Clock arrival at a pin at one corner, midway between early and late
-proc clock_arrival {pin corner {clock clk}} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        error "no arrival of $clock at [get_full_name $pin] at $corner"
-    }
-    expr {($early + $late) / 2}
-}
-
-# Insertion delay inside the slice, from its timing model at one corner
-# This is the latest register's, for a sharp edge at the pin. The earliest in
-# the model belongs to the slice's own SRAMs, which are clocked early.
-proc slice_insertion {corner} {
-    set path [file join $::env(SLICE_INSERTION_DIR) wab_slice_insertion_$corner.txt]
-    set file [open $path]
-    set text [string trim [read $file]]
-    close $file
-    if {![string is double -strict $text]} {
-        error "no mean register insertion in $path"
-    }
-    return $text
-}
+source [file join [file dirname [info script]] clock_figures.tcl]

@@ -65,12 +65,39 @@ foreach iterm $slice_clocks {
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -no_inverters
 report_cts -out_file $reports/cts.rpt
 
-# Lay the trunk from the clk pin down the spine to the die centre
-# The spine's tree moves behind a buffer of its own at the centre.
+# Lift the spine's tree off the clk net
 set tree_roots [lmap iterm [$clock_net getITerms] { set iterm }]
 foreach iterm $tree_roots {
     $iterm disconnect
 }
+
+# Take out the root buffer that the tree builder left at the clk pin
+# Behind clock_spine it only carries the clock about 98 um north to the pin and
+# 66 to 83 um back. Its size is the builder's choice and follows the placement:
+# BUFx12f in the release package, BUFx5 in the derivative, where it and the
+# slow edge that it gave the next buffer put the spine's registers about 45 ps
+# later. The spine branch drives its loads instead.
+set roots {}
+foreach iterm $tree_roots {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        lappend roots $iterm
+        continue
+    }
+    set root_net [[$inst findITerm Y] getNet]
+    set loads [lmap load [$root_net getITerms] { if {[$load getInst] eq $inst} { continue }; set load }]
+    foreach load $loads {
+        $load disconnect
+    }
+    puts "cts: root buffer [$inst getName] ([[$inst getMaster] getName]) at the clk pin taken out, the spine branch drives its loads"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $root_net
+    lappend roots {*}$loads
+}
+set tree_roots $roots
+
+# Lay the trunk from the clk pin down the spine to the die centre
+# The spine's tree moves behind a buffer of its own at the centre.
 set trunk_master $::env(CTS_TRUNK_BUFFER)
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set trunk_net [clock_buffer clock_trunk $trunk_master [$pin_box xMin] [expr {[$die yMax] - 3 * $dbu}] $clock_net]
@@ -117,15 +144,18 @@ estimate_parasitics -placement
 source $script_dir/port_clock.tcl
 
 # Balance the spine to the mean insertion of the slices' registers
-# The gap is the mean of the two corners, since setup binds at SS and hold at
-# FF. Delay buffers go ahead of the spine branch when its registers are early,
-# and ahead of all four slice branches alike when the slices are.
+# Each slice's mean is its clock pin's arrival and its routed insertion at the
+# transition that the tree gives that pin. Setup binds at SS and hold at FF,
+# and the two corners scale the spine's cells and the slices' apart, so the
+# balance aims at the worse of the two corners. Delay buffers go ahead of the
+# spine branch when its registers are early, and ahead of all four slice
+# branches alike when the slices are.
 proc slice_arrival {corner} {
     set sum 0.0
     foreach slice [dict keys $::slice_branches] {
-        set sum [expr {$sum + [clock_arrival [get_pins $slice/clk] $corner]}]
+        set sum [expr {$sum + [slice_mean_arrival $slice $corner $corner]}]
     }
-    expr {$sum / [dict size $::slice_branches] + [slice_insertion $corner]}
+    expr {$sum / [dict size $::slice_branches]}
 }
 
 proc delay_ahead {buffer name} {
@@ -168,24 +198,25 @@ proc remove_delay {name} {
 proc balance_gap {} {
     set gap_ss [expr {[slice_arrival ss] - [mean_clock_arrival clk ss]}]
     set gap_ff [expr {[slice_arrival ff] - [mean_clock_arrival clk ff]}]
-    list [expr {($gap_ss + $gap_ff) / 2}] $gap_ss $gap_ff
+    list [expr {max(abs($gap_ss), abs($gap_ff))}] [expr {$gap_ss + $gap_ff}] $gap_ss $gap_ff
 }
 
-# A step that leaves the gap wider than before is taken back, and ends the balance.
+# A step that leaves the worse corner further out than before is taken back,
+# and ends the balance.
 set delays {}
 set balance_steps $::env(CTS_BALANCE_STEPS)
-if {[slice_insertion ss] == 0} {
+if {[slice_insertion ss 0] == 0} {
     puts "cts: the slice views give no insertion delay, so they come from a slice without a tree and the spine is not balanced to them"
     set balance_steps 0
 }
-lassign [balance_gap] gap gap_ss gap_ff
+lassign [balance_gap] worst direction gap_ss gap_ff
 for {set step 0} {$step < $balance_steps} {incr step} {
     puts [format "cts: balance step %d, slices %.1f ps (ss) and %.1f ps (ff) after the spine registers" $step $gap_ss $gap_ff]
-    if {abs($gap) <= $::env(CTS_BALANCE_TOLERANCE)} {
+    if {$worst <= $::env(CTS_BALANCE_TOLERANCE)} {
         break
     }
     set added {}
-    if {$gap > 0} {
+    if {$direction > 0} {
         delay_ahead clock_spine clock_delay_spine_$step
         lappend added clock_delay_spine_$step
     } else {
@@ -195,9 +226,9 @@ for {set step 0} {$step < $balance_steps} {incr step} {
         }
     }
     estimate_parasitics -placement
-    set previous $gap
-    lassign [balance_gap] gap gap_ss gap_ff
-    if {abs($gap) >= abs($previous)} {
+    set previous $worst
+    lassign [balance_gap] worst direction gap_ss gap_ff
+    if {$worst >= $previous} {
         puts [format "cts: balance step %d would leave slices %.1f ps (ss) and %.1f ps (ff) after, so it is taken back" \
             $step $gap_ss $gap_ff]
         foreach name $added {
@@ -328,10 +359,19 @@ for {set step 0} {$step < $::env(CTS_REGISTER_STEPS)} {incr step} {
 }
 detailed_placement
 
+# Order the scan chains by clock arrival
+# The new hops can be long, so slews and loads are repaired again.
+source $script_dir/scan_order.tcl
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # Repair setup and hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 choose_sram_taps
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_hold_at_misses $::env(HOLD_MARGIN) $::env(HOLD_BUFFER_PERCENT)
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 # Remove clock buffers left without loads
 # Moving the SRAMs and port registers to taps of their own can leave a leaf
@@ -374,8 +414,9 @@ report_sram_clocks
 report_port_clocks
 foreach corner {ss ff} {
     set slices [lmap slice [dict keys $slice_branches] { format %.1f [clock_arrival [get_pins $slice/clk] $corner] }]
-    puts [format "cts: %s slice pins at %s ps, inside the slices %.1f ps more; spine registers at %.1f ps on average" \
-        $corner [join $slices " "] [slice_insertion $corner] [mean_clock_arrival clk $corner]]
+    set means [lmap slice [dict keys $slice_branches] { format %.1f [slice_mean_arrival $slice $corner $corner] }]
+    puts [format "cts: %s slice pins (%s) at %s ps, their registers at %s ps; spine registers at %.1f ps on average" \
+        $corner [join [dict keys $slice_branches] " "] [join $slices " "] [join $means " "] [mean_clock_arrival clk $corner]]
 }
 puts "cts: [llength $delays] delay buffers balance the slices against the spine, [llength $register_delays] bring reg_clk level"
 report_clock_latency

@@ -1,10 +1,10 @@
 # wab_top final views
 
-source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
 set final $build/final
 file mkdir $final
-read_db $build/route.odb
-read_constraints 1
+read_db $build/hold.odb
+load_scenes
 
 # Write the layout before extraction, which drops the router's patches
 write_db $final/wab_top.odb
@@ -17,19 +17,26 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner {ss tt ff} {
     write_spef $final/wab_top_$corner.spef
 }
-read_spef -corner ss $final/wab_top_ss.spef
-read_spef -corner ff $final/wab_top_ff.spef
+read_spef $final/wab_top_ss.spef
+read_modes
 
-# Report timing at both corners
+# Report timing of both modes at both corners
+report_scenes final "on extracted wires"
+foreach scene $scenes {
+    report_checks -path_delay max -scenes $scene -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/final_setup_$scene.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 10 -digits 3 > $reports/final_hold_$scene.rpt
+}
 foreach corner {ss ff} {
-    report_checks -path_delay max -scenes $corner -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/final_setup_$corner.rpt
-    report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 3 > $reports/final_hold_$corner.rpt
-    puts [format "final: %s wns %.1f ps, tns %.1f ps, worst hold %.1f ps, hold tns %.1f ps" $corner \
-        [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
-        [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
-    set slices [lmap slice {u_slice_ne u_slice_nw u_slice_se u_slice_sw} { format %.1f [clock_arrival [get_pins $slice/clk] $corner] }]
-    puts [format "final: %s slice clock pins at %s ps, %.1f ps inside; spine registers at %.1f ps on average" \
-        $corner [join $slices " "] [slice_insertion $corner] [mean_clock_arrival clk $corner]]
+    set scene func_$corner
+    set spine [mean_clock_arrival clk $scene]
+    puts [format "final: %s spine registers at %.1f ps on average" $corner $spine]
+    foreach slice {u_slice_ne u_slice_nw u_slice_se u_slice_sw} {
+        set pin [get_pins $slice/clk]
+        set transition [clock_transition $pin $scene]
+        set mean [slice_mean_arrival $slice $scene $corner]
+        puts [format "final: %s %s clock pin at %.1f ps with %.1f ps transition, registers at %.1f ps, %+.1f ps from the spine's mean" \
+            $corner $slice [clock_arrival $pin $scene] $transition $mean [expr {$mean - $spine}]]
+    }
 }
 report_clock_skew -include_internal_latency
 report_clock_skew -hold -include_internal_latency
@@ -41,7 +48,7 @@ foreach corner {ss ff} {
         if {[get_property [$pin instance] is_macro] || ![string match SDFH* [get_property [$pin instance] ref_name]]} {
             continue
         }
-        if {![catch {clock_arrival $pin $corner} arrival]} {
+        if {![catch {clock_arrival $pin func_$corner} arrival]} {
             lappend arrivals $arrival
         }
     }
@@ -58,6 +65,7 @@ set dbu [$block getDbUnitsPerMicron]
 set cells 0
 set area 0.0
 set counts {}
+set hold_masters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(FILLER|TAPCELL)} [$master getName]]} {
@@ -65,7 +73,10 @@ foreach inst [$block getInsts] {
     }
     incr cells
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-    foreach {kind pattern} {hold_buffers hold* lockup_latches scan_lockup* clock_buffers clk*} {
+    if {[string match hold* [$inst getName]]} {
+        dict incr hold_masters [$master getName]
+    }
+    foreach {kind pattern} {hold_cells hold* lockup_latches scan_lockup* clock_buffers clk*} {
         if {[string match $pattern [$inst getName]]} {
             dict incr counts $kind
         }
@@ -73,3 +84,4 @@ foreach inst [$block getInsts] {
 }
 puts [format "final: %d standard cells, %.1f um2 without fill and taps; %s" $cells $area \
     [join [lmap {kind count} $counts { format "%d %s" $count [string map {_ " "} $kind] }] ", "]]
+puts "final: hold cells by master: [join [lmap {master count} [lsort -stride 2 -index 0 $hold_masters] { format "%d %s" $count $master }] ", "]"

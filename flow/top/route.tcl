@@ -32,7 +32,9 @@ foreach corner {ss ff} {
 # The routed clock differs from its estimate, so hold is repaired again, and
 # the changed nets are routed anew.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_hold_at_misses $::env(HOLD_MARGIN) $::env(HOLD_BUFFER_PERCENT)
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -150,9 +150,12 @@ proc lockup {net iterm name} {
     return $latch
 }
 
-# Drive an output port from a net through a buffer at the pin, replacing any
-# driver that the netlist gave it
-proc drive_port {net port name} {
+# Drive an output port from a net through a buffer, replacing any driver that
+# the netlist gave it
+# The buffer stands at the port's pin, or beside a slice pin that drives the
+# net, so that the slice's output cell does not drive the long wire to the
+# south edge.
+proc drive_port {net port name {source ""}} {
     set port_net [port_net $port]
     foreach iterm [$port_net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -170,8 +173,13 @@ proc drive_port {net port name} {
     set buffer [odb::dbInst_create $::block $::port_buffer_master $name]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
-    lassign [center_of [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]] x y
-    $buffer setLocation $x [expr {max($y, 2 * $::dbu)}]
+    if {$source eq ""} {
+        lassign [center_of [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]] x y
+        $buffer setLocation $x [expr {max($y, 2 * $::dbu)}]
+    } else {
+        lassign [center_of [$source getBBox]] x y
+        $buffer setLocation [expr {$x < $::center_x ? $x + 2 * $::dbu : $x - 2 * $::dbu - [$::port_buffer_master getWidth]}] $y
+    }
     $buffer setPlacementStatus PLACED
     return $buffer
 }
@@ -294,7 +302,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         incr lockups
         set net [output_net $inst "scan_out\[$chain\]"]
     }
-    drive_port $net "scan_out\[$chain\]" scan_out_buffer_$chain
+    drive_port $net "scan_out\[$chain\]" scan_out_buffer_$chain [[lindex $order end] findITerm "scan_out\[$chain\]"]
     puts [format "scan stitch: chain %d has %d top flops, then %s, %d lockup latches, hops %.0f um" $chain $flops \
         [join [lmap inst $order { $inst getName }] " "] [llength $order] [expr {double($cost) / $dbu}]]
 }

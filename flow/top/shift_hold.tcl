@@ -9,24 +9,6 @@ read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
 
-# Widen hold into the register port's registers but read_data
-# This repair comes before routing, and routing moved the crossings from the
-# reg_* inputs into the port's clk registers by about 15 ps at FF (the
-# derivative's first clean run: +8.0 ps here, -6.5 ps at sign-off on reg_write
-# into zone_op_kind). read_data is left out: widened on the whole crossing,
-# the repair put seven hold buffers on reg_write ahead of read_data too and
-# cost the func read path 47 ps of setup.
-set port_clocks {}
-foreach pin [get_pins u_reg_port.*/CLK] {
-    if {![string match "u_reg_port.read_data*" [get_full_name $pin]]} {
-        lappend port_clocks $pin
-    }
-}
-if {[llength $port_clocks] == 0} {
-    error "no clock pins of u_reg_port registers"
-}
-set_clock_uncertainty -hold [expr {10 + $::env(SHIFT_CROSSING_HOLD)}] $port_clocks
-puts "shift hold: [llength $port_clocks] register port registers get $::env(SHIFT_CROSSING_HOLD) ps more hold"
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_by_extraction_rules $platform/rcx_patterns.rules
@@ -46,7 +28,9 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_hold_at_misses $::env(HOLD_MARGIN) $::env(HOLD_BUFFER_PERCENT)
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 # Keep the new hold buffers through the func repairs of later stages
 # Func has no hold check on the register port's crossings, and its setup
