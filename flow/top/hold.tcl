@@ -137,6 +137,33 @@ repair_setup_in_place $::env(SETUP_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_hold_at_misses $::env(HOLD_MARGIN) $::env(HOLD_BUFFER_PERCENT) 1
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+
+# Mend the ends that the repair left below the margin
+# The repair leaves a few ends (RSZ-0064), among them slice-port paths from a
+# station register that stands at the slice pin in a full row, one of which
+# then lay 1.4 ps outside budget 2 in flat timing. A small buffer goes in front
+# of each such load pin where setup at SS has room for it: the shortfalls are a
+# few ps, and a delay cell there took 57 ps of setup at SS for 12 ps at FF.
+set mended {}
+foreach scene {func_ff shift_ff} {
+    foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max [expr {$::env(HOLD_MARGIN) - 0.5}] \
+        -group_path_count 200 -endpoint_path_count 1] {
+        set pin [get_property $end endpoint]
+        set name [get_full_name $pin]
+        if {[dict exists $mended $name]} {
+            continue
+        }
+        set setup [find_timing_paths -path_delay max -scenes func_ss -to $pin]
+        if {[llength $setup] == 0 || [get_property [lindex $setup 0] slack] < $::env(MEND_SETUP_ROOM)} {
+            puts [format "hold: %s left at %.1f ps in %s, without room in setup" $name [get_property $end slack] $scene]
+            continue
+        }
+        set index [dict size $mended]
+        insert_buffer -buffer_cell $::env(MEND_CELL) -load_pins $pin -buffer_name hold_mend_$index -net_name hold_mend_net_$index
+        dict set mended $name 1
+        puts [format "hold: %s at %.1f ps in %s gets a buffer" $name [get_property $end slack] $scene]
+    }
+}
 route_changes 1
 read_extraction hold_round_1
 read_modes
