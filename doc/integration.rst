@@ -307,7 +307,9 @@ like branches go to the slice clock pins and one more to the spine's own tree.
 The spine's registers are balanced to the mean clock arrival at the slices'
 registers. Inside each slice and in the spine, every SRAM is clocked about
 50 ps ahead of the registers around it, through a buffer of its own.
-``reg_clk`` has a small tree of its own in the spine.
+``reg_clk`` has a small tree of its own in the spine. The table gives release
+1.0's figures; release 1.3 balances the slices at their clock pins' own
+transitions, and its figures are in section Release 1.3.
 
 .. list-table:: Clock arrival of ``clk`` after the clock pin
    :header-rows: 1
@@ -508,7 +510,7 @@ top's layout times every slice port against the more restrictive of the slice's
 routed view and the port's budget-2 share, in both modes, by a slice view
 bounded by the budget (``scripts/budget_views.py``), and flat timing fails on
 any figure outside budget 2. In both variants no figure lies outside it (runs
-flat-07 and flat-08). A later change of the slice that keeps to budget 2 in its
+flat-07 and flat-08 of release 1.2, flat-09 and flat-10 of release 1.3). A later change of the slice that keeps to budget 2 in its
 own sign-off therefore keeps every flat figure non-negative with the top as
 built, since the top relies on nothing that the slice leaves beyond its budget.
 The cost is in the top's hold buffers at the slice ports, where budget 2's
@@ -796,3 +798,170 @@ Flat slack of each variant against release 1.1 (flat-06):
 .. include:: ../runs/flat-07-compare.rst
 
 .. include:: ../runs/flat-08-compare.rst
+
+Release 1.3
+-----------
+
+Release 1.3 lays out both tops again with a reworked hold repair, clock balance
+and scan order. The RTL, the bench, the slice and its views, the outline, the
+pins, the floorplans of both variants and the locked limits are those of
+release 1.2, so either top drops into the chip where release 1.2's stood.
+
+Hold is repaired for the last time on the routed layout, from extracted wires,
+in func and shift at SS and FF at once, with the kit's delay cells (HB1xp67 to
+HB4xp67) besides buffers. Every repair pads only the ends below its margin of
+13 ps, and a few ends that the repair leaves below it get a buffer at their
+load pin where setup has room. The 20 ps shift margin before routing is gone;
+the crossings from ``reg_clk`` to ``clk`` get 8 ps more at the routed stage
+alone, for the clock arrival that the layout's extraction reads early against
+the sign-off's on the ``clk`` trunk. The spine's scan bands are stitched again
+by clock arrival after the tree. Each hold cell below counts under the first
+cause that its path meets, in the order of the table (``make hold-cells``).
+
+.. list-table:: Hold cells by cause, count and area (runs signoff-12 and signoff-13)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Cause
+     - 1.2 release package
+     - 1.3 release package
+     - 1.2 derivative
+     - 1.3 derivative
+   * - Top input ports
+     - 1,063, 92.9 um2
+     - 813, 67.0 um2
+     - 1,460, 128.6 um2
+     - 316, 23.5 um2
+   * - Slice ports under budget 2
+     - 1,580, 129.9 um2
+     - 386, 26.4 um2
+     - 1,618, 127.5 um2
+     - 590, 38.6 um2
+   * - Register-port crossings
+     - 3, 0.3 um2
+     - 0
+     - 6, 0.6 um2
+     - 1, 0.1 um2
+   * - Scan paths
+     - 959, 78.6 um2
+     - 285, 16.8 um2
+     - 932, 76.1 um2
+     - 314, 18.5 um2
+   * - The rest
+     - 389, 30.4 um2
+     - 96, 5.9 um2
+     - 460, 36.9 um2
+     - 290, 18.8 um2
+   * - All
+     - 3,994, 332.0 um2
+     - 1,580, 116.0 um2
+     - 4,476, 369.6 um2
+     - 1,511, 99.5 um2
+
+The release 1.3 cells are HB1xp67 to HB4xp67 but for 31 and 37 buffers: 761,
+205, 353 and 230 of the four delay cells in the release package, 988, 303, 122
+and 61 in the derivative.
+
+The causes that were taken away, read from the paths (run top-22):
+
+- Padding beyond the margin. The repair pads ends that meet its margin
+  narrowly unless it is told to pad only those that miss; that alone took the
+  release package's hold cells from 2,785 to about 1,200 at one margin.
+- Scan hops from an early leaf to a late one. The chains were stitched by place
+  before the tree; ordered by clock arrival, each hop runs from a register
+  clocked at most 4 ps before the next at FF.
+- The register clock's delay chain stays. It brings the ``reg_clk``
+  registers level with their ``clk`` partners at FF, so that the crossings in
+  shift need no hold cells (0 and 1 in the two variants). Without it the ``clk``
+  registers would take the shift clock about 160 ps after the ``reg_clk``
+  registers at FF, some six of the largest delay cells on each of 34 crossing
+  ends, against 13 buffers in the chain.
+- Slice ports under budget 2. Budget 2's minimum delays still ask the top for
+  delay on paths into and out of the slices; these cells fell with the rest
+  because every repair stops at the margin and the bounded views take the
+  slices' insertion at the clock pin's own transition.
+
+The clock tree keeps its structure. The tree builder's root buffer at the
+``clk`` pin, which took the spine's branch back north to the pin and back
+(98 um) and made the derivative's spine registers about 45 ps later than the
+release package's, is taken out after the tree is built, so that the spine
+branch starts at the die's centre (run top-21). The slices' mean register
+insertion is now given for each transition at the slice's clock pin, since the
+tree gives the pins 19 to 43 ps and the mean grows by 0.34 ps for each ps at SS;
+the balance and the final stage take it at each pin's own transition and aim
+at the worse of SS and FF. The final stage's figure for each copy then agrees
+with flat-clock within 0.1 ps.
+
+.. list-table:: Release 1.3 against release 1.2 (runs signoff-12 and signoff-13)
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Figure
+     - 1.2 release package
+     - 1.3 release package
+     - 1.2 derivative
+     - 1.3 derivative
+   * - Setup at SS (ps)
+     - +35.3
+     - +48.9
+     - +18.4
+     - +37.6
+   * - Hold at FF, func and shift (ps)
+     - +8.7
+     - +10.5
+     - +9.1
+     - +10.1
+   * - Spine registers' mean clock at SS (ps)
+     - 394.5
+     - 409.2
+     - 454.8
+     - 402.7
+   * - Copies against the top's mean, SS (ps)
+     - +27.4 to +31.4
+     - -14.4 to -10.7
+     - -4.6 to +2.5
+     - +4.5 to +8.1
+   * - Copies against the top's mean, FF (ps)
+     - +4.8 to +7.8
+     - -5.3 to -2.6
+     - -10.2 to -5.3
+     - +3.5 to +5.9
+   * - Routed cells of the top
+     - 26,695
+     - 24,147
+     - 27,161
+     - 24,123
+   * - Top's own power, of it clock (mW)
+     - 7.24, 2.05
+     - 7.09, 2.03
+     - 7.37, 2.10
+     - 7.47, 2.42
+   * - Static drop VDD, VSS (%)
+     - 1.063, 1.077
+     - 1.062, 1.077
+     - 1.038, 1.089
+     - 1.037, 1.089
+
+The worst setup at sign-off is the register read path from ``reg_addr`` into
+``read_data`` in both variants. The worst hold is a path into the staging
+register file (release package) and a host data input (derivative), both near
+the repair's margin less the few ps by which the flow reads hold better than the
+sign-off.
+
+Flat slack of each variant against release 1.2:
+
+.. include:: ../runs/flat-09-compare.rst
+
+.. include:: ../runs/flat-10-compare.rst
+
+What stays open in release 1.3:
+
+- The derivative's own power on the workload is above release 1.2's: the
+  tree builder made 376 clock buffers (293 leaves) in its placement against
+  212 (171 leaves) before, and clock power rose from 2.10 to 2.42 mW. A fixed
+  leaf cluster size cut the leaves to 239 in one trial, but that placement
+  left setup at -23.8 ps and it was dropped (top-22).
+- The layout's extraction reads about 7% more wire capacitance than the
+  sign-off's, and the ``clk`` trunk up to 7.5 ps earlier at FF, so the flow
+  reads hold a few ps better than sign-off. The margins cover that; extracting
+  with the sign-off's extractor was not tried.

@@ -513,11 +513,16 @@ Clock tree
 
 The ``clk`` tree starts at its north pin, runs down the spine to the die's center,
 and branches symmetrically to the four slice clock pins. A separate branch feeds
-the top's registers and macros. It is balanced to the mean clock arrival at the
-slices' registers, which the slice flow writes beside its timing views for each
-corner, since the timing views give only the latest register's arrival. In flat
-timing each slice copy's mean register arrival must lie within 30 ps of the mean
-arrival at the top's registers, at SS and at FF.
+the top's registers and macros; the tree builder's own root buffer at the pin is
+taken out, so that this branch starts at the center (run top-21). It is balanced
+to the mean clock arrival at the slices' registers, which the slice flow writes
+beside its timing views for each corner and for each transition of the timing
+model's index at the slice's clock pin, since the timing views give only the
+latest register's arrival and the mean grows by about 0.34 ps for each ps of
+transition at SS. The top takes it at the transition that its tree gives each
+clock pin, and balances the worse of SS and FF. In flat timing each slice copy's
+mean register arrival must lie within 30 ps of the mean arrival at the top's
+registers, at SS and at FF.
 
 The macro clock pins are disconnected before clock tree synthesis and attached
 afterwards to a tap about 50 ps ahead of the registers around each macro (DR-10).
@@ -528,12 +533,16 @@ setup, and the read path gains the same time.
 
 ``reg_clk`` has its own small tree in the top. In mode ``shift`` both trees carry
 the shift clock, and the register port's crossings are timed as synchronous.
-Delay buffers at the ``reg_clk`` pin bring its registers level, at FF, with the
-``clk`` registers that they exchange data with, since hold binds there and func
-bounds the crossings' setup without clock latency. Routing moves these
-crossings by about 15 ps after the shift-mode hold repair, so that repair asks
-20 ps more hold at the register port's registers, all but ``read_data``, whose
-func read path shares the ``reg_*`` input buffers (run top-20).
+Delay buffers at the ``reg_clk`` pin, 13 BUFx2 in both variants, bring its
+registers level, at FF, with the ``clk`` registers that they exchange data with,
+since hold binds there and func bounds the crossings' setup without clock
+latency. Without them the ``clk`` registers would take the shift clock about
+160 ps after the ``reg_clk`` registers at FF, and each of the 34 crossing ends
+would need that much delay in hold cells, some six of the largest delay cells
+apiece. The chain shares no clock path with ``clk``, so the 5% derate acts on
+all of it. The routed hold repair times it on extracted wires, with 8 ps more
+hold on the crossings from ``reg_clk`` to ``clk`` for the difference between
+its extraction and the sign-off's on the ``clk`` trunk (run top-22).
 
 Power
 -----
@@ -933,3 +942,43 @@ minimum and output figures toward their maximum, and in both variants every
 figure still lies inside budget 2. One bounded view serves both modes, since
 the modes' budgets agree but for the scan ports, whose shift budgets are half
 periods that their lockup latches meet.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the top's layout flow alone. The RTL, the bench, the slice
+and its views, the outline and the locked limits are those of release 1.2.
+
+Hold is repaired on the routed layout. Every hold repair of the top may take
+the kit's delay cells (HB1xp67 to HB4xp67) besides buffers, and pads only the
+ends below its margin of 13 ps. After routing, a stage of its own times func and
+shift at SS and FF on extracted wires in one session, repairs setup by sizing
+and buffering, then hold with setup kept, and places and routes the new cells
+into the layout as it stands; a second round sizes cells up where routed hold
+cells cost setup. The 20 ps shift margin before routing is gone. Only the shift
+crossings from ``reg_clk`` to ``clk`` get 8 ps more at the routed stage (section
+Clock tree). The margin is 5 ps above release 1.2's because the flow's
+extraction reads 7% more wire capacitance than the sign-off's, so that the flow
+reads hold up to about 4 ps better (run top-22).
+
+The spine's scan bands are stitched again after the tree, from the latest clock
+at FF to the earliest, as the slice's chains are, so that a shift hop seldom
+runs from an early leaf to a late one. Each chain's scan-out buffer stands
+beside the slice pin that drives it.
+
+The bounded views take the slice's insertion I at the clock transition of each
+table row, since the tree gives the slice pins 19 to 43 ps. Every maximum is
+tightened by 3 ps, and the hold repair's margin of 13 ps is given back on every
+minimum, so a slice port gets 3 ps beyond its budget rather than 16 ps. Flat
+timing, which decides, counts each copy's figures from that copy's own mean
+clock arrival without the derates, while the flow times the bounded arcs with
+the 5% derate on both clock paths and credits their common part, so the two
+readings of one path differ by a few ps (run signoff-13).
+
+The scan ports are timed in func as in shift, at both levels. The slice's one
+constraint set gives them func budgets from flat timing like every other port,
+and the top's sign-off times the lockup latches' paths into ``scan_in``
+through the slice's view, whose scan checks carry no ``scan_en`` condition. In
+func the scan flops ignore ``scan_in`` (``scan_en`` is held low), so these
+figures cost only margin, and leaving them out of the flow would hide what the
+sign-off reads.

@@ -68,3 +68,10 @@ ci-11,2026-12-22,both,ci,,,,,,,,clean clone of de9b13e with an empty HOME beside
 signoff-12,2026-12-22,both,signoff,0.0184,0.000,0.0087,0,0,27161,4764.1,clean make signoff of de9b13e in 52 min: SIGNOFF PASS wab_slice (28) wab_top (29) wab_top_se (29) with --record; flat timing PASS both with 0 figures outside budget 2; flat-clock FAIL release package (31.4 ps); floorplan check FAIL derivative (2 rules); hand-off SDC check FAIL derivative (2.6 ps)
 flat-07,2026-12-22,top,flat,0.0349,0.000,0.0087,,,,,release package under budget 2: 728 rows non-negative; slice ports +117.8/+35.8 ps; 0 figures outside budget 2
 flat-08,2026-12-22,top,flat,0.0082,0.000,0.0097,,,,,derivative under budget 2: 728 rows non-negative; slice ports +126.3/+38.3 ps; top ports +8.2 ps setup; 0 figures outside budget 2
+check-04,2026-12-22,top,check,,,,,,,,floorplan check with each variant's own SRAM plan (axis or west): 27 of 27 pass on both variants' release 1.2 DEFs; seven copies with a moved SRAM fail zone_sram or staging_files
+handoff-sdc-02,2026-12-22,both,handoff,,,,,,,,SDC views one a mode and corner from the DEF as the sign-off resolves the reference registers: derivative func setup SS 15.782 -> 18.415 ps (sign-off 18.415); all 16 figures of both variants within 0.001 ps
+top-21,2026-12-23,top,cts,,,,,,,,derivative spine tree 45 ps deeper from the tree builder's root buffer at the clk pin (BUFx5 against BUFx12f) and the slow edge after it; root buffer taken out: spine registers 445.6 -> 392.2 ps at SS in the clock stage
+top-22,2026-12-23,top,final,0.0030,0.000,0.0131,0,0,24147,4487.8,twelve runs of both variants: delay cells and a routed hold stage in four scenes; pad only ends below the margin; scan order by clock; insertion at the pin's transition; hold cells 3994/4476 -> 1580/1511 (332.0/369.6 -> 116.0/99.5 um2); flow setup +3.0/+5.0 ps and hold +13.1/+13.1 ps
+signoff-13,2026-12-23,both,signoff,0.0376,0.000,0.0101,0,0,24123,4486.8,clean make signoff of 6418703 in 61 min: SIGNOFF PASS wab_slice (28) wab_top (29) wab_top_se (29) with --record; own checks floorplan check flat timing flat clock and hand-off SDC check PASS on both; signoff/pending empty; setup +48.9/+37.6 ps hold +10.5/+10.1 ps
+flat-09,2026-12-23,top,flat,0.0394,0.000,0.0103,,,,,release package under budget 2: 728 rows non-negative; slice ports +140.9/+32.1 ps; top ports +48.8/+13.4 ps; 0 figures outside budget 2; copies 10.7 to 14.4 ps early at SS
+flat-10,2026-12-23,top,flat,0.0324,0.000,0.0103,,,,,derivative under budget 2: 728 rows non-negative; slice ports +118.0/+35.1 ps; top ports +32.4/+12.8 ps; 0 figures outside budget 2; copies 4.5 to 8.1 ps late at SS

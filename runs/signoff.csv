@@ -19,19 +19,19 @@ wab_top,bench_cycles_per_write,2
 wab_top,bench_destage_pages,17
 wab_top,bench_read_latency_cycles,7
 wab_top,bench_write_latency_cycles,7
-wab_top,cell_area_um2,4704.38
+wab_top,cell_area_um2,4487.8
 wab_top,core_area_um2,13479.4
 wab_top,die_area_um2,59489.6
 wab_top,excepted_endpoints,446
 wab_top,exceptions,6
-wab_top,hold_slack_ns,0.008658
+wab_top,hold_slack_ns,0.010465
 wab_top,max_delays_ns,5
 wab_top,period_ns,1.176
-wab_top,power_mw,356.687
-wab_top,setup_slack_ns,0.035336
+wab_top,power_mw,356.536
+wab_top,setup_slack_ns,0.04894
 wab_top,synth_cells,18909
 wab_top,timed_endpoints,34598
-wab_top,wire_length_um,316931
+wab_top,wire_length_um,333445
 wab_top_eco,bench_cycles_per_write,2
 wab_top_eco,bench_destage_pages,17
 wab_top_eco,bench_read_latency_cycles,7
@@ -53,16 +53,16 @@ wab_top_se,bench_cycles_per_write,2
 wab_top_se,bench_destage_pages,17
 wab_top_se,bench_read_latency_cycles,7
 wab_top_se,bench_write_latency_cycles,7
-wab_top_se,cell_area_um2,4764.09
+wab_top_se,cell_area_um2,4486.83
 wab_top_se,core_area_um2,13479.4
 wab_top_se,die_area_um2,59489.6
 wab_top_se,excepted_endpoints,446
 wab_top_se,exceptions,6
-wab_top_se,hold_slack_ns,0.00909
+wab_top_se,hold_slack_ns,0.010101
 wab_top_se,max_delays_ns,5
 wab_top_se,period_ns,1.176
-wab_top_se,power_mw,356.798
-wab_top_se,setup_slack_ns,0.018415
+wab_top_se,power_mw,356.905
+wab_top_se,setup_slack_ns,0.037598
 wab_top_se,synth_cells,18909
 wab_top_se,timed_endpoints,34598
-wab_top_se,wire_length_um,313229
+wab_top_se,wire_length_um,326759
