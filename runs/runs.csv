@@ -75,3 +75,4 @@ top-22,2026-12-23,top,final,0.0030,0.000,0.0131,0,0,24147,4487.8,twelve runs of 
 signoff-13,2026-12-23,both,signoff,0.0376,0.000,0.0101,0,0,24123,4486.8,clean make signoff of 6418703 in 61 min: SIGNOFF PASS wab_slice (28) wab_top (29) wab_top_se (29) with --record; own checks floorplan check flat timing flat clock and hand-off SDC check PASS on both; signoff/pending empty; setup +48.9/+37.6 ps hold +10.5/+10.1 ps
 flat-09,2026-12-23,top,flat,0.0394,0.000,0.0103,,,,,release package under budget 2: 728 rows non-negative; slice ports +140.9/+32.1 ps; top ports +48.8/+13.4 ps; 0 figures outside budget 2; copies 10.7 to 14.4 ps early at SS
 flat-10,2026-12-23,top,flat,0.0324,0.000,0.0103,,,,,derivative under budget 2: 728 rows non-negative; slice ports +118.0/+35.1 ps; top ports +32.4/+12.8 ps; 0 figures outside budget 2; copies 4.5 to 8.1 ps late at SS
+ci-12,2026-12-23,both,ci,,,,,,,,clean clone of 6418703 with an empty HOME and nothing else running: .ci/run gives ci: 4 passed 0 failed in 10 min 23 s
