@@ -1,11 +1,12 @@
 # Ruwenzori-WAB build
 
 SHELL := /bin/bash
-BUILD ?= build
+GRADE ?= 850mhz
 TOOLS_DIR ?= tools
 FLOW_DIR ?= flow
 SIGNOFF_JOBS ?= 8
 
+include $(FLOW_DIR)/grade.mk
 include $(FLOW_DIR)/flow.mk
 include $(FLOW_DIR)/top.mk
 include $(FLOW_DIR)/flat.mk
@@ -47,10 +48,10 @@ signoff: slice-final slice-views top-synth top-budget-views
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	grep -hE "^(top|final|route):" $(foreach variant,$(TOP_VARIANTS),$(call VARIANT_LOG,$(variant))); \
 	[ $$status -eq 0 ] || exit 1; \
-	signoff run signoff/wab_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	signoff run $(call signoff_config,$(SLICE)) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	for variant in $(TOP_VARIANTS); do \
 	    name=$(TOP)$$( [ $$variant = release ] || echo _$$variant ); \
-	    signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	    signoff run $(call signoff_config,$$name) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	    $(MAKE) -k checks check-floorplan-top CHECK_STAGE=final FLOORPLAN_TOP_LAYOUT=$(BUILD)/$${name#wab_}/final/$(TOP).def \
 	        TOP_VARIANT=$$variant || status=1; \
 	    $(MAKE) hold-cells TOP_VARIANT=$$variant || status=1; \
@@ -70,7 +71,7 @@ $(SIM_FILES): designs/wab_top.json
 sim: $(SIM_FILES)
 	@failed=0; for run in $(BENCH_RUNS); do \
 	    test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
-	    $(call simulate,$(SIM_FILES),wab_tb,$$seed) +test=$$test +seed=$$seed +period_ns=1.176 > $(BUILD)/sim/$$test-$$seed.log 2>&1; \
+	    $(call simulate,$(SIM_FILES),wab_tb,$$seed) +test=$$test +seed=$$seed +period_ns=$(CLOCK_PERIOD_NS) > $(BUILD)/sim/$$test-$$seed.log 2>&1; \
 	    result=$$(grep -E "^BENCH (PASS|FAIL)" $(BUILD)/sim/$$test-$$seed.log | tail -1); \
 	    echo "sim: test=$$test seed=$$seed: $${result:-no verdict}"; \
 	    [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
@@ -87,8 +88,8 @@ ci:
 
 ci-function:
 	@echo "ci: function of the slice and the top"
-	signoff run signoff/wab_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/slice-function -j $(SIGNOFF_JOBS)
-	signoff run signoff/wab_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top-function -j $(SIGNOFF_JOBS)
+	signoff run $(call signoff_config,$(SLICE)) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/slice-function -j $(SIGNOFF_JOBS)
+	signoff run $(call signoff_config,$(TOP)) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top-function -j $(SIGNOFF_JOBS)
 
 ci-flow: slice-place top-synth
 	@echo "ci: floorplan and placement targets"
@@ -100,5 +101,5 @@ ci-equiv: slice-place top-synth
 
 ci-early: slice-place top-synth
 	@echo "ci: early sign-off of both levels"
-	signoff run signoff/wab_slice.toml --early $(SLICE_DIR)/place.def --out $(BUILD)/ci/slice-early -j $(SIGNOFF_JOBS)
-	signoff run signoff/wab_top.toml --early $(TOP_SYNTH_DIR)/synth/wab_top.v -D slice_views=$(TOP_SYNTH_VIEWS) --out $(BUILD)/ci/top-early -j $(SIGNOFF_JOBS)
+	signoff run $(call signoff_config,$(SLICE)) --early $(SLICE_DIR)/place.def --out $(BUILD)/ci/slice-early -j $(SIGNOFF_JOBS)
+	signoff run $(call signoff_config,$(TOP)) --early $(TOP_SYNTH_DIR)/synth/wab_top.v -D slice_views=$(TOP_SYNTH_VIEWS) --out $(BUILD)/ci/top-early -j $(SIGNOFF_JOBS)

@@ -2,30 +2,32 @@
 
 FLOW_DIR ?= flow
 TOOLS_DIR ?= tools
-BUILD ?= build
 include $(TOOLS_DIR)/tools.mk
 
 # Kit
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
 KIT_LEF := $(PLATFORM_DIR)/lef
-FLAVORS := R L
 flavor_lib = $(KIT_LIB)/asap7sc7p5t_AO_$(1)VT_$(2)_nldm_211120.lib.gz \
              $(KIT_LIB)/asap7sc7p5t_INVBUF_$(1)VT_$(2)_nldm_220122.lib.gz \
              $(KIT_LIB)/asap7sc7p5t_OA_$(1)VT_$(2)_nldm_211120.lib.gz \
              $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(1)VT_$(2)_nldm_211120.lib.gz \
              $(KIT_LIB)/asap7sc7p5t_SEQ_$(1)VT_$(2)_nldm_220123.lib
 CELL_LIBS_SS := $(foreach flavor,$(FLAVORS),$(call flavor_lib,$(flavor),SS))
+SYNTH_CELL_LIBS_SS := $(foreach flavor,$(SYNTH_FLAVORS),$(call flavor_lib,$(flavor),SS))
 CELL_LIBS_TT := $(foreach flavor,$(FLAVORS),$(call flavor_lib,$(flavor),TT))
 CELL_LIBS_FF := $(foreach flavor,$(FLAVORS),$(call flavor_lib,$(flavor),FF))
 export TECH_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef
+
+# Row fill of every flavour in use, since each flavour's implant needs its own
+export FILL_CELLS := $(foreach flavor,$(FLAVORS),FILLER_ASAP7_75t_$(flavor) FILLERxp5_ASAP7_75t_$(flavor))
 export SC_LEF := $(foreach flavor,$(FLAVORS),$(KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 
 # Cells kept out of the netlist
 # DFFHQx4 has no scan twin, and scan flops come in by the swap after the
 # floorplan. The weakest sizes stay out to ease routing, as in the kit's flow.
 SYNTH_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN*
-export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* DHL* DLL*
+export DONT_USE_CELLS := $(strip *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* DHL* DLL* $(GRADE_DONT_USE))
 
 # Restart by content
 # A stage's sum file changes only when one of its inputs or settings does. The
@@ -44,10 +46,10 @@ SLICE_DIR := $(BUILD)/slice
 SLICE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 SLICE_MACROS := fakeregfile_128x64 fakeram_256x64
 SLICE_LIBS_SS = $(CELL_LIBS_SS) $(SLICE_MACRO_LIBS)
+SLICE_SYNTH_LIBS = $(SYNTH_CELL_LIBS_SS) $(SLICE_MACRO_LIBS)
 SLICE_LIBS_FF = $(CELL_LIBS_FF) $(SLICE_MACRO_LIBS)
 SLICE_MACRO_LIBS := $(foreach macro,$(SLICE_MACROS),$(KIT_LIB)/$(macro).lib)
 SLICE_LEFS := $(foreach macro,$(SLICE_MACROS),$(KIT_LEF)/$(macro).lef)
-SLICE_SDC := constraints/wab_slice.func.sdc
 SLICE_SCRIPTS := $(FLOW_DIR)/slice
 SLICE_PLACE_DENSITY ?= 0.5
 
@@ -72,13 +74,13 @@ slice-final: $(SLICE_DIR)/final.done
 slice-views: $(SLICE_DIR)/views.done
 
 $(SLICE_DIR)/synth.sum: always
-	$(call update_sum,$@,$(SLICE) $(SLICE_LIBS_SS) $(SYNTH_DONT_USE_CELLS),$(SLICE_RTL) $(SLICE_SDC) $(TOOLS_DIR)/synth.tcl)
+	$(call update_sum,$@,$(SLICE) $(SLICE_SYNTH_LIBS) $(SYNTH_DONT_USE_CELLS),$(SLICE_RTL) $(SLICE_SDC) $(TOOLS_DIR)/synth.tcl)
 
 $(SLICE_DIR)/synth.done: $(SLICE_DIR)/synth.sum
 	@mkdir -p $(SLICE_DIR)/synth $(SLICE_DIR)/logs
 	@printf '%s\n' $(abspath $(SLICE_RTL)) > $(SLICE_DIR)/synth/files.f
 	@echo "slice: synthesis of $(words $(SLICE_RTL)) files"
-	@SYNTH_TOP=$(SLICE) SYNTH_FILES=$(SLICE_DIR)/synth/files.f SYNTH_LIBS="$(SLICE_LIBS_SS)" \
+	@SYNTH_TOP=$(SLICE) SYNTH_FILES=$(SLICE_DIR)/synth/files.f SYNTH_LIBS="$(SLICE_SYNTH_LIBS)" \
 	SYNTH_LEFS="$(TECH_LEF) $(SC_LEF)" SYNTH_SDC=$(SLICE_SDC) SYNTH_OUT=$(SLICE_DIR)/synth \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
 	$(call synthesize,$(SLICE_DIR)/logs/synth.log)
@@ -105,7 +107,7 @@ $(SLICE_DIR)/place.done: $(SLICE_DIR)/place.sum
 	@echo "slice: picture"
 	@mkdir -p $(PICTURES)
 	@TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(SLICE_LEFS)" PICTURE_DEF=$(SLICE_DIR)/place.def \
-	PICTURE_WIDTH=520 PICTURE_FILE=$(PICTURES)/wab_slice_placed.png \
+	PICTURE_WIDTH=520 PICTURE_FILE=$(PICTURES)/$(SLICE)$(GRADE_SUFFIX)_placed.png \
 	$(call run_viewer,$(SLICE_SCRIPTS)/picture.tcl,$(SLICE_DIR)/logs/picture.log)
 	@touch $@
 
@@ -176,7 +178,7 @@ $(SLICE_DIR)/final.done: $(SLICE_DIR)/final.sum
 	@echo "slice: picture"
 	@mkdir -p $(PICTURES)
 	@TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(SLICE_LEFS)" PICTURE_DEF=$(SLICE_FINAL)/$(SLICE).def \
-	PICTURE_WIDTH=520 PICTURE_FILE=$(PICTURES)/wab_slice_routed.png PICTURE_WIRES=1 \
+	PICTURE_WIDTH=520 PICTURE_FILE=$(PICTURES)/$(SLICE)$(GRADE_SUFFIX)_routed.png PICTURE_WIRES=1 \
 	$(call run_viewer,$(SLICE_SCRIPTS)/picture.tcl,$(SLICE_DIR)/logs/picture_routed.log)
 	@touch $@
 
@@ -268,13 +270,12 @@ TOP_SYNTH_DIR := $(BUILD)/top
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_MACROS := fakeregfile_64x64 fakeram_256x128
 TOP_LIBS_SS = $(CELL_LIBS_SS) $(foreach macro,$(TOP_MACROS),$(KIT_LIB)/$(macro).lib) $(SLICE_VIEWS)/$(SLICE)_ss.lib
-TOP_SDC := constraints/wab_top.func.sdc
 
 .PHONY: top-synth
 top-synth: $(TOP_SYNTH_DIR)/synth.done
 
 TOP_SYNTH_VIEWS = $(if $(filter place,$(SLICE_VIEW_STAGE)),$(SLICE_PLACE_VIEWS),$(SLICE_VIEWS))
-TOP_SYNTH_LIBS = $(filter-out $(SLICE_VIEWS)/$(SLICE)_ss.lib,$(TOP_LIBS_SS)) $(TOP_SYNTH_VIEWS)/$(SLICE)_ss.lib
+TOP_SYNTH_LIBS = $(SYNTH_CELL_LIBS_SS) $(foreach macro,$(TOP_MACROS),$(KIT_LIB)/$(macro).lib) $(TOP_SYNTH_VIEWS)/$(SLICE)_ss.lib
 
 $(TOP_SYNTH_DIR)/synth.sum: $(TOP_SYNTH_VIEWS).done always
 	$(call update_sum,$@,$(TOP) $(TOP_SYNTH_LIBS) $(SYNTH_DONT_USE_CELLS),$(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(TOP_SYNTH_VIEWS)/$(SLICE)_ss.lib)

@@ -9,15 +9,15 @@ HANDOFF_MODES := func shift
 
 HANDOFF_TOP_DIR = $(TOP_DIR)
 HANDOFF_TOP_STAGE = top
-HANDOFF_TOP_SIGNOFF = $(TOP_NAME)
-HANDOFF_SLICE_SIGNOFF := $(SLICE)
+HANDOFF_TOP_SIGNOFF = $(TOP_NAME)$(GRADE_SUFFIX)
+HANDOFF_SLICE_SIGNOFF := $(SLICE)$(GRADE_SUFFIX)
 
 # Parasitics
 # The SPEF views are the sign-off's own extraction of each level, so that a
 # timer given the hand-off views times what was signed off. The flow's
 # extraction, which its stages time with, carries about 8% more wire
 # capacitance (run handoff-sdc-01).
-signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+signoff_spef = $(SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
 upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
 # SDC views
@@ -55,7 +55,7 @@ for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
     esac; \
     echo "$(1): SDC view of $$mode at $$corner"; \
     SDC_DESIGN=$(2) SDC_DEF=$(3)/final/$(2).def SDC_LEFS="$(6)" SDC_MODE=$$mode SDC_CORNER=$$corner \
-    SDC_FILE=constraints/$(2).$$mode.sdc SDC_OUT=$(3)/views/$(2)_$$corner.$$mode.sdc SDC_LIBS="$$libs" SDC_SPEF=$$spef \
+    SDC_FILE=constraints/$(2)$(GRADE_SUFFIX).$$mode.sdc SDC_OUT=$(3)/views/$(2)_$$corner.$$mode.sdc SDC_LIBS="$$libs" SDC_SPEF=$$spef \
     $(call run_viewer,$(SDC_VIEWS_SCRIPT),$(3)/logs/sdc_$${mode}_$${corner}.log) || { tail -20 $(3)/logs/sdc_$${mode}_$${corner}.log; exit 1; }; \
     grep -E "^sdc view: $(2) $$mode $$corner[ ,]" $(3)/logs/sdc_$${mode}_$${corner}.log; \
 done; done
@@ -68,7 +68,7 @@ $(3)/sdc.sum: $(3)/final.done always
 	$$(call update_sum,$$@,$(5) $$(call sdc_stage_libs,$(3),$(4)) $(6),$(3)/final/$(2).def \
 	    $$(foreach corner,SS TT FF,$$(call signoff_spef,$(5),$$(corner))) \
 	    $$(filter-out $$(KIT_LIB)/% $(3)/sdc_liberty/%,$$(call sdc_stage_libs,$(3),$(4))) $$(filter-out $$(KIT_LEF)/%,$(6)) \
-	    $$(call seq_libs,$$(CELL_LIBS_SS) $$(CELL_LIBS_TT) $$(CELL_LIBS_FF)) $$(foreach mode,$$(HANDOFF_MODES),constraints/$(2).$$(mode).sdc) \
+	    $$(call seq_libs,$$(CELL_LIBS_SS) $$(CELL_LIBS_TT) $$(CELL_LIBS_FF)) $$(foreach mode,$$(HANDOFF_MODES),constraints/$(2)$$(GRADE_SUFFIX).$$(mode).sdc) \
 	    $$(SDC_HELPER) $$(SDC_VIEWS_SCRIPT) $$(SDC_GATE_ARCS))
 
 $(3)/sdc.done: $(3)/sdc.sum
@@ -109,7 +109,7 @@ handoff: $(SLICE_DIR)/views.done $(HANDOFF_TOP_DIR)/views.done $(SLICE_DIR)/sdc.
 # HANDOFF_CHECK_TOLERANCE (ps) of the sign-off's figures for the same layout.
 HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check$(VARIANT_SUFFIX)
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF_DIR)
-HANDOFF_CHECK_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_CHECK_SIGNOFF ?= $(SIGNOFF_DIR)
 HANDOFF_CHECK_TOLERANCE ?= 1.0
 HANDOFF_CHECK_SCRIPT := $(FLOW_DIR)/handoff/sdc_check.tcl
 HANDOFF_CHECK_SESSIONS := ss:setup ff:hold

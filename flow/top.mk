@@ -17,7 +17,7 @@ TOP_SLICE_LEF ?= $(SLICE_VIEWS)/$(SLICE).lef
 # ports, where the hold buffers it would add cost the same paths' setup.
 TOP_BUDGET_DIR := $(BUILD)/slice/budget
 TOP_BUDGET_MARGIN ?= 3
-TOP_BUDGET_SDCS := $(SLICE_SDC) constraints/wab_slice.shift.sdc
+TOP_BUDGET_SDCS := $(SLICE_SDC) $(SLICE_SHIFT_SDC)
 TOP_SLICE_LIB ?= $(TOP_BUDGET_DIR)/$(SLICE)_ss.lib
 TOP_SLICE_LIB_FF ?= $(TOP_BUDGET_DIR)/$(SLICE)_ff.lib
 
@@ -25,7 +25,7 @@ TOP_SLICE_LIB_FF ?= $(TOP_BUDGET_DIR)/$(SLICE)_ff.lib
 top-budget-views: $(TOP_BUDGET_DIR)/budget.done
 
 $(TOP_BUDGET_DIR)/budget.sum: $(SLICE_DIR)/insertion.done always
-	$(call update_sum,$@,$(TOP_BUDGET_MARGIN) $(TOP_HOLD_MARGIN),$(TOP_BUDGET_SDCS) scripts/budget_views.py \
+	$(call update_sum,$@,$(TOP_BUDGET_MARGIN) $(TOP_HOLD_MARGIN)$(if $(GRADE_SUFFIX), $(CLOCK_PERIOD)),$(TOP_BUDGET_SDCS) scripts/budget_views.py \
 	    $(foreach corner,ss ff,$(SLICE_VIEWS)/$(SLICE)_$(corner).lib $(SLICE_VIEWS)/$(SLICE)_insertion_$(corner).txt))
 
 $(TOP_BUDGET_DIR)/budget.done: $(TOP_BUDGET_DIR)/budget.sum
@@ -34,7 +34,7 @@ $(TOP_BUDGET_DIR)/budget.done: $(TOP_BUDGET_DIR)/budget.sum
 	        --out $(TOP_BUDGET_DIR)/$(SLICE)_$$corner.lib --report $(TOP_BUDGET_DIR)/bounds_$$corner.csv \
 	        --sdc $(word 1,$(TOP_BUDGET_SDCS)) --check-sdc $(word 2,$(TOP_BUDGET_SDCS)) \
 	        --insertion $(SLICE_VIEWS)/$(SLICE)_insertion_$$corner.txt --exempt scan_in,scan_out \
-	        --margin $(TOP_BUDGET_MARGIN) --repair-hold-margin $(TOP_HOLD_MARGIN) > $(TOP_BUDGET_DIR)/budget_$$corner.log 2>&1 \
+	        --period $(CLOCK_PERIOD) --margin $(TOP_BUDGET_MARGIN) --repair-hold-margin $(TOP_HOLD_MARGIN) > $(TOP_BUDGET_DIR)/budget_$$corner.log 2>&1 \
 	        || { cat $(TOP_BUDGET_DIR)/budget_$$corner.log; exit 1; }; \
 	    grep -E "ports bounded|wrote .*lib" $(TOP_BUDGET_DIR)/budget_$$corner.log; \
 	done
@@ -82,7 +82,7 @@ $(TOP_DIR)/place.done: $(TOP_DIR)/place.sum
 	@touch $@
 	@echo "top: picture"
 	@mkdir -p $(PICTURES)
-	$(top_env) PICTURE_DEF=$(TOP_DIR)/place.def PICTURE_WIDTH=640 PICTURE_FILE=$(PICTURES)/$(TOP_NAME)_placed.png \
+	$(top_env) PICTURE_DEF=$(TOP_DIR)/place.def PICTURE_WIDTH=640 PICTURE_FILE=$(PICTURES)/$(TOP_NAME)$(GRADE_SUFFIX)_placed.png \
 	$(call run_viewer,$(TOP_SCRIPTS)/picture.tcl,$(TOP_DIR)/logs/picture.log)
 
 # SRAM plan of each variant
@@ -148,8 +148,7 @@ top-hold: $(TOP_DIR)/hold.done
 top-final: $(TOP_DIR)/final.done
 
 # Shift mode gets a hold repair of its own after the tree, from its own
-# constraints.
-TOP_SHIFT_SDC := constraints/wab_top.shift.sdc
+# constraints (TOP_SHIFT_SDC).
 
 $(TOP_DIR)/cts.sum: $(TOP_DIR)/place.done $(SLICE_DIR)/insertion.done always
 	$(call update_sum,$@,$(TOP_PLACE_LIBS) $(TOP_LIBS_FF) $(DONT_USE_CELLS) $(TOP_CTS_SETTINGS),$(TOP_DIR)/place.odb $(TOP_SDC) \
@@ -230,7 +229,7 @@ $(TOP_DIR)/final.done: $(TOP_DIR)/final.sum
 	@grep -E "^gds:" $(TOP_DIR)/logs/gds.log
 	@echo "top: picture"
 	@mkdir -p $(PICTURES)
-	@$(top_env) PICTURE_DEF=$(TOP_FINAL)/$(TOP).def PICTURE_WIDTH=480 PICTURE_FILE=$(PICTURES)/$(TOP_NAME)_routed.png \
+	@$(top_env) PICTURE_DEF=$(TOP_FINAL)/$(TOP).def PICTURE_WIDTH=480 PICTURE_FILE=$(PICTURES)/$(TOP_NAME)$(GRADE_SUFFIX)_routed.png \
 	$(call run_viewer,$(TOP_SCRIPTS)/picture.tcl,$(TOP_DIR)/logs/picture_routed.log)
 	@touch $@
 

@@ -61,7 +61,7 @@ close $report
 puts "route: $markers markers after detailed routing"
 
 # Fill the rows
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 

@@ -122,7 +122,7 @@ proc route_changes {round} {
     if {$markers > 0} {
         error "hold: $markers routing markers remain, listed in $report"
     }
-    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
 }

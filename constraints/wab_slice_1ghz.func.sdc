@@ -1,0 +1,43 @@
+# wab_slice functional mode, 1 GHz grade
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Scan enable
+# Hold scan_en low in the functional mode. The layout flow sets scan_en_free so
+# that the shift paths through the scan flops also get hold repair.
+if {![info exists ::scan_en_free] || !$::scan_en_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Port drivers and loads
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 $outputs
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# SRAMs and register files
+# The macros come with a typical view only, so their delays get 10% either way
+# and their setup checks 10% more.
+set macros [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
+set_timing_derate -early -cell_delay 0.90 $macros
+set_timing_derate -late -cell_delay 1.10 $macros
+set_timing_derate -late -cell_check 1.10 $macros
+
+# Port budgets
+# Budget 1: half of the period lies outside the slice on each side of every
+# port, counted from the mean clock arrival at the slice's registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 500 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 500 $outputs
+set_output_delay {*}$outside -min 0 $outputs

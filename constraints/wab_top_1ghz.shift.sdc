@@ -1,0 +1,60 @@
+# wab_top scan shift mode, 1 GHz grade
+
+# Shift clocks
+# The tester drives one 100 MHz shift clock into both clock pins, so the two
+# clocks are in phase and paths between them are timed as synchronous.
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 35 [get_clocks {clk reg_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk reg_clk}]
+
+# Scan enable
+# Shift mode holds scan_en high, so every flop loads its scan input and every
+# clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drivers and loads
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 $outputs
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# SRAMs and register files
+# The macros come with a typical view only, so their delays get 10% either way
+# and their setup checks 10% more.
+set macros [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x128}]
+set_timing_derate -early -cell_delay 0.90 $macros
+set_timing_derate -late -cell_delay 1.10 $macros
+set_timing_derate -late -cell_check 1.10 $macros
+
+# Port budgets
+# Chain 8 and the register port belong to reg_clk, every other port to clk.
+source /opt/signoff/sdc.tcl
+set core_in [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    host_req_valid host_req_cmd[*] host_req_data[*] host_rsp_ready
+    dram_wr_ready dram_rd_ready dram_rdata_valid dram_rdata[*]
+    media_credit media_ack_valid media_ack_page[*]}]
+set core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+    host_req_ready host_rsp_valid host_rsp_data[*]
+    dram_wr_valid dram_wr_addr[*] dram_wr_data[*] dram_rd_valid dram_rd_addr[*] dram_rdata_ready
+    media_wr_valid media_wr_first media_wr_last media_wr_data[*] media_credit_ready}]
+set reg_in [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[8]}]
+set reg_out [get_ports {reg_ack reg_rdata[*] scan_out[8]}]
+
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 3000 $core_in
+set_input_delay {*}$core -min 0 $core_in
+set_output_delay {*}$core -max 3000 $core_out
+set_output_delay {*}$core -min 0 $core_out
+
+set register [at_mean_arrival reg_clk]
+set_input_delay {*}$register -max 3000 $reg_in
+set_input_delay {*}$register -min 0 $reg_in
+set_output_delay {*}$register -max 3000 $reg_out
+set_output_delay {*}$register -min 0 $reg_out

@@ -1,0 +1,49 @@
+# Speed grades
+# Both grades build from one RTL, bench, floorplan and flow. A grade sets the
+# core clock's period, the constraints of both levels (port budgets among
+# them), the sign-off configurations, the cell flavours that the layout may
+# use and the build folder. The 850 MHz grade keeps the folders and names of
+# releases 1.0 to 1.3.
+GRADE ?= 850mhz
+GRADES := 850mhz 1ghz
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), and must be one of $(GRADES))
+endif
+
+GRADE_SUFFIX_850mhz :=
+GRADE_SUFFIX_1ghz := _1ghz
+GRADE_SUFFIX := $(GRADE_SUFFIX_$(GRADE))
+
+# Build folders
+# Sign-off writes to build/signoff/NAME whatever the grade.
+BUILD_ROOT ?= build
+BUILD := $(BUILD_ROOT)$(if $(GRADE_SUFFIX),/$(GRADE))
+SIGNOFF_DIR := $(BUILD_ROOT)/signoff
+
+# Core clock period (ps)
+CLOCK_PERIOD_850mhz := 1176
+CLOCK_PERIOD_1ghz := 1000
+CLOCK_PERIOD := $(CLOCK_PERIOD_$(GRADE))
+CLOCK_PERIOD_NS_850mhz := 1.176
+CLOCK_PERIOD_NS_1ghz := 1.000
+CLOCK_PERIOD_NS := $(CLOCK_PERIOD_NS_$(GRADE))
+
+# Cell flavours
+# Synthesis maps to RVT and LVT in both grades. The 1 GHz layout may also
+# swap logic cells on failing paths to SLVT. Registers, latches, clock gates
+# and clock buffers keep RVT or LVT there, since faster registers take hold
+# slack away at FF from the scan hops.
+SYNTH_FLAVORS := R L
+FLAVORS_850mhz := R L
+FLAVORS_1ghz := R L SL
+FLAVORS := $(FLAVORS_$(GRADE))
+GRADE_DONT_USE_850mhz :=
+GRADE_DONT_USE_1ghz := SDF*_SL ICG*_SL CKINV*_SL
+GRADE_DONT_USE := $(GRADE_DONT_USE_$(GRADE))
+
+# Constraints and configurations of the grade
+SLICE_SDC := constraints/wab_slice$(GRADE_SUFFIX).func.sdc
+SLICE_SHIFT_SDC := constraints/wab_slice$(GRADE_SUFFIX).shift.sdc
+TOP_SDC := constraints/wab_top$(GRADE_SUFFIX).func.sdc
+TOP_SHIFT_SDC := constraints/wab_top$(GRADE_SUFFIX).shift.sdc
+signoff_config = signoff/$(1)$(GRADE_SUFFIX).toml
