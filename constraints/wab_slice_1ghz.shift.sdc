@@ -31,85 +31,86 @@ set_timing_derate -late -cell_delay 1.10 $macros
 set_timing_derate -late -cell_check 1.10 $macros
 
 # Port budgets
-# Budget 1, counted from the mean clock arrival at the slice's registers. 3 ns
-# lie outside the slice on each side of every port.
+# Budget 1, counted from the mean clock arrival at the slice's registers. Half
+# of the core period lies outside the slice at every port, as in the functional
+# mode, and 3 ns at the scan ports.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Lookup requests and responses
-set_input_delay {*}$outside -max 3000 [get_ports {lk_age_hold*}]
+set_input_delay {*}$outside -max 500 [get_ports {lk_age_hold*}]
 set_input_delay {*}$outside -min 0 [get_ports {lk_age_hold*}]
-set_output_delay {*}$outside -max 3000 [get_ports {lk_credit*}]
+set_output_delay {*}$outside -max 500 [get_ports {lk_credit*}]
 set_output_delay {*}$outside -min 0 [get_ports {lk_credit*}]
-set_input_delay {*}$outside -max 3000 [get_ports {lk_req_id*}]
+set_input_delay {*}$outside -max 500 [get_ports {lk_req_id*}]
 set_input_delay {*}$outside -min 0 [get_ports {lk_req_id*}]
-set_input_delay {*}$outside -max 3000 [get_ports {lk_req_sector*}]
+set_input_delay {*}$outside -max 500 [get_ports {lk_req_sector*}]
 set_input_delay {*}$outside -min 0 [get_ports {lk_req_sector*}]
-set_input_delay {*}$outside -max 3000 [get_ports {lk_req_set*}]
+set_input_delay {*}$outside -max 500 [get_ports {lk_req_set*}]
 set_input_delay {*}$outside -min 0 [get_ports {lk_req_set*}]
-set_input_delay {*}$outside -max 3000 [get_ports {lk_req_tag*}]
+set_input_delay {*}$outside -max 500 [get_ports {lk_req_tag*}]
 set_input_delay {*}$outside -min 0 [get_ports {lk_req_tag*}]
-set_input_delay {*}$outside -max 3000 [get_ports {lk_req_valid*}]
+set_input_delay {*}$outside -max 500 [get_ports {lk_req_valid*}]
 set_input_delay {*}$outside -min 0 [get_ports {lk_req_valid*}]
-set_input_delay {*}$outside -max 3000 [get_ports {lk_req_write*}]
+set_input_delay {*}$outside -max 500 [get_ports {lk_req_write*}]
 set_input_delay {*}$outside -min 0 [get_ports {lk_req_write*}]
-set_output_delay {*}$outside -max 3000 [get_ports {lk_rsp_hit*}]
+set_output_delay {*}$outside -max 500 [get_ports {lk_rsp_hit*}]
 set_output_delay {*}$outside -min 0 [get_ports {lk_rsp_hit*}]
-set_output_delay {*}$outside -max 3000 [get_ports {lk_rsp_id*}]
+set_output_delay {*}$outside -max 500 [get_ports {lk_rsp_id*}]
 set_output_delay {*}$outside -min 0 [get_ports {lk_rsp_id*}]
-set_output_delay {*}$outside -max 3000 [get_ports {lk_rsp_valid*}]
+set_output_delay {*}$outside -max 500 [get_ports {lk_rsp_valid*}]
 set_output_delay {*}$outside -min 0 [get_ports {lk_rsp_valid*}]
-set_output_delay {*}$outside -max 3000 [get_ports {lk_rsp_way*}]
+set_output_delay {*}$outside -max 500 [get_ports {lk_rsp_way*}]
 set_output_delay {*}$outside -min 0 [get_ports {lk_rsp_way*}]
 
 # Destage reads
-set_input_delay {*}$outside -max 3000 [get_ports {rd_credit*}]
+set_input_delay {*}$outside -max 500 [get_ports {rd_credit*}]
 set_input_delay {*}$outside -min 0 [get_ports {rd_credit*}]
-set_output_delay {*}$outside -max 3000 [get_ports {rd_set*}]
+set_output_delay {*}$outside -max 500 [get_ports {rd_set*}]
 set_output_delay {*}$outside -min 0 [get_ports {rd_set*}]
-set_output_delay {*}$outside -max 3000 [get_ports {rd_valid*}]
+set_output_delay {*}$outside -max 500 [get_ports {rd_valid*}]
 set_output_delay {*}$outside -min 0 [get_ports {rd_valid*}]
-set_output_delay {*}$outside -max 3000 [get_ports {rd_way*}]
+set_output_delay {*}$outside -max 500 [get_ports {rd_way*}]
 set_output_delay {*}$outside -min 0 [get_ports {rd_way*}]
 
 # Fill words
-set_input_delay {*}$outside -max 3000 [get_ports {fill_data*}]
+set_input_delay {*}$outside -max 500 [get_ports {fill_data*}]
 set_input_delay {*}$outside -min 0 [get_ports {fill_data*}]
-set_input_delay {*}$outside -max 3000 [get_ports {fill_valid*}]
+set_input_delay {*}$outside -max 500 [get_ports {fill_valid*}]
 set_input_delay {*}$outside -min 0 [get_ports {fill_valid*}]
 
 # Page stream
-set_input_delay {*}$outside -max 3000 [get_ports {pg_credit*}]
+set_input_delay {*}$outside -max 500 [get_ports {pg_credit*}]
 set_input_delay {*}$outside -min 0 [get_ports {pg_credit*}]
-set_output_delay {*}$outside -max 3000 [get_ports {pg_data*}]
+set_output_delay {*}$outside -max 500 [get_ports {pg_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {pg_data*}]
-set_output_delay {*}$outside -max 3000 [get_ports {pg_first*}]
+set_output_delay {*}$outside -max 500 [get_ports {pg_first*}]
 set_output_delay {*}$outside -min 0 [get_ports {pg_first*}]
-set_output_delay {*}$outside -max 3000 [get_ports {pg_last*}]
+set_output_delay {*}$outside -max 500 [get_ports {pg_last*}]
 set_output_delay {*}$outside -min 0 [get_ports {pg_last*}]
-set_output_delay {*}$outside -max 3000 [get_ports {pg_ready*}]
+set_output_delay {*}$outside -max 500 [get_ports {pg_ready*}]
 set_output_delay {*}$outside -min 0 [get_ports {pg_ready*}]
-set_output_delay {*}$outside -max 3000 [get_ports {pg_valid*}]
+set_output_delay {*}$outside -max 500 [get_ports {pg_valid*}]
 set_output_delay {*}$outside -min 0 [get_ports {pg_valid*}]
 
 # Media acknowledges
-set_input_delay {*}$outside -max 3000 [get_ports {ack_page*}]
+set_input_delay {*}$outside -max 500 [get_ports {ack_page*}]
 set_input_delay {*}$outside -min 0 [get_ports {ack_page*}]
-set_input_delay {*}$outside -max 3000 [get_ports {ack_valid*}]
+set_input_delay {*}$outside -max 500 [get_ports {ack_valid*}]
 set_input_delay {*}$outside -min 0 [get_ports {ack_valid*}]
 
 # Configuration
-set_input_delay {*}$outside -max 3000 [get_ports {cfg_age_threshold*}]
+set_input_delay {*}$outside -max 500 [get_ports {cfg_age_threshold*}]
 set_input_delay {*}$outside -min 0 [get_ports {cfg_age_threshold*}]
 
 # Status
-set_output_delay {*}$outside -max 3000 [get_ports {sts_dirty_lines*}]
+set_output_delay {*}$outside -max 500 [get_ports {sts_dirty_lines*}]
 set_output_delay {*}$outside -min 0 [get_ports {sts_dirty_lines*}]
-set_output_delay {*}$outside -max 3000 [get_ports {sts_init_done*}]
+set_output_delay {*}$outside -max 500 [get_ports {sts_init_done*}]
 set_output_delay {*}$outside -min 0 [get_ports {sts_init_done*}]
 
 # Reset
-set_input_delay {*}$outside -max 3000 [get_ports {rst_n}]
+set_input_delay {*}$outside -max 500 [get_ports {rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n}]
 
 # Scan chain ends

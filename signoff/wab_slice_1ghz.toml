@@ -39,18 +39,337 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 # Port budget 1, [min, max] in ns from the mean clock arrival at the slice's
-# registers: half the period outside in func, 3 ns in shift
+# registers: half the period outside every port, and 3 ns at the scan ports in
+# shift
 [[timing.port]]
-name = "*"
+name = "ack_page*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.000, 0.500]
 
 [[timing.port]]
-name = "*"
+name = "ack_valid*"
+modes = ["func"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "cfg_age_threshold*"
+modes = ["func"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "fill_data*"
+modes = ["func"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "fill_valid*"
+modes = ["func"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_age_hold*"
+modes = ["func"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_credit*"
+modes = ["func"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_req_id*"
+modes = ["func"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_req_sector*"
+modes = ["func"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_req_set*"
+modes = ["func"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_req_tag*"
+modes = ["func"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_req_valid*"
+modes = ["func"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_req_write*"
+modes = ["func"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_rsp_hit*"
+modes = ["func"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_rsp_id*"
+modes = ["func"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_rsp_valid*"
+modes = ["func"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_rsp_way*"
+modes = ["func"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "pg_credit*"
+modes = ["func"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "pg_data*"
+modes = ["func"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "pg_first*"
+modes = ["func"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "pg_last*"
+modes = ["func"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "pg_ready*"
+modes = ["func"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "pg_valid*"
+modes = ["func"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "rd_credit*"
+modes = ["func"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "rd_set*"
+modes = ["func"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "rd_valid*"
+modes = ["func"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "rd_way*"
+modes = ["func"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "scan_en*"
+modes = ["func"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "sts_dirty_lines*"
+modes = ["func"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "sts_init_done*"
+modes = ["func"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "ack_page*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "ack_valid*"
+modes = ["shift"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "cfg_age_threshold*"
+modes = ["shift"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "fill_data*"
+modes = ["shift"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "fill_valid*"
+modes = ["shift"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_age_hold*"
+modes = ["shift"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_credit*"
+modes = ["shift"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_req_id*"
+modes = ["shift"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_req_sector*"
+modes = ["shift"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_req_set*"
+modes = ["shift"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_req_tag*"
+modes = ["shift"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_req_valid*"
+modes = ["shift"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_req_write*"
+modes = ["shift"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_rsp_hit*"
+modes = ["shift"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_rsp_id*"
+modes = ["shift"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_rsp_valid*"
+modes = ["shift"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "lk_rsp_way*"
+modes = ["shift"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "pg_credit*"
+modes = ["shift"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "pg_data*"
+modes = ["shift"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "pg_first*"
+modes = ["shift"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "pg_last*"
+modes = ["shift"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "pg_ready*"
+modes = ["shift"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "pg_valid*"
+modes = ["shift"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "rd_credit*"
+modes = ["shift"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "rd_set*"
+modes = ["shift"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "rd_valid*"
+modes = ["shift"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "rd_way*"
+modes = ["shift"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "scan_en*"
+modes = ["shift"]
+input_ns = [0.000, 3.000]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.000, 3.000]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.000, 3.000]
+
+[[timing.port]]
+name = "sts_dirty_lines*"
+modes = ["shift"]
+output_ns = [0.000, 0.500]
+
+[[timing.port]]
+name = "sts_init_done*"
+modes = ["shift"]
+output_ns = [0.000, 0.500]
 
 # Scan
 [[inserted]]
