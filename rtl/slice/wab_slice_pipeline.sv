@@ -103,8 +103,8 @@ module wab_slice_pipeline #(
   logic [INDEX_WIDTH-1:0]      l1_clear_index;
   logic [2:0]                  l1_clear_way;
   logic [3:0]                  l1_clear_mask;
-  logic                        l1_forward2;
-  logic                        l1_forward3;
+  logic [7:0]                  l1_forward2;
+  logic [7:0]                  l1_forward3;
   logic                        l1_same_set2;
   logic [TRACKER_ENTRIES-1:0]  l1_set_match;
 
@@ -230,8 +230,8 @@ module wab_slice_pipeline #(
     l1_clear_index <= clear_index;
     l1_clear_way <= clear_way;
     l1_clear_mask <= clear_mask;
-    l1_forward2 <= l1_valid && l1_set[7:1] == issue_set[7:1];
-    l1_forward3 <= l2_valid && l2_set[7:1] == issue_set[7:1];
+    l1_forward2 <= {8{l1_valid && l1_set[7:1] == issue_set[7:1]}};
+    l1_forward3 <= {8{l2_valid && l2_set[7:1] == issue_set[7:1]}};
     l1_same_set2 <= l1_valid && l1_set == issue_set;
     l1_set_match <= set_match;
   end
@@ -274,13 +274,17 @@ module wab_slice_pipeline #(
   end
 
   // Take rows written by L2 or L3, never the register file read of such a row
+  // The forward selects are registered once for each way, so that each copy
+  // drives one way's row and no buffer tree stands before the tag compare.
   always_comb begin
-    if (l1_forward2) begin
-      row = l2_row;
-    end else if (l1_forward3) begin
-      row = l3_row;
-    end else begin
-      row = rf_row;
+    for (int w = 0; w < 8; w++) begin
+      if (l1_forward2[w]) begin
+        row[w] = l2_row[w];
+      end else if (l1_forward3[w]) begin
+        row[w] = l3_row[w];
+      end else begin
+        row[w] = rf_row[w];
+      end
     end
   end
 
