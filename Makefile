@@ -49,6 +49,7 @@ signoff: slice-final slice-views top-synth top-budget-views
 	grep -hE "^(top|final|route):" $(foreach variant,$(TOP_VARIANTS),$(call VARIANT_LOG,$(variant))); \
 	[ $$status -eq 0 ] || exit 1; \
 	signoff run $(call signoff_config,$(SLICE)) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) hold-cells-slice || status=1; \
 	for variant in $(TOP_VARIANTS); do \
 	    name=$(TOP)$$( [ $$variant = release ] || echo _$$variant ); \
 	    signoff run $(call signoff_config,$$name) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \

@@ -11,7 +11,7 @@ check_layout = $(if $(filter final,$(CHECK_STAGE)),$(1)/final/$(2).$(3),$(1)/$(C
 CHECK_TIMEOUT ?= 600
 CHECK_SEED ?= 1
 
-.PHONY: checks check-xprop check-slvt check-scan-slice check-scan-top check-util hold-cells
+.PHONY: checks check-xprop check-slvt check-scan-slice check-scan-top check-util hold-cells hold-cells-slice
 
 checks: check-xprop check-slvt check-scan-slice check-util check-scan-top
 
@@ -103,6 +103,15 @@ hold-cells:
 	    | tee $(TOP_DIR)/reports/hold_cells.log; \
 	status=$${PIPESTATUS[0]}; \
 	if [ $$status -eq 0 ]; then echo "hold-cells: done"; else echo "hold-cells: FAIL"; fi; exit $$status
+
+# Hold cells of the routed slice by cause
+hold-cells-slice:
+	@mkdir -p $(SLICE_DIR)/reports
+	@python3 scripts/hold_cells.py --level slice --netlist $(SLICE_FINAL)/$(SLICE).v \
+	    $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(SLICE_LEFS)) --pattern $(HOLD_CELLS_PATTERN) --label slice$(GRADE_SUFFIX) \
+	    --csv $(SLICE_DIR)/reports/hold_cells.csv 2>&1 | tee $(SLICE_DIR)/reports/hold_cells.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ]; then echo "hold-cells-slice: done"; else echo "hold-cells-slice: FAIL"; fi; exit $$status
 
 # Scan shift through every chain of a layout's netlist
 # $(call scan_shift,folder,top,chains,tracer options,netlists)

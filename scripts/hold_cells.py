@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_chains import ParseError, parse_netlist, port_bits
 
 CAUSES = ("top input ports", "slice ports", "register-port crossings", "scan paths", "the rest")
+SLICE_CAUSES = ("slice input ports", "scan paths", "the rest")
 SHOWN_POINTS = 4
 
 
@@ -266,7 +267,7 @@ def classify(netlist, starts, ends, settings):
 
     evidence = [point for point in starts if point[0] == "port"]
     if evidence:
-        return CAUSES[0], evidence
+        return (SLICE_CAUSES if settings.level == "slice" else CAUSES)[0], evidence
     evidence = [point for point in starts + ends if point[0] == "slice"]
     if evidence:
         return CAUSES[1], evidence
@@ -281,13 +282,17 @@ def classify(netlist, starts, ends, settings):
     return CAUSES[4], []
 
 
-def print_table(label, rows, masters):
+def level_causes(level):
+    return SLICE_CAUSES if level == "slice" else CAUSES
+
+
+def print_table(label, rows, masters, causes):
     names = sorted({row["master"] for row in rows})
-    width = max([len(cause) for cause in CAUSES] + [len(label) + 6])
+    width = max([len(cause) for cause in causes] + [len(label) + 6])
     header = f"{'cause (' + label + ')':<{width}}  {'cells':>6}  {'area um2':>9}" + "".join(f"  {name:>20}" for name in names)
     print(header)
     print("-" * len(header))
-    for cause in CAUSES + ("total",):
+    for cause in causes + ("total",):
         selected = [row for row in rows if cause in (row["cause"], "total")]
         area = sum(masters[row["master"]].area for row in selected)
         counts = collections.Counter(row["master"] for row in selected)
@@ -297,7 +302,8 @@ def print_table(label, rows, masters):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Classify the hold cells of a routed top netlist by cause")
+    parser = argparse.ArgumentParser(description="Classify the hold cells of a routed netlist by cause")
+    parser.add_argument("--level", choices=("top", "slice"), default="top", help="level of the netlist")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True, help="LEF file or glob, repeatable")
     parser.add_argument("--pattern", default="hold", help="name prefix of the hold cells")
@@ -335,7 +341,7 @@ def main():
         if len(modules) != 1:
             raise CheckError(f"{len(modules)} modules in the netlist, expected one flat module")
         netlist = Netlist(next(iter(modules.values())), masters, settings.slice)
-        stops = netlist.trace_clocks([settings.core_clock, settings.reg_clock])
+        stops = netlist.trace_clocks([settings.core_clock] + ([settings.reg_clock] if settings.level == "top" else []))
     except (OSError, ParseError, CheckError) as error:
         print(f"hold cells: FAIL, {error}")
         return 1
@@ -392,7 +398,7 @@ def main():
 
     # Report
     print()
-    print_table(settings.label, rows, masters)
+    print_table(settings.label, rows, masters, level_causes(settings.level))
     print()
     if settings.csv:
         os.makedirs(os.path.dirname(os.path.abspath(settings.csv)), exist_ok=True)
