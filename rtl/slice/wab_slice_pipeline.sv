@@ -275,7 +275,7 @@ module wab_slice_pipeline #(
 
   // Take rows written by L2 or L3, never the register file read of such a row
   // The forward selects are registered once for each way, so that each copy
-  // drives one way's row and no buffer tree stands before the tag compare.
+  // drives only its own way's row selects.
   always_comb begin
     for (int w = 0; w < 8; w++) begin
       if (l1_forward2[w]) begin
