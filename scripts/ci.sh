@@ -9,9 +9,11 @@ export SLICE_VIEW_STAGE=place
 # Run each step, then report
 passed=0
 failed=0
-for step in ci-function ci-flow ci-equiv ci-early; do
+# The function checks serve both grades, which share the RTL and the bench.
+# Each grade's flow runs through the slice's placement and the top's synthesis.
+for step in ci-function ci-flow ci-equiv ci-early "ci-flow GRADE=1ghz" "ci-equiv GRADE=1ghz" "ci-early GRADE=1ghz"; do
   echo "=== $step"
-  if make --no-print-directory "$step"; then
+  if make --no-print-directory $step; then
     passed=$((passed + 1))
   else
     echo "=== $step failed"
