@@ -6,7 +6,9 @@ cases were worked through it step by step, and the table keeps the result. The
 change of release 1.1, the zone-wait status, had one review, given the
 requirements and the changed plan (rows Z-1 to Z-3). So had the floorplan change
 of release 1.2, which places the monitor keep-out by package, before the first
-layout of the derivative (rows P-1 to P-8).
+layout of the derivative (rows P-1 to P-8). The plan of the 1 GHz grade had one
+review against its budgets, read from release 1.3's sign-off tables and
+Liberty (rows G-1 to G-5).
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +263,58 @@ layout of the derivative (rows P-1 to P-8).
        every built layout and a bad position.
      - the floorplan check on both variants and on a halo moved onto an SRAM
        (check-03)
+   * - G-1
+     - At 1 GHz most slice paths that fail by release 1.3's sign-off tables
+       start at one register, ``u_pipeline.l1_forward2``, whose clock-to-output
+       and buffer tree to 448 row selects take about 220 ps before the first
+       gate of the tag compare. 80 of the 90 clock-gate enables are among them.
+       The plan named the credit ripple, which is one end.
+     - high
+     - The forward selects ``l1_forward2`` and ``l1_forward3`` are registered
+       once for each way, and each copy drives only its own way's row. The
+       same-set loop keeps its one cycle. The clock-gate enables were timed as a
+       group of their own after the change and need no further measure.
+     - ghz-01 (the tree before the change), ghz-02 (worst placed path moves to
+       a tag register file read; gate enables +57.9 ps at 1 GHz), the locked
+       bench, coverage and mutants at both levels
+   * - G-2
+     - The outline and the 52% rule leave about 15 um2 of cells for closure,
+       and release 1.3's placement repair took 129.3 um2 at 850 MHz. Release
+       1.3's flow asked for 1 GHz closes the slice but places it at 52.9%.
+     - high
+     - Area-neutral measures first: SLVT cells, which have the footprints of
+       the RVT and LVT cells, on logic of failing paths. Each change's placed
+       area is stated in both grades. The outline and the rule stay.
+     - ghz-01, ghz-02 (placed utilization 52.4% at 850 MHz and 52.0% at
+       1 GHz), the own utilization check of both grades
+   * - G-3
+     - An earlier clock at the tag register files only moves their slack to
+       the read-address inputs (``init_done_q`` into ``raddr_in[0]`` has
+       +176.0 ps at 850 MHz, so about 0 ps at 1 GHz).
+     - medium
+     - The register files keep the 50 ps lead of the 850 MHz grade, so no slack
+       moves. The same-set loop stays one cycle.
+     - ghz-02 (read addresses +239.0 ps at 1 GHz in the routed slice)
+   * - G-4
+     - SLVT registers have about 12 ps less clock-to-output at FF, against a
+       slice worst hold of +9.5 ps and 1,370 scan hops within 20 ps of zero. The
+       top's sequential cells alone are 32.5% of its cells, so SLVT registers
+       there would break the 32% cap.
+     - medium
+     - The 1 GHz layout may take SLVT for logic cells only. Scan flops, clock
+       gates and latches in SLVT are barred, and every clock tree came out of
+       RVT buffers. Hold is repaired at both corners after every setup repair that
+       may swap flavours. Hold cells are counted by cause at the slice too.
+     - ghz-02 (no SLVT register, latch, clock gate or clock buffer; SLVT share
+       and hold at FF at each level), ``make hold-cells-slice``
+   * - G-5
+     - The top's failures at 1 GHz are its own wide counters, not its port
+       paths, and ``host_req_valid`` into ``u_ingress.host_req_ready`` misses
+       by 14.9 ps under the grade's host budget.
+     - medium
+     - Measured before any change. In a layout that repairs for 1 GHz the
+       counters and the host ready meet, so no RTL change is made at the top.
+       The only ends that failed were the scan ports in func under budget 1,
+       which budget 2 takes from flat timing.
+     - ghz-01 (top after placement), flat-13 and flat-14 (both packages under
+       budget 2)
