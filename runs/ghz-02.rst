@@ -18,9 +18,9 @@ footprint. Synthesis still maps to RVT and LVT, so SLVT comes in only where a
 repair asks for it. Scan flops, clock gates, latches and clock inverters in
 SLVT are barred (``GRADE_DONT_USE_1ghz`` in ``flow/grade.mk``); plain flops
 and latches are barred in every flavour as before. The rows are filled with
-each flavour's own filler cells, since the router's placer refused SLVT cells
-without them (DPL-0050, "No fillers found for SLVTN"), which stopped the
-first routing run.
+each flavour's own filler cells, since fill without SLVT fillers stopped the
+first routing run (the log line is in ``tools/README.rst``, section Log
+excerpts).
 
 Forward selects
 ---------------
