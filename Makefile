@@ -52,7 +52,7 @@ signoff: slice-final slice-views top-synth top-budget-views
 	$(MAKE) hold-cells-slice || status=1; \
 	for variant in $(TOP_VARIANTS); do \
 	    name=$(TOP)$$( [ $$variant = release ] || echo _$$variant ); \
-	    signoff run $(call signoff_config,$$name) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	    signoff run signoff/$${name}$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	    $(MAKE) -k checks check-floorplan-top CHECK_STAGE=final FLOORPLAN_TOP_LAYOUT=$(BUILD)/$${name#wab_}/final/$(TOP).def \
 	        TOP_VARIANT=$$variant || status=1; \
 	    $(MAKE) hold-cells TOP_VARIANT=$$variant || status=1; \
