@@ -76,3 +76,20 @@ signoff-13,2026-12-23,both,signoff,0.0376,0.000,0.0101,0,0,24123,4486.8,clean ma
 flat-09,2026-12-23,top,flat,0.0394,0.000,0.0103,,,,,release package under budget 2: 728 rows non-negative; slice ports +140.9/+32.1 ps; top ports +48.8/+13.4 ps; 0 figures outside budget 2; copies 10.7 to 14.4 ps early at SS
 flat-10,2026-12-23,top,flat,0.0324,0.000,0.0103,,,,,derivative under budget 2: 728 rows non-negative; slice ports +118.0/+35.1 ps; top ports +32.4/+12.8 ps; 0 figures outside budget 2; copies 4.5 to 8.1 ps late at SS
 ci-12,2026-12-23,both,ci,,,,,,,,clean clone of 6418703 with an empty HOME and nothing else running: .ci/run gives ci: 4 passed 0 failed in 10 min 23 s
+ghz-01,2026-12-23,slice,place,-0.0229,-0.0269,0.0049,0,,16001,2679.3,release 1.3 RTL and flow at 1.000 ns with budget 1 (RVT and LVT): func with scan_en held -15.7 ps on 2 ends (tag register file reads); utilization 52.9% over the 52.5% bar
+ghz-01,2026-12-23,slice,final,0.0314,0.000,0.0117,,0,,,same layout routed: timing met in the flow's extraction
+ghz-01,2026-12-23,top,place,-0.1061,-1.1678,0.0095,,,22396,4311.7,release package on the trial slice's views under budget 1: 40 ends below 0 ps all scan ports in func; own counters +52 to +55 ps and row_free +3.5 ps
+ghz-01,2026-12-23,top,place,-0.1120,-1.3216,0.0090,,,22112,4291.7,derivative on the same views: the same scan-port ends only
+ghz-02,2026-12-23,slice,place,0.0125,0.000,0.0023,0,,15654,2639.3,SLVT allowed on logic cells: 2990 SLVT after placement; utilization 52.1%
+ghz-02,2026-12-23,slice,place,0.0180,0.000,0.0013,0,,15770,2649.9,SLVT and the forward-select copies for each way (8dc1436): worst path now a tag register file read; utilization 52.3%
+ghz-02,2026-12-23,slice,final,0.0272,0.000,0.0102,,0,,,same under budget 1 routed; sign-off slack run +43.5 ps setup +9.0 ps hold; 10.4% SLVT
+ghz-02,2026-12-23,slice,final,0.0407,0.000,0.0086,,0,16094,2736.4,under 1 GHz budget 2 (e9d447d): placed utilization 52.0%; sign-off slack run +52.2 ps setup +10.9 ps hold; 6.4% SLVT; 747 hold cells 49.6 um2
+ghz-02,2026-12-23,slice,final,,,,,,15750,2653.7,850 MHz grade with the copies: placed utilization 52.4% (release 1.3 52.2%); sign-off slack run +55.2 ps setup +8.8 ps hold
+top-23,2026-12-23,top,final,-0.1325,-4.5288,0.0095,,,24195,4478.1,1 GHz release package under slice budget 1: the only ends below 0 ps are the lockup latches into the slices' scan_in in func
+top-23,2026-12-23,top,final,-0.1503,-4.9897,0.0011,,,24395,4504.3,1 GHz derivative under slice budget 1: the same ends
+flat-11,2026-12-23,top,flat,0.0240,0.000,0.0102,,,,,1 GHz release package under budget 1 (first routed assembly): every figure non-negative; 8 scan-port rows outside budget 1 in each mode
+flat-12,2026-12-23,top,flat,0.0291,0.000,0.0102,,,,,1 GHz derivative under budget 1: every figure non-negative; budget 2 of the grade derived from flat-11 and flat-12 with 40 ps and 10 ps margins
+top-23,2026-12-23,top,final,0.0112,0.000,0.0130,,,23824,4464.2,1 GHz release package under budget 2: sign-off slack run +55.5 ps setup +9.5 ps hold; own power 8.07 mW
+top-23,2026-12-23,top,final,0.0062,0.000,0.0131,,,23761,4451.5,1 GHz derivative under budget 2: sign-off slack run +81.9 ps setup +9.5 ps hold; own power 8.15 mW
+top-23,2026-12-23,top,final,0.0035,0.000,0.0132,,,24264,4494.2,850 MHz release package on the slice with the copies: sign-off slack run +48.3 ps setup +10.7 ps hold; own power 7.12 mW
+top-23,2026-12-23,top,final,0.0017,0.000,0.0130,,,24562,4500.7,850 MHz derivative on the slice with the copies: sign-off slack run +24.3 ps setup +10.2 ps hold; own power 7.17 mW (clock 2.08) under the 7.37 mW target
