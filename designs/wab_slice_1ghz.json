@@ -79,7 +79,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/wab_slice.func.sdc"
+      "constraints/wab_slice_1ghz.func.sdc"
     ]
   },
   "goal": {

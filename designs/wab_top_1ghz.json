@@ -93,7 +93,7 @@
   "flow": {
     "config": "flow/top.mk",
     "sdc": [
-      "constraints/wab_top.func.sdc"
+      "constraints/wab_top_1ghz.func.sdc"
     ]
   },
   "goal": {
