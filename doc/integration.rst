@@ -965,3 +965,108 @@ What stays open in release 1.3:
   sign-off's, and the ``clk`` trunk up to 7.5 ps earlier at FF, so the flow
   reads hold a few ps better than sign-off. The margins cover that; extracting
   with the sign-off's extractor was not tried.
+
+1 GHz grade
+-----------
+
+Release 2.0 adds a 1 GHz grade of both tops and of the slice. The outline,
+pins, floorplans, layers, power grids, clock structure, scan chains and the
+hand-off views of the 850 MHz grade hold for it unchanged, so either grade of
+either package drops into the same place in the chip. The differences at the
+block's edge are the clock period and the port budgets (specification,
+section 1 GHz grade), and the grade's own timing models, SDC views and
+parasitics in its hand-off (``make handoff GRADE=1ghz``, into
+``build/1ghz/handoff/``).
+
+The slice's budgets were derived for the grade as for the 850 MHz grade, but
+from the first routed assembly of both packages at once, so that one
+constraint set serves all eight placements: each port's maximum is the latest
+of the eight copies plus 40 ps, and its minimum the earliest less 10 ps.
+
+.. include:: ../runs/budget-2-1ghz-table.rst
+
+Flat slack of the 1 GHz grade under budget 1, first routed assembly, release
+package (run flat-11) and derivative (run flat-12):
+
+.. include:: ../runs/flat-11-tables.rst
+
+.. include:: ../runs/flat-12-tables.rst
+
+Flat slack of the 1 GHz grade under its budget 2, release package (run
+flat-13) and derivative (run flat-14), the layouts of the clean run
+signoff-14. Every figure is non-negative and none lies outside budget 2:
+
+.. include:: ../runs/flat-13-tables.rst
+
+.. include:: ../runs/flat-14-tables.rst
+
+Hold cells by cause of both grades, count and area, each counted under the
+first cause that its path meets (``make hold-cells``, ``make
+hold-cells-slice``):
+
+.. list-table:: Hold cells by cause (runs signoff-14 and signoff-15)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Cause
+     - 850 MHz release package
+     - 1 GHz release package
+     - 850 MHz derivative
+     - 1 GHz derivative
+   * - Top input ports
+     - 608, 54.9 um2
+     - 559, 49.0 um2
+     - 460, 39.5 um2
+     - 506, 43.2 um2
+   * - Slice ports under budget 2
+     - 702, 44.5 um2
+     - 802, 58.5 um2
+     - 537, 35.6 um2
+     - 713, 55.0 um2
+   * - Register-port crossings
+     - 0
+     - 0
+     - 3, 0.3 um2
+     - 2, 0.1 um2
+   * - Scan paths
+     - 316, 18.6 um2
+     - 431, 25.2 um2
+     - 238, 14.1 um2
+     - 335, 19.6 um2
+   * - The rest
+     - 126, 7.4 um2
+     - 129, 8.6 um2
+     - 297, 18.5 um2
+     - 251, 15.9 um2
+   * - All
+     - 1,752, 125.4 um2
+     - 1,921, 141.3 um2
+     - 1,535, 107.9 um2
+     - 1,807, 133.8 um2
+
+.. list-table:: Hold cells of the slice by cause
+   :header-rows: 1
+
+   * - Cause
+     - 850 MHz
+     - 1 GHz
+   * - Slice input ports
+     - 135, 9.5 um2
+     - 186, 16.9 um2
+   * - Scan paths
+     - 1,328, 77.5 um2
+     - 514, 30.0 um2
+   * - The rest
+     - 92, 5.4 um2
+     - 47, 2.8 um2
+   * - All
+     - 1,555, 92.3 um2
+     - 747, 49.6 um2
+
+The 1 GHz slice's registers take the clock within 13.7 ps of each other at SS
+against about 31 ps at 850 MHz, since the tree builder, given the changed
+placement, built a tighter tree. Its scan hops need fewer hold cells for it.
+The 1 GHz grade's budget-2 minimums at the slice's inputs are lower than the
+850 MHz grade's (-3 to 10 ps against 20 to 46 ps), so the slice pads its own
+inputs more. The top's slice-port paths carry more hold cells at 1 GHz in both
+packages; their cause was not analysed path by path.

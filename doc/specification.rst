@@ -982,3 +982,106 @@ through the slice's view, whose scan checks carry no ``scan_en`` condition. In
 func the scan flops ignore ``scan_in`` (``scan_en`` is held low), so these
 figures cost only margin, and leaving them out of the flow would hide what the
 sign-off reads.
+
+1 GHz grade
+-----------
+
+Release 2.0 adds a faster speed grade. Both grades are built from the same
+RTL, bench, macros, outline, floorplans and flow, and ``make GRADE=1ghz``
+selects the faster one (section Build of the README). The function,
+throughput and latency are those of the 850 MHz grade, cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - 850 MHz grade
+     - 1 GHz grade
+   * - ``clk`` period at SS
+     - 1.176 ns
+     - 1.000 ns
+   * - ``host_*`` external delay
+     - 530 ps
+     - 451 ps
+   * - ``dram_*`` external delay
+     - 470 ps
+     - 400 ps
+   * - ``media_*`` external delay
+     - 590 ps
+     - 502 ps
+   * - Slice budget 1 in func
+     - 588 ps
+     - 500 ps
+   * - Budget 2 setup margin
+     - 50 ps
+     - 40 ps
+   * - Macro power for IR, 256x64 and 256x128
+     - 3.0 mW
+     - 3.6 mW
+   * - Macro power for IR, 128x64
+     - 2.0 mW
+     - 2.4 mW
+   * - Macro power for IR, 64x64
+     - 1.5 mW
+     - 1.8 mW
+
+Every other target is shared: setup uncertainty 35 ps and hold uncertainty
+10 ps, hold at SS and FF, OCV of 5% on cells and nets and 10% on the macros,
+``reg_clk`` at 100 MHz with the ``reg_*`` ports at 4 ns, scan shift at
+100 MHz with every port at 3 ns, SLVT at most 32% of each level's cells, and
+static IR drop at most 1.5% at each level. Each port group keeps the share of
+the period that it has in the 850 MHz grade.
+
+Cell flavours
+~~~~~~~~~~~~~
+
+Synthesis maps to RVT and LVT cells in both grades. The 1 GHz layout also
+loads the SLVT cells, and setup repair may swap a logic cell on a failing path
+to the SLVT cell of the same footprint, which costs no area but more
+leakage (the README's target tables give each level's leakage). Scan flops, clock gates, latches and
+clock inverters are never SLVT, since a faster register takes hold slack
+from the scan hops at FF, and the clock trees are built of RVT buffers. Hold
+is repaired at both corners after every setup repair, so each swap is timed
+at FF before the stage ends. The later repairs give slack back for power, so
+the routed slice holds about 6% SLVT cells and the top about 3%.
+
+Forward selects
+~~~~~~~~~~~~~~~
+
+L1 takes a row from L2 or L3 when the lookup ahead wrote it (section Lookup
+pipeline). The selects of that choice are registered once for each way in both
+grades, so that each copy drives its own way's 56 row selects rather than one
+register driving 448 through a buffer tree. The copies are loaded together and
+always hold one value, the same-set loop keeps its one cycle, and no latency
+changes.
+
+Budgets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Budget 1 gives every slice port half the period outside in func (500 ps) and
+in shift, except the scan ports, which keep 3 ns in shift, so that one bounded
+view of the slice serves both modes. Budget 2 was derived once from the flat
+timing of the first routed assembly of both packages (runs flat-11 and
+flat-12): each port's maximum is the latest of the eight copies plus 40 ps,
+and its minimum the earliest less 10 ps. The setup margin keeps the 850 MHz
+grade's share of about 4% of the period, and the hold margin stays at the
+hold uncertainty. Under budget 1 every flat figure of both packages was
+already non-negative, and both budgets with their tables are in the
+integration notes, section 1 GHz grade.
+
+Verification of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of release 1.2 is locked and runs unchanged in both grades; the
+sign-off gives it the grade's period. At 1.000 ns every run passes but
+``test=zone_wait``, which ends with 4 errors of its own placement checks: it
+cannot stall a page one beat short of its end at that period (the pages end at
+261 beats), so it places no ``STATUS`` read at offsets 1 to 3 from a page end
+and finds no stalled page for the cut write. The same run passes on the same
+RTL at 1.176 ns, and no data or protocol check of the bench fails at either
+period. Runs at 0.995 and 0.99 ns and with seeds 2 and 3 fail in the same way.
+The RTL is cycle-based and the same in both grades, so the miss lies in how
+the bench schedules these cases at the shorter period; its cause inside the
+bench was not found. The 1 GHz tops' bench, gate-level runs,
+coverage and mutants stand open until the bench can place these cases.

@@ -93,3 +93,9 @@ top-23,2026-12-23,top,final,0.0112,0.000,0.0130,,,23824,4464.2,1 GHz release pac
 top-23,2026-12-23,top,final,0.0062,0.000,0.0131,,,23761,4451.5,1 GHz derivative under budget 2: sign-off slack run +81.9 ps setup +9.5 ps hold; own power 8.15 mW
 top-23,2026-12-23,top,final,0.0035,0.000,0.0132,,,24264,4494.2,850 MHz release package on the slice with the copies: sign-off slack run +48.3 ps setup +10.7 ps hold; own power 7.12 mW
 top-23,2026-12-23,top,final,0.0017,0.000,0.0130,,,24562,4500.7,850 MHz derivative on the slice with the copies: sign-off slack run +24.3 ps setup +10.2 ps hold; own power 7.17 mW (clock 2.08) under the 7.37 mW target
+signoff-14,2026-12-23,both,signoff,0.0522,0.000,0.0095,,,,,clean make signoff GRADE=1ghz of 1753ac6 (63 min): SIGNOFF PASS wab_slice_1ghz; both 1 GHz tops FAIL only bench coverage mutants gatesim from the locked bench's test=zone_wait at 1.000 ns; own checks floorplan flat flat-clock hand-off SDC pass on both
+flat-13,2026-12-23,top,flat,0.0407,0.000,0.0113,,,,,1 GHz release package under the grade's budget 2 (signoff-14): 728 rows non-negative; slice ports +119.9/+42.8 ps; top ports +49.0/+12.8 ps; 0 outside budget 2; copies 14.9 to 16.4 ps early at SS
+flat-14,2026-12-23,top,flat,0.0407,0.000,0.0113,,,,,1 GHz derivative under the grade's budget 2 (signoff-14): 728 rows non-negative; slice ports +108.1/+34.8 ps; top ports +82.5/+13.1 ps; 0 outside budget 2; copies 9.5 to 15.7 ps early at SS
+signoff-15,2026-12-23,both,signoff,0.0243,0.000,0.0088,,,,,clean make signoff of 3152531 (850 MHz grade, 64 min): SIGNOFF PASS wab_slice wab_top wab_top_se; own checks floorplan flat flat-clock hand-off SDC pass on both; derivative own power 7.17 mW
+flat-15,2026-12-23,top,flat,0.0352,0.000,0.0109,,,,,850 MHz release package of release 2.0 (signoff-15): 728 rows non-negative; slice ports +108.0/+34.6 ps; top ports +35.2/+12.8 ps; 0 outside budget 2; copies 4.7 to 10.6 ps late at SS
+flat-16,2026-12-23,top,flat,0.0211,0.000,0.0109,,,,,850 MHz derivative of release 2.0 (signoff-15): 728 rows non-negative; slice ports +140.8/+35.2 ps; top ports +21.1/+14.1 ps; 0 outside budget 2; copies -4.0 to +4.4 ps at SS
