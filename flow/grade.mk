@@ -41,6 +41,20 @@ GRADE_DONT_USE_850mhz :=
 GRADE_DONT_USE_1ghz := SDF*_SL ICG*_SL CKINV*_SL
 GRADE_DONT_USE := $(GRADE_DONT_USE_$(GRADE))
 
+# Clock tree buffers
+# The tree builder takes its buffers from these lists alone, so that the rule
+# above holds by construction and not by the builder's own pick. Without a
+# list, the 1 GHz slice's tree came out mostly SLVT. The slice's 1 GHz tree is
+# LVT, nearest to that tree's timing; every other tree stays RVT, as built.
+CTS_BUFFER_SIZES := 2 3 4 4f 5 6f 8 10 12 12f 16f 24
+cts_buffers = $(foreach size,$(CTS_BUFFER_SIZES),BUFx$(size)_ASAP7_75t_$(1))
+SLICE_CTS_FLAVOR_850mhz := R
+SLICE_CTS_FLAVOR_1ghz := L
+TOP_CTS_FLAVOR_850mhz := R
+TOP_CTS_FLAVOR_1ghz := R
+SLICE_CTS_BUFFERS := $(call cts_buffers,$(SLICE_CTS_FLAVOR_$(GRADE)))
+TOP_CTS_BUFFERS := $(call cts_buffers,$(TOP_CTS_FLAVOR_$(GRADE)))
+
 # Constraints and configurations of the grade
 SLICE_SDC := constraints/wab_slice$(GRADE_SUFFIX).func.sdc
 SLICE_SHIFT_SDC := constraints/wab_slice$(GRADE_SUFFIX).shift.sdc

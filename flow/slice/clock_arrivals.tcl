@@ -9,6 +9,24 @@ proc clock_arrival {pin corner} {
     expr {($early + $late) / 2}
 }
 
+# Buffers that drive clock nets, counted by flavour
+proc report_tree_cells {label} {
+    set counts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                dict incr counts [lindex [split $master _] end]
+            }
+        }
+    }
+    puts "$label: clock buffers by flavour: [lsort -stride 2 $counts]"
+}
+
 proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -48,9 +48,12 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $macro_clocks] macros with [llength [concat {*}[dict values $macro_clocks]]] clock pins taken off the tree"
 
-# Build the tree from the clock pin
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
+source $script_dir/clock_arrivals.tcl
+
+# Build the tree from the clock pin, with the grade's buffers only
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -buf_list $::env(CTS_BUFFERS)
 report_cts -out_file $reports/cts.rpt
+report_tree_cells "cts: tree built"
 
 # Port budgets follow the tree
 # The wires are estimated first, so that the register nearest the mean
@@ -63,7 +66,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Order the scan chains by clock arrival
-source $script_dir/clock_arrivals.tcl
 source $script_dir/scan_order.tcl
 
 # Hang the macros on the register tree
@@ -125,3 +127,4 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: $hold_buffers hold buffers"
+report_tree_cells "cts: after repair"

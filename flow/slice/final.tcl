@@ -52,6 +52,7 @@ report_clock_latency
 report_clock_skew
 source $script_dir/clock_arrivals.tcl
 report_clock_arrivals final
+report_tree_cells "final"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 report_design_area
 report_cell_usage -verbose > $reports/final_cells.rpt

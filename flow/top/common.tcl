@@ -12,6 +12,24 @@ proc snap {units grid} {
     expr {round(double($units) / $grid) * $grid}
 }
 
+# Buffers that drive clock nets, counted by flavour
+proc report_tree_cells {label} {
+    set counts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                dict incr counts [lindex [split $master _] end]
+            }
+        }
+    }
+    puts "$label: clock buffers by flavour: [lsort -stride 2 $counts]"
+}
+
 # Instances of one master, sorted by name
 proc instances_of {master} {
     set found {}

@@ -62,8 +62,9 @@ foreach iterm $slice_clocks {
 
 # Build the spine's tree and the reg_clk tree
 # Gated branches are balanced against the rest.
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -no_inverters
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -no_inverters -buf_list $::env(CTS_BUFFERS)
 report_cts -out_file $reports/cts.rpt
+report_tree_cells "cts: tree built"
 
 # Lift the spine's tree off the clk net
 set tree_roots [lmap iterm [$clock_net getITerms] { set iterm }]
@@ -432,3 +433,4 @@ foreach corner {ss ff} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
 report_design_area
+report_tree_cells "cts: after repair"
