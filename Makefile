@@ -13,7 +13,7 @@ include $(FLOW_DIR)/flat.mk
 include $(FLOW_DIR)/handoff.mk
 include scripts/checks.mk
 
-.PHONY: all ci ci-function ci-flow ci-equiv ci-early model sim place signoff help
+.PHONY: all ci ci-function ci-flow ci-equiv ci-early model sim place signoff help prove-packer
 
 all: place
 
@@ -21,6 +21,7 @@ help:
 	@echo "make ci          checks of every landing (function, slice flow to placement, equivalence, early sign-off, floorplan)"
 	@echo "make sim         every bench run in the simulator"
 	@echo "make model       protocol models (outside CI)"
+	@echo "make prove-packer  proof that the packer's surviving line-enable mutant changes no output"
 	@echo "make place       both levels through placement"
 	@echo "make signoff     both levels to GDS and views, the project's checks, and the whole sign-off of each"
 	@echo "make handoff     every view of both levels copied into $(BUILD)/handoff with a manifest"
@@ -78,6 +79,10 @@ sim: $(SIM_FILES)
 	    [ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \
 	echo "sim: $$failed runs failed"; [ $$failed -eq 0 ]
+
+# Proof that the packer's surviving mutant changes no output
+prove-packer:
+	bash scripts/prove_packer.sh
 
 # Protocol models
 model:

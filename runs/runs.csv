@@ -101,3 +101,4 @@ flat-15,2026-12-23,top,flat,0.0352,0.000,0.0109,,,,,850 MHz release package of r
 flat-16,2026-12-23,top,flat,0.0211,0.000,0.0109,,,,,850 MHz derivative of release 2.0 (signoff-15): 728 rows non-negative; slice ports +140.8/+35.2 ps; top ports +21.1/+14.1 ps; 0 outside budget 2; copies -4.0 to +4.4 ps at SS
 signoff-16,2026-12-23,both,signoff,0.0522,0.000,0.0095,,,,,clean make signoff GRADE=1ghz of 3152531 (53 min): SIGNOFF PASS wab_slice_1ghz; SIGNOFF OPEN wab_top_1ghz and wab_top_se_1ghz on the four pending rows of the locked bench's test=zone_wait; every figure and flat table equal to signoff-14
 ci-13,2026-12-23,both,ci,,,,,,,,clean clone of b3016eb with an empty HOME and nothing else running: .ci/run gives ci: 7 passed 0 failed in 14 min 37 s (both grades' flow through placement, equivalence and early sign-off)
+bench-04,2026-12-23,both,bench,,,,,,,,proof (make prove-packer) that top survivor 105 (packer buffer 1 line 5 nomination stuck at 1 in its enable) changes no output: dprove equal in 43 to 62 s with the nomination limited to a free slot; line 0 gives a counterexample in 15 to 20 s; without the nomination rule survivor 105 is not equal
