@@ -302,11 +302,15 @@ Liberty (rows G-1 to G-5).
        there would break the 32% cap.
      - medium
      - The 1 GHz layout may take SLVT for logic cells only. Scan flops, clock
-       gates and latches in SLVT are barred, and every clock tree came out of
-       RVT buffers. Hold is repaired at both corners after every setup repair that
-       may swap flavours. Hold cells are counted by cause at the slice too.
-     - ghz-02 (no SLVT register, latch, clock gate or clock buffer; SLVT share
-       and hold at FF at each level), ``make hold-cells-slice``
+       gates and latches in SLVT are barred, and the tree builder takes its
+       buffers from a list of one flavour for each level and grade (LVT in the
+       1 GHz slice, RVT elsewhere). Release 2.0 gave the builder no list, and
+       its 1 GHz slice tree came out with 127 SLVT buffers. Hold is repaired at
+       both corners after every setup repair that may swap flavours. Hold cells
+       are counted by cause at the slice too.
+     - ghz-02 (no SLVT register, latch or clock gate; SLVT share and hold at
+       FF at each level), tree-01 (tree buffers by flavour at each level and
+       grade), ``make hold-cells-slice``
    * - G-5
      - The top's failures at 1 GHz are its own wide counters, not its port
        paths, and ``host_req_valid`` into ``u_ingress.host_req_ready`` misses

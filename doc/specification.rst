@@ -1041,7 +1041,9 @@ loads the SLVT cells, and setup repair may swap a logic cell on a failing path
 to the SLVT cell of the same footprint, which costs no area but more
 leakage (the README's target tables give each level's leakage). Scan flops, clock gates, latches and
 clock inverters are never SLVT, since a faster register takes hold slack
-from the scan hops at FF, and the clock trees are built of RVT buffers. Hold
+from the scan hops at FF. The tree builder takes its buffers from a list
+that the flow names for each level and grade (``flow/grade.mk``): LVT in the
+1 GHz slice and RVT in every other tree. Hold
 is repaired at both corners after every setup repair, so each swap is timed
 at FF before the stage ends. The later repairs give slack back for power, so
 the routed slice holds about 6% SLVT cells and the top about 3%.

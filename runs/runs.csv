@@ -102,3 +102,10 @@ flat-16,2026-12-23,top,flat,0.0211,0.000,0.0109,,,,,850 MHz derivative of releas
 signoff-16,2026-12-23,both,signoff,0.0522,0.000,0.0095,,,,,clean make signoff GRADE=1ghz of 3152531 (53 min): SIGNOFF PASS wab_slice_1ghz; SIGNOFF OPEN wab_top_1ghz and wab_top_se_1ghz on the four pending rows of the locked bench's test=zone_wait; every figure and flat table equal to signoff-14
 ci-13,2026-12-23,both,ci,,,,,,,,clean clone of b3016eb with an empty HOME and nothing else running: .ci/run gives ci: 7 passed 0 failed in 14 min 37 s (both grades' flow through placement, equivalence and early sign-off)
 bench-04,2026-12-23,both,bench,,,,,,,,proof (make prove-packer) that top survivor 105 (packer buffer 1 line 5 nomination stuck at 1 in its enable) changes no output: dprove equal in 43 to 62 s with the nomination limited to a free slot; line 0 gives a counterexample in 15 to 20 s; without the nomination rule survivor 105 is not equal
+tree-01,2026-12-23,slice,cts,0.0232,0.000,0.0060,,,15552,2722.7,1 GHz slice tree from LVT buffers by -buf_list (f816d2a): 240 tree buffers (release 2.0: 191 mostly SLVT); dont_use bar of other buffers instead gave 657 buffers and was dropped
+tree-01,2026-12-23,slice,final,0.0229,0.000,0.0115,,0,15984,2755.9,1 GHz slice with LVT tree: sign-off slack run +32.1 ps setup +10.6 ps hold (signoff-16: +52.2 / +10.9)
+tree-01,2026-12-23,slice,final,0.0531,0.000,0.0087,,0,17398,2843.5,850 MHz slice with RVT tree by list: 282 tree buffers; sign-off slack run +72.9 ps setup +8.8 ps hold (signoff-15: +55.2 / +8.8)
+tree-01,2026-12-23,top,final,0.0014,0.000,0.0127,,,,,850 MHz release package with RVT tree by list: 361 tree buffers; sign-off slack run +60.5 ps setup +11.1 ps hold; own power 7.33 mW
+tree-01,2026-12-23,top,final,0.0007,0.000,0.0128,,,,,850 MHz derivative with RVT tree by list: 300 tree buffers; sign-off slack run +55.5 ps setup +9.5 ps hold; own power 7.13 mW
+tree-01,2026-12-23,top,final,0.0085,0.000,0.0131,,,,,1 GHz release package with RVT tree by list: 209 tree buffers; sign-off slack run +42.4 ps setup +11.3 ps hold; own power 8.10 mW
+tree-01,2026-12-23,top,final,-0.0060,-0.0060,0.0124,,,,,1 GHz derivative with RVT tree by list: 418 tree buffers; flow's func setup -6.0 ps on a lockup latch into u_slice_sw scan_in with scan_en free (no such path in sign-off's func mode); sign-off slack run +67.5 ps setup +11.1 ps hold; own power 8.35 mW
