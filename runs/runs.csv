@@ -108,4 +108,4 @@ tree-01,2026-12-23,slice,final,0.0531,0.000,0.0087,,0,17398,2843.5,850 MHz slice
 tree-01,2026-12-23,top,final,0.0014,0.000,0.0127,,,,,850 MHz release package with RVT tree by list: 361 tree buffers; sign-off slack run +60.5 ps setup +11.1 ps hold; own power 7.33 mW
 tree-01,2026-12-23,top,final,0.0007,0.000,0.0128,,,,,850 MHz derivative with RVT tree by list: 300 tree buffers; sign-off slack run +55.5 ps setup +9.5 ps hold; own power 7.13 mW
 tree-01,2026-12-23,top,final,0.0085,0.000,0.0131,,,,,1 GHz release package with RVT tree by list: 209 tree buffers; sign-off slack run +42.4 ps setup +11.3 ps hold; own power 8.10 mW
-tree-01,2026-12-23,top,final,-0.0060,-0.0060,0.0124,,,,,1 GHz derivative with RVT tree by list: 418 tree buffers; flow's func setup -6.0 ps on a lockup latch into u_slice_sw scan_in with scan_en free (no such path in sign-off's func mode); sign-off slack run +67.5 ps setup +11.1 ps hold; own power 8.35 mW
+tree-01,2026-12-23,top,final,-0.0060,-0.0060,0.0124,,,,,1 GHz derivative with RVT tree by list: 418 tree buffers; flow's func setup -6.0 ps on a lockup latch into u_slice_sw scan_in with scan_en free, a flow-only setting; sign-off slack run +67.5 ps setup +11.1 ps hold; own power 8.35 mW
