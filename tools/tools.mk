@@ -6,7 +6,7 @@ TOOLS_DIR ?= tools
 SYNTH_THREADS ?= 4
 PNR_THREADS ?= 4
 VIEW_THREADS ?= 2
-SIM_THREADS ?= 1
+SIM_THREADS ?= 4
 EQUIV_THREADS ?= 4
 TIMER_THREADS ?= 4
 
@@ -36,7 +36,7 @@ run_viewer_window = QT_QPA_PLATFORM=offscreen openroad -gui -threads $(VIEW_THRE
 run_timer = sta -threads $(TIMER_THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
 
 # Simulation: $(call simulate,file list,top,seed)
-simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+simulate = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
 
 # Equivalence: $(call prove,job file)
 prove = eqcheck --config $(1)
