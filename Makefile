@@ -13,13 +13,14 @@ include $(FLOW_DIR)/flat.mk
 include $(FLOW_DIR)/handoff.mk
 include scripts/checks.mk
 
-.PHONY: all ci ci-function ci-flow ci-equiv ci-early model sim place signoff help prove-packer
+.PHONY: all ci ci-function ci-flow ci-equiv ci-early model sim sim-periods place signoff help prove-packer
 
 all: place
 
 help:
 	@echo "make ci          checks of every landing (function, slice flow to placement, equivalence, early sign-off, floorplan)"
 	@echo "make sim         every bench run in the simulator"
+	@echo "make sim-periods every bench run at four clk periods, three seeds each"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make prove-packer  proof that the packer's surviving line-enable mutant changes no output"
 	@echo "make place       both levels through placement"
@@ -83,6 +84,35 @@ sim: $(SIM_FILES)
 # Proof that the packer's surviving mutant changes no output
 prove-packer:
 	bash scripts/prove_packer.sh
+
+# Bench runs over clk periods
+# Every run of BENCH_RUNS at each period, with seeds 1 to 3, or with its own
+# seed where it names one (random:1, random:2). Four runs of one thread each
+# go side by side, and each prints its line as it ends.
+SIM_PERIODS ?= 0.950 1.000 1.176 1.250
+SIM_SEEDS ?= 1 2 3
+SIM_JOBS ?= 4
+SIM_PERIODS_DIR = $(BUILD)/sim/periods
+SIM_RUN_LOG = $(SIM_PERIODS_DIR)/$$0/$$1-$$2.log
+
+sim-periods: SIM_THREADS = 1
+sim-periods: $(SIM_FILES)
+	@rm -rf $(SIM_PERIODS_DIR)
+	@$(foreach period,$(SIM_PERIODS),mkdir -p $(SIM_PERIODS_DIR)/$(period);)
+	@start=$$(date +%s); \
+	for period in $(SIM_PERIODS); do \
+	    for run in $(BENCH_RUNS); do \
+	        test=$${run%%:*}; seeds=$${run#*:}; [ "$$seeds" = "$$run" ] && seeds="$(SIM_SEEDS)"; \
+	        for seed in $$seeds; do echo "$$period $$test $$seed"; done; \
+	    done; \
+	done | xargs -P $(SIM_JOBS) -L 1 sh -c '\
+	    $(call simulate,$(SIM_FILES),wab_tb,$$2) +test=$$1 +seed=$$2 +period_ns=$$0 > $(SIM_RUN_LOG) 2>&1; \
+	    result=$$(grep -E "^BENCH (PASS|FAIL)" $(SIM_RUN_LOG) | tail -1); \
+	    echo "sim-periods: $$0 ns test=$$1 seed=$$2: $${result:-no verdict}"' | tee $(SIM_PERIODS_DIR)/runs.txt; \
+	runs=$$(grep -c "^sim-periods:" $(SIM_PERIODS_DIR)/runs.txt); \
+	failed=$$(grep -vc ": BENCH PASS$$" $(SIM_PERIODS_DIR)/runs.txt); \
+	echo "sim-periods: $$failed of $$runs runs failed, $$(( $$(date +%s) - start )) s"; \
+	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
 
 # Protocol models
 model:

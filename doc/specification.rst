@@ -814,6 +814,10 @@ damaged input.
        slice copies, timed flat one corner a session. Each copy's mean register
        arrival lies within 30 ps of the top's at SS and FF. The global register
        skew is reported as a figure.
+   * - bench over periods
+     - Every bench run passes at ``clk`` periods of 0.950, 1.000, 1.176 and
+       1.250 ns with seeds 1 to 3, in the project's simulator. A run without a
+       verdict fails.
 
 Release 1.1
 -----------

@@ -109,3 +109,4 @@ tree-01,2026-12-23,top,final,0.0014,0.000,0.0127,,,,,850 MHz release package wit
 tree-01,2026-12-23,top,final,0.0007,0.000,0.0128,,,,,850 MHz derivative with RVT tree by list: 300 tree buffers; sign-off slack run +55.5 ps setup +9.5 ps hold; own power 7.13 mW
 tree-01,2026-12-23,top,final,0.0085,0.000,0.0131,,,,,1 GHz release package with RVT tree by list: 209 tree buffers; sign-off slack run +42.4 ps setup +11.3 ps hold; own power 8.10 mW
 tree-01,2026-12-23,top,final,-0.0060,-0.0060,0.0124,,,,,1 GHz derivative with RVT tree by list: 418 tree buffers; flow's func setup -6.0 ps on a lockup latch into u_slice_sw scan_in with scan_en free, a flow-only setting; sign-off slack run +67.5 ps setup +11.1 ps hold; own power 8.35 mW
+bench-03,2026-12-23,top,bench,,,,,,,,testbench timed from both clocks of the run: make sim-periods 140 of 140 runs pass at 0.950/1.000/1.176/1.250 ns with seeds 1-3 (129 before); sign-off bench 12 of 12 at both grades; faults zone_wait_pulse and core_reset_take caught at 0.950 1.000 and 1.176 ns

@@ -113,3 +113,12 @@ hold = { scan_en = 0, "u_slice_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and lockup latches are added and the chains stitched after synthesis"
+
+# Bench faults that the timed cases must catch at any clk period
+[[fault]]
+patch = "tests/faults/zone_wait_pulse.patch"
+fails = "bench:run/test=zone_wait"
+
+[[fault]]
+patch = "tests/faults/core_reset_take.patch"
+fails = "bench:run/test=core_reset"

@@ -99,8 +99,10 @@ module wab_host_agent
       env.outstanding--;
     end
 
-    // Next beat; a request offered through a reset stays at the head of the queue
-    if (!rst_n) begin
+    // Next beat. A request offered through a reset stays at the head of the
+    // queue until the quiet window ends, because the block can still take it
+    // in the cycles before its reset acts, and that transfer is then lost.
+    if (!rst_n || (quiet && env.offer_in_reset)) begin
       current = null;
       beat = 0;
       host_req_valid <= 1'b0;

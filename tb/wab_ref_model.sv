@@ -848,6 +848,24 @@ package wab_ref_pkg;
       return snapshots.size() > 0;
     endfunction
 
+    // Lines that a page has still to carry: read for destage and not yet in a
+    // whole page, or dirty and not yet read. A sector that an acknowledge left
+    // undecided is taken as clean.
+    function int lines_to_send();
+      int count;
+      count = snapshots.size();
+      for (int s = 0; s < 8192; s++) begin
+        bit dirty;
+        dirty = 0;
+        for (int k = 0; k < 4; k++)
+          if (slot_sector[s][k] == SECTOR_DIRTY)
+            dirty = 1;
+        if (slot_valid[s] && !slot_inflight[s] && dirty)
+          count++;
+      end
+      return count;
+    endfunction
+
     // Transaction layer reads of hit slots, 256 cycles after the response
     function void tick(longint now);
       while (host_reads.size() > 0 && host_reads[0].due <= now) begin

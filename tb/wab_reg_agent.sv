@@ -53,6 +53,7 @@ module wab_reg_agent
     current = env.reg_queue.pop_front();
     start_cycle = longint'(cycle);
     current.start_cycle = start_cycle;
+    current.start_time = $realtime;
     model.reg_start(current.write, current.address, current.wdata);
     reg_addr <= current.address;
     reg_write <= current.write;
@@ -180,6 +181,7 @@ module wab_reg_agent
             env.reg_offer = null;
             start_cycle = longint'(cycle);
             current.start_cycle = start_cycle;
+            current.start_time = $realtime;
             model.reg_start(current.write, current.address, current.wdata);
             reg_addr <= current.address;
             reg_write <= current.write;

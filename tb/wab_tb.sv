@@ -33,6 +33,9 @@ module wab_tb;
   // Tracker entries of each slice, as built
   localparam int TRACKER_ENTRIES = 48;
 
+  // Register clock period (ns), 100 MHz in every grade
+  localparam real REG_PERIOD_NS = 10.0;
+
   // Ports
   logic         clk;
   logic         rst_n;
@@ -173,20 +176,35 @@ module wab_tb;
 
   // Clocks
   real period_ns;
+  real clk_low_ns;
 
   initial begin
     clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.176;
-    forever #(period_ns / 2.0) clk = ~clk;
+    // Keep the period and the low phase in whole ps, the time precision, so
+    // that the rising edges that the bench computes are those of the clock.
+    // An odd number of ps makes the high phase 1 ps longer than the low one.
+    period_ns = real'(longint'(period_ns * 1000.0)) / 1000.0;
+    clk_low_ns = real'(longint'(period_ns * 1000.0) / 2) / 1000.0;
+    forever begin
+      #(clk_low_ns) clk = 1'b1;
+      #(period_ns - clk_low_ns) clk = 1'b0;
+    end
   end
 
   // The register clock starts off phase so that its edges drift against clk
   initial begin
     reg_clk = 1'b0;
     #3.3;
-    forever #5.0 reg_clk = ~reg_clk;
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
   end
+
+  // Whole clk edges in one reg_clk period, rounded up: a span of one reg_clk
+  // period holds at most this many of them
+  function automatic int reg_period_edges();
+    return int'($ceil(REG_PERIOD_NS / period_ns));
+  endfunction
 
   initial cycle = '0;
 
@@ -272,7 +290,7 @@ module wab_tb;
         media_last_cycle = longint'(cycle);
     end
 
-  // Time of the last rising edge of reg_clk, which runs at a fixed 10 ns
+  // Time of the last rising edge of reg_clk
   realtime     reg_edge_time;
 
   initial reg_edge_time = 0.0;
@@ -453,12 +471,19 @@ module wab_tb;
       bench_error("host_req_ready never rose after reset");
   endtask
 
-  task automatic wait_idle(int limit, string what);
-    int waited;
-    waited = 0;
-    while ((env.host_queue.size() > 0 || env.host_busy || env.outstanding > 0) && waited < limit) begin
+  task automatic wait_idle(int limit, string what, bit keep_zones = 0);
+    longint start;
+    longint top_up_at;
+    start = longint'(cycle);
+    top_up_at = start + 1000;
+    while ((env.host_queue.size() > 0 || env.host_busy || env.outstanding > 0) && longint'(cycle) < start + limit) begin
       @(posedge clk);
-      waited++;
+      // A write held for lack of a way waits for a page, and the page for a
+      // zone, so free zones every 1000 cycles while the requests go on
+      if (keep_zones && longint'(cycle) >= top_up_at) begin
+        top_up_zones();
+        top_up_at = longint'(cycle) + 1000;
+      end
     end
     if (env.host_queue.size() > 0 || env.outstanding > 0)
       bench_error($sformatf("%s: %0d requests still outstanding after %0d cycles", what, env.outstanding + env.host_queue.size(), limit));
@@ -652,7 +677,7 @@ module wab_tb;
     int polls;
     int low;
     int high;
-    wait_idle(60000, where);
+    wait_idle(60000, where, 1);
     env.defaults();
     env.release_all_acks(longint'(cycle) + 2);
     set_threshold(0);
@@ -703,20 +728,25 @@ module wab_tb;
     wait_idle(20000, "read back");
   endtask
 
-  // Core reset pulse of a given length, with every neighbour reset too. The
-  // host, the DRAM read data and the media credits offer transfers while the
-  // core is in reset, and the host's request stays up until it is taken.
-  task automatic core_reset_pulse(int length, wab_request offer);
-    @(posedge clk);
-    rst_n <= 1'b0;
+  // Core reset pulse of a given length from the next falling clk edge, with
+  // every neighbour reset too. rst_n and the bench's reset state change
+  // together there, so that the monitors and agents, which sample at rising
+  // edges, all see them from the same edge in any simulator. With an offer,
+  // the host, the DRAM read data and the media credits offer transfers while
+  // the core is in reset, and the host's request stays up until it is taken.
+  task automatic pulse_core_reset(int length, wab_request offer = null);
+    @(negedge clk);
+    rst_n = 1'b0;
     model.reset_core(longint'(cycle));
     env.core_reset();
     env.quiet_until = longint'(cycle) + length + 6;
-    traffic_stop = 1;
-    env.offer_in_reset = 1;
-    env.push(offer);
-    repeat (length) @(posedge clk);
-    rst_n <= 1'b1;
+    if (offer != null) begin
+      traffic_stop = 1;
+      env.offer_in_reset = 1;
+      env.push(offer);
+    end
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
   endtask
 
   // Tests
@@ -2444,6 +2474,8 @@ module wab_tb;
     bit [31:0] value;
     bit done;
     longint start;
+    longint request_edge;
+    realtime raise_at;
     wab_request first;
     bench_note($sformatf("core reset: %0d-cycle pulse in mid-traffic", length));
     env.busy_ports();
@@ -2466,17 +2498,19 @@ module wab_tb;
     else
       bench_note($sformatf("core reset: %0d DRAM reads, %0d credits, %0d pages outstanding",
                            env.dram_reads_pending, env.credits_due + env.credits_owed, model.pages_out.size()));
+
+    // Raise a CONTROL read at a reg_clk edge and let rst_n fall in the clk
+    // cycle before it. The request then reaches the core within one reg_clk
+    // period of the fall, while the core is held in reset, at any clk period.
     reset_request = new(1'b0, REG_CONTROL, '0, 1'b1);
+    request_edge = reg_access_edge(longint'(cycle), raise_at);
     fork
-      begin
-        @(posedge reg_clk);
-        @(posedge reg_clk);
-        env.reg_queue.push_back(reset_request);
-      end
+      reg_raise_at(reset_request, raise_at);
     join_none
-    @(posedge reg_clk);
+    while ($realtime + 1.5 * period_ns < raise_at)
+      @(posedge clk);
     first = write_request(make_line(20'(rng.next()), 8'd9, 2'd0), 2'd0);
-    core_reset_pulse(length, first);
+    pulse_core_reset(length, first);
     while (traffic_running)
       @(posedge clk);
     env.defaults();
@@ -2485,6 +2519,13 @@ module wab_tb;
     env.offer_in_reset = 0;
     if (first.accept_cycle != ready_edge)
       bench_error($sformatf("first request taken at %0d, ready rose at %0d", first.accept_cycle, ready_edge));
+
+    // The core takes a request two edges after its request edge, and is in
+    // reset from the third edge after rst_n is seen low until 18 edges after
+    // it is seen high
+    if (request_edge + 2 < fall_edge + 3 || request_edge + 2 > rise_edge + 18)
+      bench_error($sformatf("core reset: the CONTROL read reached the core at edge %0d, outside the reset from %0d to %0d",
+                            request_edge + 2, fall_edge + 3, rise_edge + 18));
     while (!reset_request.finished)
       @(posedge clk);
     if (!reset_request.done || reset_request.rdata != CONTROL_RESET)
@@ -2887,15 +2928,9 @@ module wab_tb;
   // request arrives, so the read is served as the reset ends.
   task automatic zone_wait_core_reset(int length, bit [11:0] address, output bit [31:0] value);
     wab_reg_request first;
-    longint rise;
-    @(posedge clk);
-    rst_n <= 1'b0;
-    model.reset_core(longint'(cycle));
-    env.core_reset();
-    env.quiet_until = longint'(cycle) + length + 6;
-    repeat (length) @(posedge clk);
-    rst_n <= 1'b1;
-    rise = longint'(cycle);
+    realtime rise_time;
+    pulse_core_reset(length);
+    rise_time = $realtime;
     first = new(1'b0, address, '0, 1'b0);
     env.reg_queue.push_back(first);
     while (!first.finished)
@@ -2903,9 +2938,9 @@ module wab_tb;
     value = first.rdata;
     if (!first.done)
       bench_error($sformatf("zone wait: read of 0x%03h after the core reset was not completed", address));
-    if (first.start_cycle > rise + 9)
-      bench_error($sformatf("zone wait: read of 0x%03h raised %0d cycles after rst_n rose, not in the first reg_clk cycle",
-                            address, first.start_cycle - rise));
+    if (first.start_time - rise_time > REG_PERIOD_NS)
+      bench_error($sformatf("zone wait: read of 0x%03h raised %0.3f ns after rst_n rose, not in the first reg_clk cycle",
+                            address, first.start_time - rise_time));
     bench_note($sformatf("zone wait: %0d-cycle core reset, first read 0x%03h = 0x%08h", length, address, value));
   endtask
 
@@ -2918,24 +2953,14 @@ module wab_tb;
     return -1;
   endfunction
 
-  // Core reset pulse from the current edge
-  task automatic pulse_core_reset(int length);
-    rst_n <= 1'b0;
-    model.reset_core(longint'(cycle));
-    env.core_reset();
-    env.quiet_until = longint'(cycle) + length + 6;
-    repeat (length) @(posedge clk);
-    rst_n <= 1'b1;
-  endtask
-
   // Index of the first clk rising edge after a time, as the cycle count reads
-  // at that edge. Rising edges lie half a period after each cycle starts. An
+  // at that edge. Rising edges lie one low phase after each cycle starts. An
   // edge within 20 ps of the time leaves the order of the two clocks open, and
   // gives -1.
   function automatic longint clk_edge_after(realtime at);
     real position;
     real fraction;
-    position = at / period_ns - 0.5;
+    position = (at - clk_low_ns) / period_ns;
     fraction = position - $floor(position);
     if (fraction < 0.02 / period_ns || fraction > 1.0 - 0.02 / period_ns)
       return -1;
@@ -2952,27 +2977,91 @@ module wab_tb;
       @(posedge clk);
   endtask
 
-  // Hold the credits until the page on the media stream stalls, then let it
-  // run to one beat short of its end. Only the last credit is then missing,
-  // so the bench can place the last beat at a clk edge of its choice.
+  // Lines and zones for a number of pages, counting the one that the held
+  // stream stopped in. They are written while the stream is held, so that no
+  // page goes by unused in the meantime. Each new page is 16 lines of one
+  // slice, which it closes full, and the sweep has two passes to read them,
+  // so that a page is ready behind the one on the stream.
+  int supply_slice = 0;
+  int supply_set = 0;
+
+  task automatic page_supply(int pages);
+    int lines;
+    int zones;
+    @(negedge clk);
+    env.credit_hold = 1;
+    wait_media_quiet(24, 2000);
+    lines = model.lines_to_send();
+    if (lines < 16 * pages) begin
+      int added;
+      added = 0;
+      while (lines + added < 16 * pages) begin
+        for (int i = 0; i < 16; i++) begin
+          push_write(make_line(20'(rng.next()), 8'(supply_set), 2'(supply_slice)), 2'(i % 4));
+          supply_set = (supply_set + 37) % 256;
+        end
+        supply_slice = (supply_slice + 1) % 4;
+        added += 16;
+      end
+      bench_note($sformatf("page supply: %0d lines left to send, %0d written", lines, added));
+      wait_idle(2000, "page supply");
+      wait_cycles(2 * 256 + 64);
+    end
+
+    // A zone for every page still to be sent, and one for each slice's part page
+    zones = (model.lines_to_send() + 15) / 16 + 4;
+    if (model.free_zones() < zones)
+      load_zones(zones - model.free_zones());
+  endtask
+
+  // Stop the media stream by holding its credits, then let the page that
+  // stopped run to one beat short of its end. Only the last credit is then
+  // missing, so the bench can place the last beat at a clk edge of its choice.
+  // A stream that stops between two pages had no page ready and keeps the
+  // credits that it held. The next page is then started on those, or on a few
+  // more if it holds none, and stops inside the page.
   task automatic page_stall_before_last(output bit ok);
     int sent;
+    int headers;
+    longint start;
     longint release_edge;
     longint last_beat;
     ok = 0;
+    @(negedge clk);
     env.credit_hold = 1;
     wait_media_quiet(24, 2000);
-    sent = media_page_beats == 261 ? 0 : media_page_beats;
-    if ((sent == 0 || sent == 260) && credit_beat_latency < 0) begin
+    if (media_page_beats == 0 || media_page_beats == 261) begin
+      headers = media_headers;
+      @(negedge clk);
+      if (env.credits_held == 0) begin
+        env.credit_budget = 16;
+        env.credit_hold = 0;
+      end
+      start = longint'(cycle);
+      while (media_headers == headers && longint'(cycle) < start + 2000)
+        @(posedge clk);
+      @(negedge clk);
+      env.credit_hold = 1;
+      env.credit_budget = -1;
+      wait_media_quiet(24, 2000);
+      if (media_headers == headers) begin
+        bench_note("page end: no page started on the stream");
+        env.credit_hold = 0;
+        return;
+      end
+    end
+    sent = media_page_beats;
+    if (sent == 260 && credit_beat_latency < 0) begin
       env.credit_hold = 0;
       return;
     end
 
-    // Credits for all but the last beat, the first of them timed
+    // Credits for all but the last beat, the first of them timed. The page
+    // runs on the credits that the block holds and on the budget.
     @(negedge clk);
     last_beat = media_beat_cycle;
     release_edge = longint'(cycle);
-    env.credit_budget = 260 - sent;
+    env.credit_budget = 260 - sent - env.credits_held;
     env.credit_hold = 0;
     // A page stalled between its first and last beat has spent every credit,
     // so its next beat shows the latency
@@ -3019,12 +3108,12 @@ module wab_tb;
   // Returns the first request edge from a given edge on.
   function automatic longint reg_access_edge(longint not_before, output realtime raise_at);
     longint request_edge;
-    raise_at = reg_edge_time + 30.0;
+    raise_at = reg_edge_time + 3.0 * REG_PERIOD_NS;
     forever begin
-      request_edge = clk_edge_after(raise_at + 10.0);
+      request_edge = clk_edge_after(raise_at + REG_PERIOD_NS);
       if (request_edge >= not_before && clk_edge_after(raise_at) >= 0)
         return request_edge;
-      raise_at += 10.0;
+      raise_at += REG_PERIOD_NS;
     end
   endfunction
 
@@ -3032,10 +3121,10 @@ module wab_tb;
   // register reset that is to cut it, if any
   task automatic reg_raise_at(wab_reg_request request, realtime raise_at, int reset_after = 0, int reset_length = 0,
                               wab_reg_request reset_bus = null);
-    while ($realtime < raise_at - 6.0)
+    while ($realtime < raise_at - REG_PERIOD_NS / 2.0 - 1.0)
       @(negedge reg_clk);
     if (u_reg.current != null || env.reg_queue.size() > 0 || reg_ack !== 1'b0)
-      bench_error("page end: the register port is busy at a timed access");
+      bench_error($sformatf("the register port is busy at a timed access to 0x%03h", request.address));
     env.reg_reset_after = reset_after;
     env.reg_reset_length = reset_length;
     env.reg_reset_bus = reset_bus;
@@ -3076,6 +3165,7 @@ module wab_tb;
       longint last_edge;
       wab_reg_request read;
       pages++;
+      page_supply(2);
       page_stall_before_last(ok);
       if (!ok)
         continue;
@@ -3142,6 +3232,7 @@ module wab_tb;
     wab_reg_request bus;
 
     bench_note("zone wait: ZONE_COUNT write cut by a register reset while a page takes its zone");
+    page_supply(3);
     zone = -1;
     other = -1;
     for (int z = 1023; z >= 0 && other < 0; z--)
@@ -3197,14 +3288,16 @@ module wab_tb;
   endtask
 
   // Zone accesses at page ends while zones are free. Each burst starts with a
-  // zone access queued at one of five offsets from the predicted last beat of
-  // a page, and the four kinds of burst rotate so that every kind meets every
-  // offset once. The core takes an access about 10 to 20 cycles after it is
-  // queued, depending on the reg_clk phase, so the offsets together cover the
-  // cycles from about 12 before the last beat to 20 after it.
+  // zone access whose request edge lies in one of five windows after the
+  // predicted last beat of a page, and the four kinds of burst rotate so that
+  // every kind meets every window once. A request edge can be placed only at
+  // one clk edge in each reg_clk period, so each window is one reg_clk period
+  // long, and together they cover the cycles from 15 before the last beat to
+  // five reg_clk periods after that.
   task automatic zone_wait_allocator_work();
     localparam int BURSTS = 20;
-    int offsets [5];
+    localparam int FIRST_OFFSET = -15;
+    int window;
     bit [31:0] value;
     bit [31:0] waits;
     int reserve;
@@ -3217,11 +3310,13 @@ module wab_tb;
     longint widest_gap;
     longint last_beat;
     longint target;
+    longint request_edge;
     longint start;
+    realtime raise_at;
     wab_reg_request access;
 
     bench_note("zone wait: zone accesses at page ends while zones are free");
-    offsets = '{-24, -16, -8, 0, 8};
+    window = int'($floor(REG_PERIOD_NS / period_ns));
     reg_read_unchecked(REG_ZONE_WAITS, waits);
     reg_read_unchecked(REG_ZONE_FREE, value);
     if (value < 36)
@@ -3269,13 +3364,12 @@ module wab_tb;
           widest_gap = gap;
       end
       last_beat = media_header_cycle + 260;
-      target = last_beat + offsets[bursts % 5];
-      if (longint'(cycle) >= target)
+      target = last_beat + FIRST_OFFSET + (bursts % 5) * window;
+      request_edge = reg_access_edge(target, raise_at);
+      if (request_edge >= target + reg_period_edges())
         continue;
-      while (longint'(cycle) < target)
-        @(posedge clk);
 
-      // Zone access at the target, then the index for the next burst or a
+      // Zone access in the window, then the index for the next burst or a
       // STATUS read. The index names the zone that the next page end takes,
       // for the reads of kinds 0 and 2, or one that is no longer free, for the
       // write of kind 1.
@@ -3285,7 +3379,7 @@ module wab_tb;
         2: access = new(1'b0, REG_ZONE_COUNT, '0, 1'b1);
         default: access = new(1'b1, REG_ZONE_FREE, 32'(reserve), 1'b1);
       endcase
-      env.reg_queue.push_back(access);
+      reg_raise_at(access, raise_at);
       while (!access.finished)
         @(posedge reg_clk);
       case (bursts % 4)
@@ -3397,7 +3491,7 @@ module wab_tb;
       cut = new(1'b0, REG_ZONE_WAITS, '0, 1'b0);
       env.reg_queue.push_back(cut);
       @(posedge reg_req);
-      rise_time = $realtime - period_ns / 2.0;
+      rise_time = $realtime - clk_low_ns;
       phase = rise_time - period_ns * $floor(rise_time / period_ns);
       length = 1 + offset % 4;
       repeat (offset) @(posedge clk);

@@ -30,6 +30,7 @@ package wab_tb_pkg;
     bit        done;
     bit        finished;
     longint    start_cycle;
+    realtime   start_time;
     longint    finish_cycle;
 
     function new(bit write, bit [11:0] address, bit [31:0] wdata, bit check);
@@ -41,6 +42,7 @@ package wab_tb_pkg;
       done = 0;
       finished = 0;
       start_cycle = -1;
+      start_time = 0.0;
       finish_cycle = 0;
     endfunction
   endclass
