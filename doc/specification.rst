@@ -1079,15 +1079,14 @@ integration notes, section 1 GHz grade.
 Verification of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench of release 1.2 is locked and runs unchanged in both grades; the
-sign-off gives it the grade's period. At 1.000 ns every run passes but
-``test=zone_wait``, which ends with 4 errors of its own placement checks: it
-cannot stall a page one beat short of its end at that period (the pages end at
-261 beats), so it places no ``STATUS`` read at offsets 1 to 3 from a page end
-and finds no stalled page for the cut write. The same run passes on the same
-RTL at 1.176 ns, and no data or protocol check of the bench fails at either
-period. Runs at 0.995 and 0.99 ns and with seeds 2 and 3 fail in the same way.
-The RTL is cycle-based and the same in both grades, so the miss lies in how
-the bench schedules these cases at the shorter period; its cause inside the
-bench was not found. The 1 GHz tops' bench, gate-level runs,
-coverage and mutants stand open until the bench can place these cases.
+One bench serves both grades, and the sign-off gives it the grade's period.
+The bench derives every timed placement from the two clocks of the run: the
+request edges of timed register accesses, the page ends that it holds with
+credits, and the bounds that cross ``reg_clk``, which it counts in time. Before
+``test=zone_wait`` places a register access at a page end, it writes enough
+lines for the pages that it needs, so that every offset and the cut write are
+reached at any period. Release 2.0's bench failed ``test=zone_wait`` at 1.000
+ns for want of such pages, and ``test=core_reset`` at some periods and seeds
+through a race in its host agent. Both causes lay in the bench, not in the
+block (run bench-03). ``make sim-periods`` runs every bench run at 0.950,
+1.000, 1.176 and 1.250 ns with three seeds, and CI runs it.
