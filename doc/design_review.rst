@@ -175,8 +175,9 @@ Liberty (rows G-1 to G-5).
      - medium
      - ``read_data`` is not loaded while the core is in reset. The interface
        description states what such a read returns.
-     - ``test=zone_wait``, with a core reset at each of 20 offsets after a read
-       of ZONE_WAITS or STATUS starts
+     - ``test=zone_wait``, with a core reset at each ``clk`` edge from the
+       first after a read of ZONE_WAITS starts to four ``reg_clk`` periods
+       later; fault ``zone_wait_cut_reload`` (bench-03)
    * - Z-3
      - ZONE_WAITS wraps from 0xFFFFFFFF to 0, but each rise needs a page of 261
        beats in between, so a bench would need about 10\ :sup:`12` cycles to

@@ -881,9 +881,10 @@ kept. A run of a single test is unchanged.
        register reset while a page takes its zone, with a write of another
        zone to an unlisted alias of ZONE_FREE left on the bus during the reset.
        The zone must count as before or as written and stay allocated, and the
-       other zone must keep its count. A core reset at each of 20 offsets after
-       a read of ZONE_WAITS starts, which must return the word before or after
-       the reset and never a mix (Z-2).
+       other zone must keep its count. A core reset at each ``clk`` edge from
+       the first after a read of ZONE_WAITS starts to four ``reg_clk`` periods
+       later (34 edges at 1.176 ns, 40 at 1.000 ns), which must return the
+       word before or after the reset and never a mix (Z-2).
    * - ``test=credits,registers``
      - ``test=credits`` and then ``test=registers``, with both domains reset
        between them.

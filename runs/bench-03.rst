@@ -297,6 +297,16 @@ in the simulator and seed 1 in Verilator.
        tag init could end", then "first request after reset: 1 requests still
        outstanding after 1000 cycles"
 
+A third fault came from the review below. ``zone_wait_cut_reload.patch`` loads
+``read_data`` during a core reset again, which undoes the fix of design review
+row Z-2. On the bench with the review's fix, ``test=zone_wait`` fails with 13
+errors at 0.950 ns and 14 at 1.000 and 1.176 ns, with seeds 1 to 3 each, in
+the simulator (the period sweep's target run on a patched copy, ``make
+sim-periods SIM_PERIODS=P BENCH_RUNS=zone_wait``). The same runs of the two
+other faults on that bench failed every run as well (1 error for
+``zone_wait_pulse``, 20 for ``core_reset_take``). All three are listed as
+``[[fault]]`` in the four top configurations.
+
 Verilator ran the patched copies through ``signoff run ... --only
 design,bench`` of both grades, and at 0.950 ns through the sign-off's built
 bench with ``+period_ns=0.95``. ``signoff run signoff/wab_top.toml --only
@@ -306,10 +316,10 @@ passed" (168 s and 177 s).
 Not run, and open
 -----------------
 
-- No layout, gate-level run, coverage or mutant check was run on the changed
-  bench. The 1 GHz tops' rows for bench, gatesim, coverage and mutants still
-  stand in ``signoff/pending``, and the bench row must go, since nothing fails
-  under it.
+- The four 1 GHz rows of ``signoff/pending`` (bench, gatesim, coverage and
+  mutants), which rested on the old bench's failure, are removed. The gate-level
+  runs, coverage, mutants and faults of the changed bench are judged by the
+  sign-off runs of release 2.1, not here.
 - Besides the sweep, ``test=core_reset`` and ``test=zone_wait`` were run at
   0.999 and 1.001 ns with seeds 1, 2 and 4, and at 0.950, 1.000, 1.176 and
   1.250 ns with seed 4, and passed. No other period or seed was run.
@@ -321,4 +331,46 @@ Not run, and open
 Review
 ------
 
-(to be filled)
+An independent review read the old and new bench against the specification and
+this change's aims, before reading this record, and planted faults in scratch
+copies of the RTL to test the checks. It found one fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Finding
+     - Severity
+     - Fix and cover
+   * - The Z-2 cut reads still placed the core reset at 20 ``clk`` edges after
+       ``reg_req`` rose, a bound in core cycles across ``reg_clk`` that the
+       change had left as it was. A word mixed by a reload during the reset
+       shows only from about 18 to 35 ns after the rise, when the core has
+       answered and ``reg_clk`` has not yet taken the word, and 20 edges end
+       at 20 ns at 1.000 ns. With ``read_data`` loaded during the reset again
+       (the Z-2 fix undone), ``test=zone_wait`` passed at 0.900 to 1.000 ns
+       and failed only from 1.050 ns up.
+     - high at 1 GHz
+     - The cut reads now run from the first ``clk`` edge after the rise to
+       four ``reg_clk`` periods later (34 edges at 1.176 ns, 40 at 1.000 ns,
+       43 at 0.950 ns), and the run's watchdog is 200,000 cycles in place of
+       120,000. Fault ``zone_wait_cut_reload`` fails the run at 0.950, 1.000
+       and 1.176 ns (above). The specification's ``test=zone_wait`` row and
+       design review row Z-2 give the new range.
+
+It found sound, with runs: the core reset at falling ``clk`` edges, which
+reaches the block at the same edges as before; the host agent's kept request,
+which cannot hide a request taken during a reset, since the reset monitor flags
+``host_req_ready`` from the fourth edge after ``rst_n`` falls on its own; the
+bound of one ``reg_clk`` period on the read after a core reset; the page-end
+reads and the cut write, reached at 13 periods from 0.900 to 1.500 ns; and the
+other eleven runs, whose logs were note for note the same on both benches at
+1.000 and 1.176 ns. A Z-1 fault (ZONE_WAIT taken from the allocator's ready in
+place of a zero free-zone count) was caught at 0.950, 1.000, 1.176 and 1.250
+ns. It did not check gate-level runs, seeds beyond 3, or block faults other
+than the four named here.
+
+After the fix, ``make sim-periods`` again passed 140 of 140 runs (86 s), and
+the sign-off's bench in Verilator passed 12 of 12 at both grades, with 27.7 s
+(1 GHz) and 22.4 s (850 MHz) of RTL simulation for the 12 runs on a loaded
+machine, under the 40 s limit.

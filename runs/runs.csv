@@ -110,3 +110,4 @@ tree-01,2026-12-23,top,final,0.0007,0.000,0.0128,,,,,850 MHz derivative with RVT
 tree-01,2026-12-23,top,final,0.0085,0.000,0.0131,,,,,1 GHz release package with RVT tree by list: 209 tree buffers; sign-off slack run +42.4 ps setup +11.3 ps hold; own power 8.10 mW
 tree-01,2026-12-23,top,final,-0.0060,-0.0060,0.0124,,,,,1 GHz derivative with RVT tree by list: 418 tree buffers; flow's func setup -6.0 ps on a lockup latch into u_slice_sw scan_in with scan_en free, a flow-only setting; sign-off slack run +67.5 ps setup +11.1 ps hold; own power 8.35 mW
 bench-03,2026-12-23,top,bench,,,,,,,,testbench timed from both clocks of the run: make sim-periods 140 of 140 runs pass at 0.950/1.000/1.176/1.250 ns with seeds 1-3 (129 before); sign-off bench 12 of 12 at both grades; faults zone_wait_pulse and core_reset_take caught at 0.950 1.000 and 1.176 ns
+bench-03,2026-12-23,top,bench,,,,,,,,review fix: Z-2 cut reads from the first clk edge after reg_req rises to four reg_clk periods later (40 edges at 1.000 ns); fault zone_wait_cut_reload (Z-2 fix undone) fails test=zone_wait at 0.950/1.000/1.176 ns with 13/14/14 errors; sweep 140 of 140 pass

@@ -122,3 +122,7 @@ fails = "bench:run/test=zone_wait"
 [[fault]]
 patch = "tests/faults/core_reset_take.patch"
 fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/zone_wait_cut_reload.patch"
+fails = "bench:run/test=zone_wait"

@@ -3428,6 +3428,7 @@ module wab_tb;
     bit [9:0] zones [2];
     int reads_before;
     int length;
+    int cut_offsets;
     real rise_time;
     real phase;
     longint rise;
@@ -3450,9 +3451,12 @@ module wab_tb;
       zone_cursor++;
     end
 
+    // Cut the read from the first clk edge after reg_req rises to four reg_clk
+    // periods after it, past the edge at which reg_clk takes the word
+    cut_offsets = int'($ceil(4.0 * REG_PERIOD_NS / period_ns));
     taken = "";
     served = "";
-    for (int offset = 1; offset <= 20; offset++) begin
+    for (int offset = 1; offset <= cut_offsets; offset++) begin
       // Three pages of one line each, destaged at once
       control = new(1'b1, REG_CONTROL, 32'd0, 1'b1);
       env.reg_queue.push_back(control);
@@ -3530,7 +3534,7 @@ module wab_tb;
     longint start;
     wab_reg_request cut;
     wab_reg_request first;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 200000;
     env.initial_credits = 0;
     startup(0, 7);
     check_zone_wait("idle after start-up", 0, 0);
