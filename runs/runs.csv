@@ -111,3 +111,7 @@ tree-01,2026-12-23,top,final,0.0085,0.000,0.0131,,,,,1 GHz release package with 
 tree-01,2026-12-23,top,final,-0.0060,-0.0060,0.0124,,,,,1 GHz derivative with RVT tree by list: 418 tree buffers; flow's func setup -6.0 ps on a lockup latch into u_slice_sw scan_in with scan_en free, a flow-only setting; sign-off slack run +67.5 ps setup +11.1 ps hold; own power 8.35 mW
 bench-03,2026-12-23,top,bench,,,,,,,,testbench timed from both clocks of the run: make sim-periods 140 of 140 runs pass at 0.950/1.000/1.176/1.250 ns with seeds 1-3 (129 before); sign-off bench 12 of 12 at both grades; faults zone_wait_pulse and core_reset_take caught at 0.950 1.000 and 1.176 ns
 bench-03,2026-12-23,top,bench,,,,,,,,review fix: Z-2 cut reads from the first clk edge after reg_req rises to four reg_clk periods later (40 edges at 1.000 ns); fault zone_wait_cut_reload (Z-2 fix undone) fails test=zone_wait at 0.950/1.000/1.176 ns with 13/14/14 errors; sweep 140 of 140 pass
+signoff-17,2026-12-23,both,signoff,0.0321,0.000,0.0106,,0,,,clean make signoff GRADE=1ghz of 59db000 (75 min): SIGNOFF PASS wab_slice_1ghz (+32.1/+10.6 ps) wab_top_1ghz (+42.4/+11.3 ps) wab_top_se_1ghz (+67.5/+11.1 ps); pending empty; bench gatesim coverage mutants faults run again at 0bc2e6c on its build: all pass
+flat-17,2026-12-23,top,flat,0.0229,0.000,0.0115,,,,,1 GHz release package of release 2.1 (signoff-17): 728 rows non-negative; slice ports +66.6/+43.2 ps; top ports +41.6/+13.7 ps; 0 outside budget 2
+flat-18,2026-12-23,top,flat,0.0229,0.000,0.0115,,,,,1 GHz derivative of release 2.1 (signoff-17): 728 rows non-negative; slice ports +67.7/+42.2 ps; top ports +73.5/+13.8 ps; 0 outside budget 2
+ci-14,2026-12-23,both,ci,,,,,,,,clean clone of 0bc2e6c with an empty HOME and a sign-off running beside it: .ci/run gives ci: 8 passed 0 failed in 17 min 29 s (period sweep 140 of 140 in 96 s)

@@ -70,49 +70,49 @@ wab_slice_1ghz,bench_cycles_per_write,2
 wab_slice_1ghz,bench_destage_pages,17
 wab_slice_1ghz,bench_read_latency_cycles,7
 wab_slice_1ghz,bench_write_latency_cycles,7
-wab_slice_1ghz,cell_area_um2,2736.45
+wab_slice_1ghz,cell_area_um2,2755.85
 wab_slice_1ghz,core_area_um2,10707.4
 wab_slice_1ghz,die_area_um2,11164.5
 wab_slice_1ghz,excepted_endpoints,0
 wab_slice_1ghz,exceptions,2
-wab_slice_1ghz,hold_slack_ns,0.010925
+wab_slice_1ghz,hold_slack_ns,0.010638
 wab_slice_1ghz,period_ns,1
-wab_slice_1ghz,power_mw,94.2987
-wab_slice_1ghz,setup_slack_ns,0.052188
+wab_slice_1ghz,power_mw,94.4147
+wab_slice_1ghz,setup_slack_ns,0.032098
 wab_slice_1ghz,synth_cells,13786
 wab_slice_1ghz,timed_endpoints,19816
-wab_slice_1ghz,wire_length_um,164123
+wab_slice_1ghz,wire_length_um,164277
 wab_top_1ghz,bench_cycles_per_write,2
 wab_top_1ghz,bench_destage_pages,17
 wab_top_1ghz,bench_read_latency_cycles,7
 wab_top_1ghz,bench_write_latency_cycles,7
-wab_top_1ghz,cell_area_um2,4464.24
+wab_top_1ghz,cell_area_um2,4475.21
 wab_top_1ghz,core_area_um2,13479.4
 wab_top_1ghz,die_area_um2,59489.6
 wab_top_1ghz,excepted_endpoints,446
 wab_top_1ghz,exceptions,6
-wab_top_1ghz,hold_slack_ns,0.009536
+wab_top_1ghz,hold_slack_ns,0.011257
 wab_top_1ghz,max_delays_ns,5
 wab_top_1ghz,period_ns,1
-wab_top_1ghz,power_mw,421.051
-wab_top_1ghz,setup_slack_ns,0.05547
-wab_top_1ghz,synth_cells,18688
+wab_top_1ghz,power_mw,421.519
+wab_top_1ghz,setup_slack_ns,0.042414
+wab_top_1ghz,synth_cells,18878
 wab_top_1ghz,timed_endpoints,34598
-wab_top_1ghz,wire_length_um,323665
+wab_top_1ghz,wire_length_um,328127
 wab_top_se_1ghz,bench_cycles_per_write,2
 wab_top_se_1ghz,bench_destage_pages,17
 wab_top_se_1ghz,bench_read_latency_cycles,7
 wab_top_se_1ghz,bench_write_latency_cycles,7
-wab_top_se_1ghz,cell_area_um2,4451.54
+wab_top_se_1ghz,cell_area_um2,4485.36
 wab_top_se_1ghz,core_area_um2,13479.4
 wab_top_se_1ghz,die_area_um2,59489.6
 wab_top_se_1ghz,excepted_endpoints,446
 wab_top_se_1ghz,exceptions,6
-wab_top_se_1ghz,hold_slack_ns,0.009543
+wab_top_se_1ghz,hold_slack_ns,0.01108
 wab_top_se_1ghz,max_delays_ns,5
 wab_top_se_1ghz,period_ns,1
-wab_top_se_1ghz,power_mw,421.114
-wab_top_se_1ghz,setup_slack_ns,0.081851
-wab_top_se_1ghz,synth_cells,18688
+wab_top_se_1ghz,power_mw,421.776
+wab_top_se_1ghz,setup_slack_ns,0.067489
+wab_top_se_1ghz,synth_cells,18878
 wab_top_se_1ghz,timed_endpoints,34598
-wab_top_se_1ghz,wire_length_um,306058
+wab_top_se_1ghz,wire_length_um,310257
