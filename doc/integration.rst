@@ -1000,6 +1000,19 @@ signoff-14. Every figure is non-negative and none lies outside budget 2:
 
 .. include:: ../runs/flat-14-tables.rst
 
+Release 2.1 rebuilt every clock tree from named buffers (run tree-01). Its
+flat slack, 1 GHz grade (runs flat-17 and flat-18, clean run signoff-17) and
+850 MHz grade (runs flat-19 and flat-20, clean run signoff-18), again with
+every figure non-negative and none outside budget 2:
+
+.. include:: ../runs/flat-17-tables.rst
+
+.. include:: ../runs/flat-18-tables.rst
+
+.. include:: ../runs/flat-19-tables.rst
+
+.. include:: ../runs/flat-20-tables.rst
+
 Hold cells by cause of both grades, count and area, each counted under the
 first cause that its path meets (``make hold-cells``, ``make
 hold-cells-slice``):

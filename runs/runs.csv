@@ -115,3 +115,6 @@ signoff-17,2026-12-23,both,signoff,0.0321,0.000,0.0106,,0,,,clean make signoff G
 flat-17,2026-12-23,top,flat,0.0229,0.000,0.0115,,,,,1 GHz release package of release 2.1 (signoff-17): 728 rows non-negative; slice ports +66.6/+43.2 ps; top ports +41.6/+13.7 ps; 0 outside budget 2
 flat-18,2026-12-23,top,flat,0.0229,0.000,0.0115,,,,,1 GHz derivative of release 2.1 (signoff-17): 728 rows non-negative; slice ports +67.7/+42.2 ps; top ports +73.5/+13.8 ps; 0 outside budget 2
 ci-14,2026-12-23,both,ci,,,,,,,,clean clone of 0bc2e6c with an empty HOME and a sign-off running beside it: .ci/run gives ci: 8 passed 0 failed in 17 min 29 s (period sweep 140 of 140 in 96 s)
+signoff-18,2026-12-23,both,signoff,0.0555,0.000,0.0088,,0,,,clean make signoff of 0bc2e6c (74 min): SIGNOFF PASS wab_slice (+72.9/+8.8 ps) wab_top (+60.5/+11.1 ps) wab_top_se (+55.5/+9.5 ps); faults 3 of 3 on both tops; own power 7.34 and 7.14 mW
+flat-19,2026-12-23,top,flat,0.0617,0.000,0.0102,,,,,850 MHz release package of release 2.1 (signoff-18): 728 rows non-negative; slice ports +97.9/+31.7 ps; top ports +61.7/+13.6 ps; 0 outside budget 2
+flat-20,2026-12-23,top,flat,0.0490,0.000,0.0102,,,,,850 MHz derivative of release 2.1 (signoff-18): 728 rows non-negative; slice ports +90.1/+35.7 ps; top ports +49.0/+12.7 ps; 0 outside budget 2

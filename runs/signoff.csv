@@ -3,35 +3,35 @@ wab_slice,bench_cycles_per_write,2
 wab_slice,bench_destage_pages,17
 wab_slice,bench_read_latency_cycles,7
 wab_slice,bench_write_latency_cycles,7
-wab_slice,cell_area_um2,2858.48
+wab_slice,cell_area_um2,2843.54
 wab_slice,core_area_um2,10707.4
 wab_slice,die_area_um2,11164.5
 wab_slice,excepted_endpoints,0
 wab_slice,exceptions,2
-wab_slice,hold_slack_ns,0.008784
+wab_slice,hold_slack_ns,0.008758
 wab_slice,period_ns,1.176
-wab_slice,power_mw,79.879
-wab_slice,setup_slack_ns,0.055201
+wab_slice,power_mw,79.8503
+wab_slice,setup_slack_ns,0.072915
 wab_slice,synth_cells,13769
 wab_slice,timed_endpoints,19816
-wab_slice,wire_length_um,199748
+wab_slice,wire_length_um,196435
 wab_top,bench_cycles_per_write,2
 wab_top,bench_destage_pages,17
 wab_top,bench_read_latency_cycles,7
 wab_top,bench_write_latency_cycles,7
-wab_top,cell_area_um2,4494.23
+wab_top,cell_area_um2,4519.74
 wab_top,core_area_um2,13479.4
 wab_top,die_area_um2,59489.6
 wab_top,excepted_endpoints,446
 wab_top,exceptions,6
-wab_top,hold_slack_ns,0.010673
+wab_top,hold_slack_ns,0.011068
 wab_top,max_delays_ns,5
 wab_top,period_ns,1.176
-wab_top,power_mw,356.95
-wab_top,setup_slack_ns,0.048347
-wab_top,synth_cells,18934
+wab_top,power_mw,357.085
+wab_top,setup_slack_ns,0.060509
+wab_top,synth_cells,18887
 wab_top,timed_endpoints,34598
-wab_top,wire_length_um,336761
+wab_top,wire_length_um,333067
 wab_top_eco,bench_cycles_per_write,2
 wab_top_eco,bench_destage_pages,17
 wab_top_eco,bench_read_latency_cycles,7
@@ -53,19 +53,19 @@ wab_top_se,bench_cycles_per_write,2
 wab_top_se,bench_destage_pages,17
 wab_top_se,bench_read_latency_cycles,7
 wab_top_se,bench_write_latency_cycles,7
-wab_top_se,cell_area_um2,4500.73
+wab_top_se,cell_area_um2,4497.62
 wab_top_se,core_area_um2,13479.4
 wab_top_se,die_area_um2,59489.6
 wab_top_se,excepted_endpoints,446
 wab_top_se,exceptions,6
-wab_top_se,hold_slack_ns,0.010232
+wab_top_se,hold_slack_ns,0.00953
 wab_top_se,max_delays_ns,5
 wab_top_se,period_ns,1.176
-wab_top_se,power_mw,357.018
-wab_top_se,setup_slack_ns,0.024279
-wab_top_se,synth_cells,18934
+wab_top_se,power_mw,356.876
+wab_top_se,setup_slack_ns,0.055525
+wab_top_se,synth_cells,18887
 wab_top_se,timed_endpoints,34598
-wab_top_se,wire_length_um,319656
+wab_top_se,wire_length_um,323668
 wab_slice_1ghz,bench_cycles_per_write,2
 wab_slice_1ghz,bench_destage_pages,17
 wab_slice_1ghz,bench_read_latency_cycles,7
