@@ -96,6 +96,8 @@ module wab_slice #(
   logic         pass_close;
   logic         hold_active;
   logic         ack_page_busy;
+  logic [5:0]   next_page;
+  logic         next_page_busy;
 
   // Chains are stitched after synthesis
   assign scan_out = '0;
@@ -246,7 +248,9 @@ module wab_slice #(
     .clear_mask      (clear_mask),
     .clear_issue     (clear_issue),
     .ack_valid       (ack_received && !ack_page_busy),
-    .ack_page        (ack_page_number)
+    .ack_page        (ack_page_number),
+    .next_page       (next_page),
+    .next_page_busy  (next_page_busy)
   );
 
   wab_slice_packer u_packer (
@@ -259,6 +263,8 @@ module wab_slice #(
     .nominate_mask  (allocate_mask),
     .slot_available (slot_available),
     .filling_page   (filling_page),
+    .next_page      (next_page),
+    .next_page_busy (next_page_busy),
     .pass_close     (pass_close),
     .hold_active    (hold_active),
     .fill_valid     (fill_word_valid),

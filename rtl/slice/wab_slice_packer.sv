@@ -12,6 +12,10 @@ module wab_slice_packer (
   output logic         slot_available,
   output logic [5:0]   filling_page,
 
+  // Number of the next page, and whether a tracked line still holds it
+  output logic [5:0]   next_page,
+  input  logic         next_page_busy,
+
   // Close requests
   input  logic         pass_close,
   input  logic         hold_active,
@@ -80,7 +84,10 @@ module wab_slice_packer (
   assign filling = state_q[current] == FILLING;
   assign slot_available = filling && !count_q[current][4];
   assign filling_page = page_q[current];
-  assign open_page = state_q[open_q] == FREE && !filling;
+  assign next_page = next_page_q;
+
+  // Open a page only under a number that no outstanding page holds
+  assign open_page = state_q[open_q] == FREE && !filling && !next_page_busy;
   assign close_page = filling && count_q[current] != 5'd0
                       && (count_q[current][4] || pass_close || hold_active);
 

@@ -43,7 +43,11 @@ module wab_slice_tracker #(
 
   // Media acknowledge
   input  logic                         ack_valid,
-  input  logic [5:0]                   ack_page
+  input  logic [5:0]                   ack_page,
+
+  // Number of the next page, busy while an entry holds it
+  input  logic [5:0]                   next_page,
+  output logic                         next_page_busy
 );
 
   logic [ENTRIES-1:0]           valid_q;
@@ -57,6 +61,8 @@ module wab_slice_tracker #(
   logic [ENTRIES-1:0]           release_entry;
   logic [ENTRIES-1:0]           issue_entry;
   logic [ENTRIES-1:0]           ack_entry;
+  logic [5:0]                   compare_page;
+  logic [ENTRIES-1:0]           page_match;
   logic [ENTRIES-1:0]           clear_candidate;
   logic                         pick_valid;
   logic [INDEX_WIDTH-1:0]       pick_index;
@@ -73,13 +79,20 @@ module wab_slice_tracker #(
     end
   end
 
+  // Page compare, shared by the acknowledge and the next page's number
+  // The next page is reported busy in a cycle with an acknowledge, so that a
+  // number is never handed out while an entry still holds it.
+  assign compare_page = ack_valid ? ack_page : next_page;
+  assign next_page_busy = ack_valid || |page_match;
+
   // Entry decodes
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       allocate_entry[e] = allocate && free_index == INDEX_WIDTH'(e);
       release_entry[e] = release_valid && release_index == INDEX_WIDTH'(e);
       issue_entry[e] = clear_issue && clear_index == INDEX_WIDTH'(e);
-      ack_entry[e] = ack_valid && valid_q[e] && page_q[e] == ack_page;
+      page_match[e] = valid_q[e] && page_q[e] == compare_page;
+      ack_entry[e] = ack_valid && page_match[e];
       set_match[e] = valid_q[e] && set_q[e] == match_set;
     end
   end

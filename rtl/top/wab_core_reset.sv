@@ -8,6 +8,7 @@ module wab_core_reset (
 );
 
   logic [4:0] hold_count;
+  logic       hold_rst_n;
 
   wab_reset_sync u_sync (
     .clk       (clk),
@@ -19,13 +20,17 @@ module wab_core_reset (
   always_ff @(posedge clk) begin
     if (!sync_rst_n) begin
       hold_count <= '0;
-      core_rst_n <= 1'b0;
+      hold_rst_n <= 1'b0;
     end else begin
       if (!hold_count[4]) begin
         hold_count <= hold_count + 5'd1;
       end
-      core_rst_n <= hold_count[4];
+      hold_rst_n <= hold_count[4];
     end
   end
+
+  // Enter reset straight from the synchronizer, so that the port registers are
+  // cleared at the third edge that samples rst_n low and take nothing after it
+  assign core_rst_n = hold_rst_n & sync_rst_n;
 
 endmodule

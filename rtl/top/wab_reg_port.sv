@@ -84,6 +84,8 @@ module wab_reg_port (
 
   state_t      state;
   logic        ack_core;
+  logic        answered;
+  logic        serve;
   logic        aborted;
   logic [31:0] read_data;
   logic [9:0]  zone_index;
@@ -181,6 +183,16 @@ module wab_reg_port (
   assign zone_access = listed && (index == ADDR_ZONE_COUNT || (!reg_write && index == ADDR_ZONE_STATE)
                                   || (reg_write && index == ADDR_ZONE_FREE));
 
+  // Answered request
+  // The flag outlives a core reset and clears only when the request falls, so
+  // that a request answered before the reset is acknowledged again after it but
+  // never performed twice, while a request raised during the reset is served.
+  always_ff @(posedge clk) begin
+    answered <= request_core && (answered || ack_core);
+  end
+
+  assign serve = request_core && !answered;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= IDLE;
@@ -196,7 +208,11 @@ module wab_reg_port (
       case (state)
         IDLE: begin
           aborted <= 1'b0;
-          if (request_core) begin
+          if (request_core && answered) begin
+            state         <= ACK;
+            ack_core      <= 1'b1;
+          end
+          if (serve) begin
             if (zone_access) begin
               zone_op_valid <= 1'b1;
               state         <= ZONE;
@@ -243,7 +259,7 @@ module wab_reg_port (
 
   // Zone operation
   always_ff @(posedge clk) begin
-    if (state == IDLE && request_core) begin
+    if (state == IDLE && serve) begin
       zone_op_zone  <= (reg_write && index == ADDR_ZONE_FREE) ? reg_wdata[9:0] : zone_index;
       zone_op_value <= reg_wdata;
       if (reg_write && index == ADDR_ZONE_FREE) begin
@@ -260,7 +276,7 @@ module wab_reg_port (
   // Nothing is loaded during a core reset, because the register clock may be sampling read_data for an access
   // that the reset cut, and a reload would mix two values in one read.
   always_ff @(posedge clk) begin
-    if (rst_n && state == IDLE && request_core) begin
+    if (rst_n && state == IDLE && serve) begin
       read_data <= '0;
       if (listed && !reg_write) begin
         case (index)
