@@ -95,12 +95,12 @@ reason = "acknowledge of the four-phase handshake from clk into reg_clk"
 [[crossing]]
 scheme = "qualified"
 from = ["reg_addr", "reg_wdata", "reg_write"]
-reason = "the host holds address, data and direction from the rise of reg_req to the rise of reg_ack, and the core samples them once, in the cycle in which it first sees the synchronized request, before it raises the acknowledge"
+reason = "the host holds address, data and direction from the rise of reg_req to the rise of reg_ack, and the core samples them only for a request that it has not yet answered, in the first cycle in which it sees the synchronized request, or after a core reset that cut the request before the answer, so always before it raises the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.read_data"]
-reason = "read data is held in the core from the acknowledge until the request falls, and reg_clk samples it only once the synchronized acknowledge is high"
+reason = "the core loads read data only when it answers a request and holds it until it serves the next one, through a core reset too, and reg_clk samples it only once the synchronized acknowledge of that request is high"
 
 # Scan
 [[allow]]
