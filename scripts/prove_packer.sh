@@ -11,9 +11,12 @@ export TMPDIR=/tmp
 [ "${TERM:-dumb}" = dumb ] && export TERM=xterm
 
 # Write the packer with one line enable's nomination stuck at 1
+enable_line=$(grep -n "nominate && current == 1'(b)" rtl/slice/wab_slice_packer.sv | head -1 | cut -d: -f1)
+
 mutate() {
   local buffer=$1 slot=$2
-  sed "208s/(nominate && current == 1'(b)/(((b == $buffer \&\& slot == $slot) || nominate) \&\& current == 1'(b)/" \
+  [ -n "$enable_line" ] || return 1
+  sed "${enable_line}s/(nominate && current == 1'(b)/(((b == $buffer \&\& slot == $slot) || nominate) \&\& current == 1'(b)/" \
     rtl/slice/wab_slice_packer.sv > $work/gate.sv
   [ "$(diff rtl/slice/wab_slice_packer.sv $work/gate.sv | grep -c '^>')" -eq 1 ]
 }
@@ -28,7 +31,7 @@ prove() {
   echo "prove-packer: $name: buffer $buffer line $slot, nomination stuck at 1 in its enable, expecting $expect"
 
   if ! mutate $buffer $slot; then
-    echo "prove-packer: $name: FAIL, the enable on line 208 was not found"
+    echo "prove-packer: $name: FAIL, the line enable was not found"
     return 1
   fi
   cp $work/gate.sv $dir/

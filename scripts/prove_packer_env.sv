@@ -9,6 +9,8 @@ module wab_packer_proof_env (
   input  logic [3:0]   nominate_mask,
   output logic         slot_available,
   output logic [5:0]   filling_page,
+  output logic [5:0]   next_page,
+  input  logic         next_page_busy,
   input  logic         pass_close,
   input  logic         hold_active,
   input  logic         fill_valid,
