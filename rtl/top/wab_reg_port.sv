@@ -84,7 +84,7 @@ module wab_reg_port (
 
   state_t      state;
   logic        ack_core;
-  logic        answered;
+  logic        taken;
   logic        serve;
   logic        aborted;
   logic [31:0] read_data;
@@ -183,15 +183,15 @@ module wab_reg_port (
   assign zone_access = listed && (index == ADDR_ZONE_COUNT || (!reg_write && index == ADDR_ZONE_STATE)
                                   || (reg_write && index == ADDR_ZONE_FREE));
 
-  // Answered request
+  // Taken request
   // The flag outlives a core reset and clears only when the request falls, so
-  // that a request answered before the reset is acknowledged again after it but
-  // never performed twice, while a request raised during the reset is served.
+  // that a request taken before the reset is acknowledged after it but never
+  // performed twice, while a request raised during the reset is served.
   always_ff @(posedge clk) begin
-    answered <= request_core && (answered || ack_core);
+    taken <= request_core && (taken || (rst_n && state == IDLE));
   end
 
-  assign serve = request_core && !answered;
+  assign serve = request_core && !taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -208,7 +208,7 @@ module wab_reg_port (
       case (state)
         IDLE: begin
           aborted <= 1'b0;
-          if (request_core && answered) begin
+          if (request_core && taken) begin
             state         <= ACK;
             ack_core      <= 1'b1;
           end
