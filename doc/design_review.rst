@@ -8,7 +8,10 @@ requirements and the changed plan (rows Z-1 to Z-3). So had the floorplan change
 of release 1.2, which places the monitor keep-out by package, before the first
 layout of the derivative (rows P-1 to P-8). The plan of the 1 GHz grade had one
 review against its budgets, read from release 1.3's sign-off tables and
-Liberty (rows G-1 to G-5).
+Liberty (rows G-1 to G-5). Release 2.2 repairs three faults at the ports that
+were found in release 2.1 (rows F-1 to F-3), and the repair had one review,
+given the requirements, the interface description and the change, which found
+row F-4.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +82,7 @@ Liberty (rows G-1 to G-5).
      - A one- or two-cycle ``rst_n``. The top leaves reset before the slices, and a
        slice's old init-done flag lets a request in during tag initialization.
      - high
-     - The top stretches its core reset by 16 cycles and keeps its own copies of
+     - The top stretches its core reset by 17 cycles and keeps its own copies of
        the init-done flags, which its reset clears.
      - ``test=core_reset``
    * - DR-8
@@ -168,16 +171,20 @@ Liberty (rows G-1 to G-5).
        each page while zones are free
    * - Z-2
      - A core reset that comes after the core has answered a read, but before
-       ``reg_clk`` has taken the answer, reloads ``read_data`` during the reset
-       while the request is still held. The register port can then take a word
-       with some bits from before the reset and some from after it, such as a
-       ZONE_WAITS count that never existed. This was already so in release 1.0.
+       ``reg_clk`` has taken the answer, reloads ``read_data`` during the reset,
+       or in the first cycle after it, while the request is still held. The
+       register port can then take a word with some bits from before the reset
+       and some from after it, such as a ZONE_WAITS count that never existed.
+       This was already so in release 1.0.
      - medium
-     - ``read_data`` is not loaded while the core is in reset. The interface
-       description states what such a read returns.
-     - ``test=zone_wait``, with a core reset at each ``clk`` edge from the
-       first after a read of ZONE_WAITS starts to four ``reg_clk`` periods
-       later; fault ``zone_wait_cut_reload`` (bench-03)
+     - ``read_data`` is loaded only when the core takes a request, and the
+       core keeps a taken flag through its reset (F-3), so the word is not
+       loaded again for the same request. The interface description states
+       what such a read returns.
+     - ``test=reg_cut`` (a read of CONTROL with a core reset after the
+       answer), ``test=zone_wait`` (a core reset at each ``clk`` edge from
+       the first after a read of ZONE_WAITS starts to four ``reg_clk``
+       periods later); fault ``reg_cut_reload``
    * - Z-3
      - ZONE_WAITS wraps from 0xFFFFFFFF to 0, but each rise needs a page of 261
        beats in between, so a bench would need about 10\ :sup:`12` cycles to
@@ -323,3 +330,45 @@ Liberty (rows G-1 to G-5).
        which budget 2 takes from flat timing.
      - ghz-01 (top after placement), flat-13 and flat-14 (both packages under
        budget 2)
+   * - F-1
+     - A host request offered while ``rst_n`` falls is accepted at the fourth
+       ``clk`` edge that samples ``rst_n`` low and never answered. The core
+       reset was a register behind the synchronizer, and each port register
+       that it clears saw it one edge later.
+     - high
+     - The core reset is the stretch register gated with the synchronizer's
+       output, so every port register is cleared at the third edge and no
+       port takes a transfer after it. The stretch still ends 17 cycles after
+       the synchronizer's output rises.
+     - ``test=reset_entry``; fault ``reset_entry_late``
+   * - F-2
+     - With one page's acknowledge held back, the 64th page of its slice after
+       it reuses its page number. The newer page's acknowledge then clears the
+       older page's lines while their only copy is in DRAM, and a read of
+       such a line misses.
+     - high
+     - A slice opens a page only when no tracker entry holds the number that
+       it would get. The tracker's acknowledge comparators make the check, and
+       the slice waits while that page is outstanding.
+     - ``test=page_reuse``; fault ``page_reuse_number``
+   * - F-3
+     - A core reset that ends before the core sees ``reg_req`` fall makes the
+       core serve the request again, from whatever is then on the bus: a
+       ZONE_FREE that firmware never wrote frees a zone, or a CONTROL write
+       that the reset undid is made again.
+     - high
+     - The core side keeps a taken flag that its reset leaves as it is and
+       that clears only when the request falls. A taken request is
+       acknowledged after the reset without being performed again; a request
+       raised during the reset is served after it.
+     - ``test=reg_cut``; fault ``reg_cut_served_twice``
+   * - F-4
+     - The first repair of F-3 marked a request only once it was answered. A
+       ZONE_COUNT write cut by a core reset while the allocator performed it
+       was performed again after the reset, and since the reset clears
+       ZONE_INDEX the second write went to zone 0, so one write changed two
+       counts.
+     - medium
+     - The flag is set when the core takes the request, before any zone
+       operation starts. A zone read cut this way returns 0.
+     - ``test=reg_cut``

@@ -359,8 +359,9 @@ Neighbours
 The DRAM controller must complete accesses to one address in the order in which
 it accepts them. This holds across the block's write and read channels and the
 transaction layer's own DRAM reads, because a read-hit response promises that
-the sector's latest write has already been accepted. The controller must also
-accept a ``dram_rdata_ready`` that is high at most every other cycle.
+the sector's latest write has already been accepted. A read and a write of one
+address accepted in the same cycle may complete in either order. The controller
+must also accept a ``dram_rdata_ready`` that is high at most every other cycle.
 
 On a read hit the transaction layer reads the sector from DRAM at the returned
 slot. Its DRAM read must be accepted within 256 cycles of the host's acceptance
@@ -370,8 +371,9 @@ slice whose read-hit response waits raises no ages meanwhile, so its destage
 slows.
 
 The media controller must return no more than 255 credits, write only the
-sectors of each line entry's mask, and acknowledge every page exactly once. The
-block counts ``media_credit`` only while ``media_credit_ready`` is high. That
+sectors of each line entry's mask, and acknowledge every page exactly once. No
+two outstanding pages share a page number, and a slice whose next number is still
+outstanding sends no new page until that page is acknowledged. The block counts ``media_credit`` only while ``media_credit_ready`` is high. That
 output is cleared by a core reset and set in the first cycle after the stretched
 reset ends, so the media controller must return its credits only while it is
 high. After its own reset it waits to see ``media_credit_ready`` low and then
@@ -393,6 +395,8 @@ Keep ``reg_addr``, ``reg_write`` and ``reg_wdata`` stable from the rise of
 ``reg_req`` to the rise of ``reg_ack``, and raise ``reg_req`` again only when
 ``reg_ack`` is low. An access takes at most 12 ``reg_clk`` cycles while the core
 runs. An access made during a core reset is acknowledged after the reset ends.
+An access that the core took before a core reset is acknowledged after it and
+not performed again.
 
 Resets
 ------
@@ -408,17 +412,21 @@ synchronizer in its own domain.
 
    * - Step
      - Cycles
-   * - from ``rst_n`` falling to the core in reset
-     - at most 3
+   * - ``clk`` edges that sample ``rst_n`` low, up to the one at which the core
+       enters reset
+     - 3
    * - core reset held after the synchronized ``rst_n`` rises
-     - 16
+     - 17
    * - tag store initialization in each slice after that
      - 128
    * - from the synchronized ``rst_n`` rising to ``host_req_ready``
-     - at least 144
+     - 149
+   * - from the first edge that samples ``rst_n`` high to the first edge that
+       samples ``media_credit_ready`` high
+     - 20
 
-Outputs can still show a transfer in the first three cycles of a short
-``rst_n`` pulse. While the core is in reset, ``host_req_ready``,
+A port can still take a transfer at the first three edges that sample a short
+``rst_n`` pulse low, and none from the fourth on. While the core is in reset, ``host_req_ready``,
 ``dram_rdata_ready`` and ``media_credit_ready`` are low, so are
 ``host_rsp_valid``, ``dram_wr_valid``, ``dram_rd_valid`` and ``media_wr_valid``,
 and acknowledges are ignored. ``rst_n`` must also reset the DRAM controller's

@@ -85,7 +85,8 @@ Ports
    * - ``media_credit_ready``
      - out
      - High once the credit counter has left reset. The media controller returns
-       credits only while it is high.
+       credits only while it is high. After a core reset it is first sampled high
+       at the 20th edge after the first edge that samples ``rst_n`` high.
    * - ``media_ack_valid``
      - in
      - The media controller has written the page named by ``media_ack_page``.
@@ -169,9 +170,11 @@ The host may hold the second beat back for any number of cycles, and the block
 may hold ``host_req_ready`` low between the two beats.
 
 ``host_req_ready`` is low while the core is in reset, until every slice has
-initialized its tag store after reset, while 32 requests are outstanding (a
-request is outstanding from its acceptance until its response is accepted), and
-while the lookup queue of the slice that the next request goes to is full.
+initialized its tag store after reset, while 32 requests are outstanding, except
+for the second beat of a write (a request is outstanding from its acceptance
+until its response is accepted), and while the request accepted last waits for
+room in the lookup queue of its slice, which holds 8 lookups, a held write among
+them. A request to another slice waits behind it.
 
 Host responses
 --------------
@@ -214,7 +217,7 @@ outstanding, the host's second write beat at edge 1) the DRAM port samples
 ``host_rsp_valid`` of a read at edge 7. The limit is 9.
 
 A write's response follows the DRAM acceptance of its second beat by at least one
-cycle.
+cycle. Without contention the host samples it at edge 10.
 
 DRAM ports
 ----------
@@ -228,7 +231,8 @@ by eight beats on ``dram_rdata_*`` in order. ``dram_rdata_ready`` is high at mos
 every other cycle.
 
 The DRAM controller must complete accesses to one address in the order in which
-it accepts them, across both channels.
+it accepts them, across both channels. A read and a write of one address accepted
+in the same cycle may complete in either order.
 
 Media pages
 -----------
@@ -272,11 +276,17 @@ mask, and their data beats are padding of no defined value.
 sent and not yet acknowledged. Each page is acknowledged exactly once, in any
 order. An acknowledge of a page that is not outstanding is ignored.
 
+A slice gives its pages the sequence numbers 0 to 63 in turn, and no two
+outstanding pages share a page number. While the page that had the next number
+is outstanding, the slice opens no new page, and its next page is sent once that
+page is acknowledged.
+
 Registers
 ---------
 
 Every register is 32 bits. An address that is not listed reads 0 and ignores
-writes. Writes to read-only fields are ignored.
+writes. Writes to read-only fields are ignored. Bits outside the listed fields
+read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +323,8 @@ writes. Writes to read-only fields are ignored.
      - PAGES_SENT
      - RO
      - 0
-     - pages sent on the media stream, wraps
+     - pages sent on the media stream, wraps. A page is counted in a read that
+       the core samples in the cycle of its last beat or later.
    * - 0x014
      - PAGES_ACKED
      - RO
@@ -333,7 +344,10 @@ writes. Writes to read-only fields are ignored.
      - ZONE_FREE
      - RW
      - 0
-     - write: 9:0 zone to mark free. read: 10:0 number of free zones
+     - write: 9:0 zone to mark free. read: 10:0 number of free zones. A zone freed
+       by a write is counted from the write's acknowledge. A zone taken for a page
+       is no longer counted in a read that the core samples 16 or more cycles
+       after the cycle of the page's header beat.
    * - 0x024
      - ZONE_INDEX
      - RW
@@ -348,7 +362,8 @@ writes. Writes to read-only fields are ignored.
      - LAST_ZONE
      - RO
      - 0
-     - 9:0 last zone allocated; 31 set once a zone has been allocated
+     - 9:0 last zone allocated; 31 set once a zone has been allocated. A zone
+       shows from the grant of its page, before the page's header beat.
    * - 0x030
      - BAND_LIMIT1
      - RW
@@ -368,7 +383,9 @@ writes. Writes to read-only fields are ignored.
      - ZONE_STATE
      - RO
      - 0
-     - zone ZONE_INDEX: 0 free, 2:1 band
+     - zone ZONE_INDEX: 0 free, 2:1 band. A ZONE_FREE or ZONE_COUNT write shows
+       from its acknowledge, and a zone taken for a page reads as taken from the
+       grant of the page, before its header beat.
 
 A zone's band is the number of BAND_LIMIT registers whose value is at most its
 count. The band is set when ZONE_COUNT is written and when the allocator
@@ -382,7 +399,8 @@ After reset no zone is free and every band is 0. Firmware loads each zone's coun
 through ZONE_INDEX and ZONE_COUNT and then frees it through ZONE_FREE. When a page
 is granted the media stream, the allocator takes the free zone of lowest number
 in the lowest band that has a free zone, clears its free bit, and increments its
-count by one. A page waits in its slice while no zone is free.
+count by one. The increment wraps a count of 0xFFFFFFFF to 0. A page waits in its
+slice while no zone is free.
 
 Zone waits
 ~~~~~~~~~~
@@ -416,10 +434,11 @@ Destage
 Each slice ages its lines with a sweep that visits one set in each cycle that no
 lookup or acknowledge uses. A visit raises the age of every valid line of the set
 by one, up to 7, and nominates the oldest dirty line that is not already being
-destaged and whose age is at least the threshold. A host write or a read hit sets
-the line's age to 0. While a read-hit response of a slice is waiting for the host,
-that slice's sweep raises no age, so a way that gave a read hit is not allocated
-again until at least 256 cycles after the host has accepted the response.
+destaged and whose age before the visit is at least the threshold. A host write
+or a read hit sets the line's age to 0. While a read-hit response of a slice is
+waiting for the host, that slice's sweep raises no age, so a way that gave a read
+hit is not allocated again until at least 256 cycles after the host has accepted
+the response.
 
 A nominated line is read from DRAM and packed into the slice's filling page. A
 page is closed when it holds 16 lines, when a sweep pass of all 256 sets ends
@@ -430,7 +449,8 @@ was nominated stay dirty after the acknowledge.
 
 A write miss allocates an invalid way, else the oldest clean way that is not
 being destaged and whose age is at least 2. When there is none, the slice holds
-the write and every later lookup of that slice until a way is freed.
+the write and every later lookup of that slice until a way is freed. Among lines
+of equal age, and among invalid ways, the lowest way is taken.
 
 Where requests meet
 -------------------
@@ -464,15 +484,20 @@ Where requests meet
        write proceeds once a way becomes allocatable
    * - destage read of a slot with an earlier write to that slot not yet accepted
        by DRAM
-     - the read waits for that write, and for no other
+     - the read waits for that write, and for no other. Later destage reads of
+       the same slice wait behind it.
    * - read hit, then a write miss to the same set
      - the hit way is not allocated for at least 256 cycles after the response
    * - zone freed by register write while the allocator picks
      - the order is free; a zone is never handed out twice
+   * - ZONE_COUNT written for a zone that the allocator takes
+     - the order is free; the count ends as written or one more, and the band
+       follows it
    * - two slices with pages ready
      - the media stream is granted round-robin, one whole page at a time
    * - two slices with destage reads ready
-     - the DRAM read port is granted round-robin, one request at a time
+     - the DRAM read port is granted round-robin, one request at a time, among
+       the slices that have a read waiting when the previous read is presented
 
 Resets
 ------
@@ -481,10 +506,11 @@ A core reset (``rst_n`` low) clears every line's state and every queue, so dirty
 data still in DRAM is abandoned. To keep it, firmware first writes an age threshold
 of 0 and waits until DIRTY_LINES reads 0. The DRAM controller's read return and the
 media controller's stream, credits and acknowledges must be reset with ``rst_n``.
-The core enters reset at most three cycles after ``rst_n`` falls, because
-``rst_n`` passes a two-stage synchronizer, and stays in reset for 16 cycles after
-the synchronized ``rst_n`` rises. Outputs can therefore still show a transfer in
-the first three cycles of a short ``rst_n`` pulse. After its own reset, the media
+The core enters reset at the third ``clk`` edge that samples ``rst_n`` low,
+because ``rst_n`` passes a two-stage synchronizer, and stays in reset for 17
+cycles after the synchronized ``rst_n`` rises. A port can therefore still take a
+transfer at the first three edges that sample a short ``rst_n`` pulse low, and
+none from the fourth on. After its own reset, the media
 controller returns credits only once it has seen ``media_credit_ready`` low and
 then high again, so that no credit is returned into the block's reset. Each
 slice then writes its tag store for 128 cycles. ``host_req_ready`` rises only
@@ -496,8 +522,12 @@ acknowledges are ignored. The register port keeps working, and a register access
 made during a core reset is acknowledged after the reset ends. Register values
 return to their reset values, and zone counts are kept. ZONE_WAIT is 0 during
 the reset and after it until a page waits again, and ZONE_WAITS is 0. An access
-that a core reset cuts returns the word as it was before the reset, if the core
-had taken it, or else is served after the reset ends.
+that a core reset cuts is performed at most once. If the core had taken it before
+the reset, it is acknowledged after the reset ends and not performed again, and a
+read returns the word that the core loaded when it took it (0 for a ZONE_COUNT or
+ZONE_STATE read that the reset cut before the value was read). A ZONE_COUNT write
+taken this way may or may not have taken effect, so read it back. An access that
+the core had not taken is served after the reset ends.
 
 A register port reset (``reg_rst_n`` low) leaves the core untouched. It ends any
 access in progress, whose write may or may not have taken effect, and ``reg_ack``

@@ -97,7 +97,8 @@ wab_top
        1.1 it also holds the zone-wait flag and its count (section Release 1.1).
    * - reset
      - Two-stage reset synchronizers for ``rst_n`` and ``reg_rst_n``. The core
-       reset is stretched by 16 cycles and reaches the slices through the stations.
+       reset follows the synchronizer's output in and is stretched by 17 cycles
+       out, and reaches the slices through the stations.
 
 Slice ports
 -----------
@@ -250,6 +251,14 @@ stall (R2-5). When a page closes, filling moves to the other buffer as soon as
 that buffer's page has been sent. A closed page raises ``pg_ready`` once all its
 lines have been filled from DRAM.
 
+Pages take the slice's 6-bit sequence numbers in turn. A slice opens a page only
+when no tracker entry holds the number that the page would get, so no two
+outstanding pages of a slice share a number, and an acknowledge always names one
+page. The tracker's acknowledge comparators make this check in every cycle
+without an acknowledge. A slice has at most 48 entries, so one of the 64 numbers
+is always free once the outstanding pages are acknowledged, and until then the
+slice opens no page.
+
 The top's credit counter counts ``media_credit`` only while ``media_credit_ready``
 is high. That output is a register that the core reset clears and that is set in
 the first cycle after the stretched reset ends. The media controller leaves reset
@@ -400,8 +409,11 @@ gates are the kit's integrated clock gate (ICG) with its test enable on
 The kit has no scan flip-flop with an asynchronous reset, so every reset is
 synchronous, and the clock must run while a reset is asserted. ``rst_n`` and
 ``reg_rst_n`` each enter a two-stage reset synchronizer in their own domain. The
-top holds its synchronized core reset for 16 cycles after the synchronizer
-output rises, and the slices receive it through the stations. The top keeps its
+core reset is the synchronizer's output gated with a stretch register, so the
+top's registers see it at the third ``clk`` edge that samples ``rst_n`` low, and
+every port register is cleared before a fourth edge could take a transfer. The
+stretch holds the reset for 17 cycles after the synchronizer output rises, and
+the slices receive it through the stations. The top keeps its
 own copy of each slice's ``sts_init_done``, which the top's reset clears, and
 ``host_req_ready`` stays low until all four copies are set. A one- or two-cycle
 ``rst_n`` then cannot let a request in while a slice still shows its flag from
@@ -412,10 +424,13 @@ description, section Resets. Register accesses cross between the domains by a
 request and acknowledge pair through two-stage synchronizers, each fed straight
 from a flop of the sending domain. The address, write data and direction stay
 unchanged from the rise of the request to the rise of the acknowledge, and the
-core samples them once, in the cycle in which it first sees the request. The read
-data stays unchanged from the acknowledge until the request falls. A core reset holds
-the core side, and the request, still high, is served after the reset ends. A
-register-domain reset clears the register side, which then passes no new request
+core samples them only for a request that it has not yet answered. The read data
+is loaded when the core answers and stays unchanged until it serves the next
+request. The core side keeps an answered flag that the core reset leaves as it
+is and that clears only when the request falls. A request that the core answered
+before a core reset is acknowledged again after it, but is neither performed
+again nor reloads the read data, while a request raised during the reset, or cut
+by it before the answer, is served after the reset ends. A register-domain reset clears the register side, which then passes no new request
 until it sees the core's acknowledge low, so an access that the core is still
 finishing is never merged with the next.
 
