@@ -61,8 +61,11 @@ foreach iterm $slice_clocks {
 }
 
 # Build the spine's tree and the reg_clk tree
-# Gated branches are balanced against the rest.
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -no_inverters -buf_list $::env(CTS_BUFFERS)
+# Gated branches are balanced against the rest. The builder fills a leaf with up
+# to 64 sinks and aims at the library's slew limit unless it is told the
+# specification's, so a wide leaf of 64 station registers reached 65 ps at TT.
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW) -no_inverters \
+    -buf_list $::env(CTS_BUFFERS)
 report_cts -out_file $reports/cts.rpt
 report_tree_cells "cts: tree built"
 
