@@ -55,6 +55,15 @@ TOP_CTS_FLAVOR_1ghz := R
 SLICE_CTS_BUFFERS := $(call cts_buffers,$(SLICE_CTS_FLAVOR_$(GRADE)))
 TOP_CTS_BUFFERS := $(call cts_buffers,$(TOP_CTS_FLAVOR_$(GRADE)))
 
+# Largest lead of the input port registers' clock
+# The specification bounds a port register's clock at 5% of the period from
+# the mean at SS (58.8 ps and 50 ps). The port registers' lead grew by 6.3 ps
+# from the tree stage to sign-off in the 1 GHz release package, so 15 ps are
+# kept back.
+PORT_CLOCK_MAX_LEAD_850mhz := 43.8
+PORT_CLOCK_MAX_LEAD_1ghz := 35
+PORT_CLOCK_MAX_LEAD := $(PORT_CLOCK_MAX_LEAD_$(GRADE))
+
 # Constraints and configurations of the grade
 SLICE_SDC := constraints/wab_slice$(GRADE_SUFFIX).func.sdc
 SLICE_SHIFT_SDC := constraints/wab_slice$(GRADE_SUFFIX).shift.sdc

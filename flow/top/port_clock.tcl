@@ -1,6 +1,7 @@
 # wab_top early clocks of the input port registers
 
 set port_lead $::env(PORT_CLOCK_LEAD)
+set port_max_lead $::env(PORT_CLOCK_MAX_LEAD)
 set port_tap_reach [expr {round($::env(PORT_TAP_REACH) * $dbu)}]
 
 # Registers whose data pin an input port reaches through buffers alone
@@ -129,7 +130,8 @@ estimate_parasitics -placement
 
 # Tap each buffer where its registers come out the lead ahead of the spine's mean
 # Each trial moves one buffer to another tap near it, nearest the wanted tap
-# arrival first. The best trial stays.
+# arrival first. The best trial stays, and one that leads the mean by more than
+# the largest lead is taken only when no other is left.
 proc choose_port_taps {} {
     set taps [spine_taps ss]
     set target [expr {[mean_clock_arrival clk ss] - $::port_lead}]
@@ -152,7 +154,11 @@ proc choose_port_taps {} {
             attach $buffer [lindex $trial 1]
             estimate_parasitics -placement
             set arrival [group_arrival $registers ss]
-            lappend results [list [expr {abs($arrival - $target)}] [lindex $trial 1] $arrival]
+            set score [expr {abs($arrival - $target)}]
+            if {$target + $::port_lead - $arrival > $::port_max_lead} {
+                set score [expr {$score + 1000.0}]
+            }
+            lappend results [list $score [lindex $trial 1] $arrival]
             puts [format "port clock: %s on %s from %.1f ps, registers at %.1f ps against %.1f ps" \
                 $name [lindex $trial 1] [lindex $trial 2] $arrival $target]
         }
