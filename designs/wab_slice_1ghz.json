@@ -60,7 +60,7 @@
       "+test=hazards",
       "+test=model_cases",
       "+test=fullset",
-      "+test=flush",
+      "+test=flush,page_reuse",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=credits",

@@ -66,15 +66,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,reset_entry",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=hazards",
       "+test=model_cases",
       "+test=fullset",
-      "+test=flush",
+      "+test=flush,page_reuse",
       "+test=core_reset",
-      "+test=reg_reset",
+      "+test=reg_reset,reg_cut",
       "+test=credits,registers",
       "+test=zone_wait"
     ],

@@ -796,6 +796,34 @@ DRAM write and media page with the reference model. Its runs are the following.
      - Every register, zone allocation and wear bands. With no page
        outstanding, an acknowledge of every page number in two cycles in a
        row, which PAGES_ACKED must not count.
+   * - ``test=reset_entry``
+     - ``rst_n`` pulses of one, two and five cycles with the block idle, and
+       of one and five cycles in mid-traffic, with the host offering a read in
+       every cycle. From the third edge that samples ``rst_n`` low,
+       ``host_req_ready`` and the four valid outputs must stay low until
+       ``host_req_ready`` rises again, and ``dram_rdata_ready`` and
+       ``media_credit_ready`` while the core is in reset. The offered read is
+       taken in the first cycle after ``host_req_ready`` rises.
+   * - ``test=page_reuse``
+     - Sector 0 of one line is written with the age threshold at 0, and the
+       acknowledge of its page is held back while its slice sends pages of 16
+       new lines, each acknowledged 10 to 30 cycles after its last beat. No
+       page may carry the number of a page that is still outstanding, which
+       every run checks, and a read of the held sector must hit at its slot.
+       Once the slice stops sending, the held page is acknowledged. The slice
+       must then send again, the held sector must read as a miss, and a flush
+       must leave every line clean.
+   * - ``test=reg_cut``
+     - A CONTROL write cut by a one-cycle ``rst_n`` pulse at each ``clk`` edge
+       from the rise of ``reg_ack`` until four edges past two ``reg_clk``
+       periods and the host's delay, by when the core has seen ``reg_req``
+       fall. The host lowers ``reg_req`` zero, one or two ``reg_clk`` cycles
+       after it sees ``reg_ack``, in turn with the placement and the seed, so
+       that seeds 1 to 3 cover every delay at every placement. It then leaves
+       a ZONE_FREE write of zone 101 on the bus with no request. After the
+       reset, ZONE_FREE must read 0 and CONTROL 4. A CONTROL read after a
+       write of 5, cut at each edge from the third after its request edge to
+       the second after ``reg_ack`` rises, must return 5.
 
 Besides the sign-off command, the project runs checks of its own. Each of them
 fails when an input is missing or cannot be read, and each was seen to fail on a

@@ -129,10 +129,11 @@ module wab_media_model
         log_page(now);
         env.pages_decoded++;
         env.last_page_done = now;
-        if (env.ack_manual)
+        if (env.ack_manual || env.ack_hold_next)
           env.ack_held.push_back('{number: beats[0][17:10], due: 0});
         else
           ack_wait.push_back('{number: beats[0][17:10], due: now + rng.range(env.ack_delay_min, env.ack_delay_max)});
+        env.ack_hold_next = 0;
         in_page = 0;
         beat_index = 0;
       end else begin

@@ -123,6 +123,7 @@ package wab_ref_pkg;
     bit          expect_hit;
     bit          responded;
     bit          rsp_hit;
+    bit [12:0]   rsp_slot;
 
     bit            read_forced;
     sector_state_e read_state;
@@ -148,6 +149,7 @@ package wab_ref_pkg;
       expect_hit = 0;
       responded = 0;
       rsp_hit = 0;
+      rsp_slot = '0;
       read_forced = 0;
       read_state = SECTOR_CLEAN;
       read_written = 0;
@@ -434,6 +436,7 @@ package wab_ref_pkg;
       slot = response[12:0];
       request.responded = 1;
       request.rsp_hit = hit;
+      request.rsp_slot = slot;
       if (response[31:24] != request.tag)
         bench_error($sformatf("response tag 0x%02h, expected 0x%02h (responses out of order?)", response[31:24], request.tag));
       if (response[23] != request.write)

@@ -31,6 +31,7 @@ module wab_reg_agent
   int             reset_left;
   int             accesses;
   int             worst_cycles;
+  int             lower_left;
 
   initial begin
     reg_rst_n = 1'b0;
@@ -47,6 +48,7 @@ module wab_reg_agent
     reset_left = 8;
     accesses = 0;
     worst_cycles = 0;
+    lower_left = 0;
   end
 
   function automatic void start_access();
@@ -88,6 +90,17 @@ module wab_reg_agent
     reset_left = env.reg_reset_length;
     env.reg_reset_length = 0;
     state = PORT_RESET;
+  endfunction
+
+  // Lower reg_req, then drive the next access's bus without a request
+  function automatic void lower_request();
+    reg_req <= 1'b0;
+    if (env.reg_lower_bus != null) begin
+      reg_addr <= env.reg_lower_bus.address;
+      reg_write <= env.reg_lower_bus.write;
+      reg_wdata <= env.reg_lower_bus.wdata;
+      env.reg_lower_bus = null;
+    end
   endfunction
 
   // Result of a read that has completed
@@ -140,7 +153,10 @@ module wab_reg_agent
           if (!current.write && $isunknown(reg_rdata))
             bench_error($sformatf("register 0x%03h read an unknown value", current.address));
           current.rdata = reg_rdata;
-          reg_req <= 1'b0;
+          lower_left = env.reg_lower_delay;
+          env.reg_lower_delay = 0;
+          if (lower_left == 0)
+            lower_request();
           edges = 0;
           state = PORT_WAIT_LOW;
         end else if (edges > 4000) begin
@@ -156,6 +172,10 @@ module wab_reg_agent
         edges++;
         if (env.reg_reset_length > 0) begin
           start_reset();
+        end else if (lower_left > 0) begin
+          lower_left--;
+          if (lower_left == 0)
+            lower_request();
         end else if (!reg_ack) begin
           if (current.write)
             model.reg_write(current.address, current.wdata);

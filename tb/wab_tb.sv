@@ -232,6 +232,8 @@ module wab_tb;
   bit          ready_seen;
   longint      ready_edge;
   longint      first_accept_edge;
+  bit          entry_check;
+  int          entry_transfers;
 
   // Throughput window
   bit          measuring;
@@ -338,6 +340,8 @@ module wab_tb;
     ready_seen = 0;
     ready_edge = -1;
     first_accept_edge = -1;
+    entry_check = 0;
+    entry_transfers = 0;
     measuring = 0;
     window_start = 0;
     window_end = 0;
@@ -405,6 +409,41 @@ module wab_tb;
     end
     if (ready_seen && first_accept_edge < 0 && host_req_valid && host_req_ready)
       first_accept_edge = now;
+
+    // Ports closed from the third edge after rst_n falls
+    // Edge f is the first that samples rst_n low. Transfers at edges f to f+2
+    // are allowed and only counted.
+    if (entry_check && !ready_seen && now >= fall_edge && now < fall_edge + 3)
+      entry_transfers += int'(host_req_valid === 1'b1 && host_req_ready === 1'b1)
+                         + int'(host_rsp_valid === 1'b1 && host_rsp_ready === 1'b1)
+                         + int'(dram_wr_valid === 1'b1 && dram_wr_ready === 1'b1)
+                         + int'(dram_rd_valid === 1'b1 && dram_rd_ready === 1'b1)
+                         + int'(dram_rdata_valid === 1'b1 && dram_rdata_ready === 1'b1)
+                         + int'(media_credit === 1'b1 && media_credit_ready === 1'b1)
+                         + int'(media_wr_valid === 1'b1);
+    if (entry_check && !ready_seen && now >= fall_edge + 3) begin
+      string high_ports;
+      high_ports = "";
+      if (host_req_ready !== 1'b0)
+        high_ports = {high_ports, host_req_valid === 1'b1 ? " host_req_ready (request taken)" : " host_req_ready"};
+      if (host_rsp_valid !== 1'b0)
+        high_ports = {high_ports, host_rsp_ready === 1'b1 ? " host_rsp_valid (response taken)" : " host_rsp_valid"};
+      if (dram_wr_valid !== 1'b0)
+        high_ports = {high_ports, dram_wr_ready === 1'b1 ? " dram_wr_valid (beat taken)" : " dram_wr_valid"};
+      if (dram_rd_valid !== 1'b0)
+        high_ports = {high_ports, dram_rd_ready === 1'b1 ? " dram_rd_valid (read taken)" : " dram_rd_valid"};
+      if (media_wr_valid !== 1'b0)
+        high_ports = {high_ports, " media_wr_valid (beat sent)"};
+      if (rise_edge < 0 || now <= rise_edge + 16) begin
+        if (dram_rdata_ready !== 1'b0)
+          high_ports = {high_ports, dram_rdata_valid === 1'b1 ? " dram_rdata_ready (beat taken)" : " dram_rdata_ready"};
+        if (media_credit_ready !== 1'b0)
+          high_ports = {high_ports, media_credit === 1'b1 ? " media_credit_ready (credit taken)" : " media_credit_ready"};
+      end
+      if (high_ports != "")
+        bench_error($sformatf("reset entry: at edge f+%0d, with rst_n first low at edge %0d, high:%s",
+                              now - fall_edge, fall_edge, high_ports));
+    end
 
     // Known values once reset has acted
     if (now >= 8 && rst_n) begin
@@ -746,6 +785,25 @@ module wab_tb;
       env.push(offer);
     end
     repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // One-cycle core reset first sampled at a given edge
+  // Between two edges the cycle count reads the index of the next one, so
+  // rst_n falls at once when that edge is next, else at the falling edge
+  // before it.
+  task automatic pulse_core_reset_at(longint low_edge);
+    while (longint'(cycle) < low_edge)
+      @(negedge clk);
+    if (longint'(cycle) != low_edge)
+      bench_error($sformatf("core reset meant for edge %0d placed at edge %0d", low_edge, longint'(cycle)));
+    rst_n = 1'b0;
+    model.reset_core(longint'(cycle));
+    env.core_reset();
+    env.quiet_until = longint'(cycle) + 1 + 6;
+    do
+      @(negedge clk);
+    while (longint'(cycle) <= low_edge);
     rst_n = 1'b1;
   endtask
 
@@ -3697,6 +3755,276 @@ module wab_tb;
     zone_wait_cut_reads();
   endtask
 
+  // Core reset entry, idle or in mid-traffic, host read offered throughout
+  task automatic reset_entry_case(int length, bit traffic);
+    wab_request first;
+    longint start;
+    bench_note($sformatf("reset entry: %0d-cycle pulse, %s", length, traffic ? "mid-traffic" : "idle"));
+    if (traffic) begin
+      env.busy_ports();
+      env.read_latency_min = 20;
+      env.read_latency_max = 40;
+      env.credit_delay_min = 20;
+      env.credit_delay_max = 40;
+      traffic_stop = 0;
+      fork
+        random_traffic(100000, 70);
+      join_none
+      start = longint'(cycle);
+      while (!(env.dram_reads_pending > 0 && env.outstanding > 0) && longint'(cycle) < start + 4000)
+        @(posedge clk);
+    end else begin
+      // Reads back to back up to the reset
+      for (int i = 0; i < 8; i++)
+        push_read(make_line(20'(rng.next()), 8'(rng.range(0, 255)), 2'(i % 4)), 2'(i % 4));
+      wait_cycles(4);
+    end
+
+    entry_transfers = 0;
+    first = read_request(make_line(20'(rng.next()), 8'(rng.range(0, 255)), 2'(rng.range(0, 3))), 2'd0);
+    pulse_core_reset(length, first);
+    while (traffic_running)
+      @(posedge clk);
+    env.defaults();
+    wait_ready(1000);
+    wait_idle(1000, "first request after reset");
+    env.offer_in_reset = 0;
+    if (first.accept_cycle != ready_edge)
+      bench_error($sformatf("reset entry: first request taken at %0d, ready rose at %0d", first.accept_cycle, ready_edge));
+    if (!first.responded || first.rsp_hit)
+      bench_error("reset entry: the first read after the reset did not get its miss response");
+    bench_note($sformatf("reset entry: %0d transfers at edges f to f+2, ready %0d cycles after rst_n rose",
+                         entry_transfers, ready_edge - rise_edge));
+  endtask
+
+  task automatic test_reset_entry();
+    watchdog_cycles = 60000;
+    entry_check = 1;
+    startup(4, 7);
+    reset_entry_case(1, 0);
+    reset_entry_case(2, 0);
+    reset_entry_case(5, 0);
+    startup(4, 1);
+    build_pool(32);
+    reset_entry_case(1, 1);
+    startup(4, 1);
+    reset_entry_case(5, 1);
+    entry_check = 0;
+    startup(0, 7);
+  endtask
+
+  // Read of the held sector
+  function automatic void check_held_read(wab_request read, bit [12:0] slot, bit hit, string when);
+    if (!read.responded)
+      bench_error($sformatf("page reuse: read of the held line %s got no response", when));
+    else if (hit && !read.rsp_hit)
+      bench_error($sformatf("page reuse: read of the held line %s missed, its page is not acknowledged", when));
+    else if (hit && read.rsp_slot != slot)
+      bench_error($sformatf("page reuse: read of the held line %s hit slot 0x%04h, the line is at 0x%04h", when, read.rsp_slot, slot));
+    else if (!hit && read.rsp_hit)
+      bench_error($sformatf("page reuse: read of the held line %s hit slot 0x%04h, expected a miss", when, read.rsp_slot));
+  endfunction
+
+  // Page numbers of a slice reused while a page is outstanding
+  task automatic test_page_reuse();
+    bit [1:0] slice;
+    bit [29:0] held_line;
+    bit [7:0] held_number;
+    bit [12:0] held_slot;
+    wab_request held_write;
+    wab_request read;
+    wab_request reads [$];
+    int held_page;
+    int pages_after;
+    int lines_written;
+    int set;
+    bit stopped;
+    longint start;
+    watchdog_cycles = 60000;
+    startup(4, 7);
+    fork
+      zone_recycle_loop();
+    join_none
+    env.ack_delay_min = 10;
+    env.ack_delay_max = 30;
+
+    // Held line: sector 0 of one line, alone in its page
+    slice = 2'((seed - 1) % 4);
+    held_line = make_line(20'(rng.next()), 8'(rng.range(0, 255)), slice);
+    held_write = write_request(held_line, 2'd0);
+    env.push(held_write);
+    wait_idle(2000, "held line");
+    held_slot = held_write.slot;
+    env.ack_hold_next = 1;
+    set_threshold(0);
+    wait_for_page(held_line, 3000);
+    held_page = env.find_page(held_line);
+    if (held_page < 0)
+      return;
+    held_number = env.page_log[held_page].number;
+    bench_note($sformatf("page reuse: %s in page 0x%02h, its acknowledge held", model.line_text(held_line), held_number));
+    read = read_request(held_line, 2'd0);
+    env.push(read);
+    wait_idle(2000, "held line read");
+    check_held_read(read, held_slot, 1, "before the new pages");
+
+    // Bursts of 16 new lines, each followed by a read of the held sector
+    lines_written = 0;
+    set = 0;
+    stopped = 0;
+    pages_after = 0;
+    while (pages_after < 72 && !stopped) begin
+      for (int i = 0; i < 16; i++) begin
+        set = (set + 1) % 256;
+        if (8'(set) == held_line[9:2])
+          set = (set + 1) % 256;
+        push_write(make_line(20'(rng.next()), 8'(set), slice), 2'(i % 4));
+      end
+      lines_written += 16;
+      read = read_request(held_line, 2'd0);
+      reads.push_back(read);
+      env.push(read);
+      start = longint'(cycle);
+      forever begin
+        @(posedge clk);
+        pages_after = env.page_log.size() - held_page - 1;
+        if (lines_written <= 16 * (pages_after + 2))
+          break;
+        // Stop waiting once the slice has sent nothing for 1200 cycles
+        if (longint'(cycle) > media_header_cycle + 1200 && longint'(cycle) > start + 1200) begin
+          stopped = 1;
+          break;
+        end
+      end
+      while (reads.size() > 0 && reads[0].responded) begin
+        check_held_read(reads[0], held_slot, 1, $sformatf("after %0d new pages", pages_after));
+        void'(reads.pop_front());
+      end
+    end
+    wait_idle(4000, "new lines");
+    foreach (reads[i])
+      check_held_read(reads[i], held_slot, 1, "after the new pages");
+    pages_after = env.page_log.size() - held_page - 1;
+    if (stopped)
+      bench_note($sformatf("page reuse: slice %0d stopped after %0d pages behind page 0x%02h", slice, pages_after, held_number));
+    else
+      bench_note($sformatf("page reuse: slice %0d sent %0d pages behind page 0x%02h without stopping", slice, pages_after, held_number));
+
+    // Release the held acknowledge
+    if (!env.release_ack(held_number, longint'(cycle) + 2))
+      bench_error($sformatf("page reuse: page 0x%02h was not held", held_number));
+    start = longint'(cycle);
+    while (env.page_log.size() - held_page - 1 == pages_after && longint'(cycle) < start + 3000)
+      @(posedge clk);
+    if (stopped && env.page_log.size() - held_page - 1 == pages_after)
+      bench_error($sformatf("page reuse: slice %0d sent no page after page 0x%02h was acknowledged", slice, held_number));
+    wait_cycles(100);
+    read = read_request(held_line, 2'd0);
+    env.push(read);
+    wait_idle(2000, "held line read after its acknowledge");
+    check_held_read(read, held_slot, 0, "after its acknowledge");
+    stop_firmware();
+    drain("page reuse");
+    bench_note($sformatf("page reuse: %0d pages of slice %0d after page 0x%02h", env.page_log.size() - held_page - 1, slice, held_number));
+  endtask
+
+  // Register access cut by a one-cycle core reset
+  // A write's reset is placed from the first edge at which reg_ack is high, a
+  // read's from its request edge. placed is 0 when reg_ack rose within 20 ps
+  // of a clk edge, which leaves the edge open.
+  task automatic reg_cut_case(bit write, int lower_delay, int offset, output bit placed, output longint ack_after);
+    wab_reg_request access;
+    wab_reg_request next_access;
+    realtime raise_at;
+    longint request_edge;
+    longint ack_edge;
+    bit [31:0] free;
+    bit [31:0] control;
+    string where;
+    placed = 1;
+    ack_after = 0;
+    next_access = new(1'b1, REG_ZONE_FREE, 32'd101, 1'b0);
+    if (write) begin
+      access = new(1'b1, REG_CONTROL, 32'd6, 1'b0);
+      env.reg_lower_delay = lower_delay;
+      env.reg_lower_bus = next_access;
+      env.reg_queue.push_back(access);
+      @(posedge reg_ack);
+      ack_edge = clk_edge_after($realtime);
+      if (ack_edge < 0)
+        placed = 0;
+      else
+        pulse_core_reset_at(ack_edge + offset);
+      where = $sformatf("write of CONTROL cut %0d edges after reg_ack rose, reg_req lowered %0d reg_clk cycles after it",
+                        offset, lower_delay);
+    end else begin
+      reg_write_task(REG_CONTROL, 32'd5);
+      access = new(1'b0, REG_CONTROL, '0, 1'b0);
+      env.reg_lower_delay = lower_delay;
+      env.reg_lower_bus = next_access;
+      request_edge = reg_access_edge(longint'(cycle) + 2, raise_at);
+      fork
+        reg_raise_at(access, raise_at);
+      join_none
+      pulse_core_reset_at(request_edge + offset);
+      where = $sformatf("read of CONTROL cut %0d edges after its request edge, reg_req lowered %0d reg_clk cycles after reg_ack",
+                        offset, lower_delay);
+    end
+    while (!access.finished)
+      @(posedge reg_clk);
+    if (!placed)
+      return;
+    if (!access.done)
+      bench_error($sformatf("reg cut: %s: the access was not completed", where));
+    if (!write) begin
+      ack_after = reg_ack_rise_cycle - request_edge;
+      if (access.rdata != 32'd5)
+        bench_error($sformatf("reg cut: %s: the read returned %0d, expected 5", where, access.rdata));
+      return;
+    end
+
+    // Read back once the core is out of reset
+    while (rise_edge < 0 || longint'(cycle) < rise_edge + 20)
+      @(posedge clk);
+    model.threshold = 3'd4;
+    reg_read_unchecked(REG_ZONE_FREE, free);
+    reg_read_unchecked(REG_CONTROL, control);
+    if (free != 0)
+      bench_error($sformatf("reg cut: %s: ZONE_FREE reads %0d after the reset, expected 0", where, free));
+    if (control != CONTROL_RESET)
+      bench_error($sformatf("reg cut: %s: CONTROL reads %0d after the reset, expected %0d", where, control, CONTROL_RESET));
+  endtask
+
+  // The host's delay in lowering reg_req turns with the placement and the
+  // seed, so that seeds 1 to 3 together cover every delay at every placement.
+  task automatic test_reg_cut();
+    int last;
+    bit placed;
+    longint ack_after;
+    watchdog_cycles = 60000;
+    startup(0, 7);
+
+    // Writes cut from reg_ack until the core has seen reg_req fall
+    // The fall reaches the core within two reg_clk periods and the host's
+    // delay after reg_ack rises, and four edges are added as margin.
+    last = int'($ceil(4.0 * REG_PERIOD_NS / period_ns)) + 4;
+    bench_note($sformatf("reg cut: CONTROL writes, resets at edges 0 to %0d after reg_ack rises", last));
+    for (int offset = 0; offset <= last; offset++) begin
+      reg_cut_case(1'b1, (offset + seed) % 3, offset, placed, ack_after);
+      if (!placed)
+        offset--;
+    end
+
+    // Reads cut from the edge after the core takes them until reg_ack
+    // The core takes a request two edges after its request edge.
+    ack_after = 1000;
+    for (int offset = 3; offset <= ack_after + 2; offset++)
+      reg_cut_case(1'b0, (offset + seed) % 3, offset, placed, ack_after);
+    bench_note($sformatf("reg cut: CONTROL reads, resets at edges 3 to %0d after the request edge, reg_ack at %0d",
+                         ack_after + 2, ack_after));
+    wait_ready(1000);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":    test_workload();
@@ -3711,6 +4039,9 @@ module wab_tb;
       "credits":     test_credits();
       "registers":   test_registers();
       "zone_wait":   test_zone_wait();
+      "reset_entry": test_reset_entry();
+      "page_reuse":  test_page_reuse();
+      "reg_cut":     test_reg_cut();
       default:       bench_error($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3766,6 +4097,8 @@ module wab_tb;
     reset_request = null;
     ready_edge = -1;
     first_accept_edge = -1;
+    entry_check = 0;
+    entry_transfers = 0;
     foreach (slice_reads[i])
       slice_reads[i] = 0;
     foreach (slice_slots[i])

@@ -75,6 +75,7 @@ package wab_tb_pkg;
     int ack_delay_min;
     int ack_delay_max;
     bit ack_manual;
+    bit ack_hold_next;
 
     // Agent state
     wab_request     host_queue [$];
@@ -101,6 +102,8 @@ package wab_tb_pkg;
     wab_reg_request reg_offer;
     wab_reg_request reg_reset_bus;
     longint     reg_release_cycle;
+    int         reg_lower_delay;
+    wab_reg_request reg_lower_bus;
 
     function new();
       defaults();
@@ -128,6 +131,8 @@ package wab_tb_pkg;
       reg_offer = null;
       reg_reset_bus = null;
       reg_release_cycle = -1;
+      reg_lower_delay = 0;
+      reg_lower_bus = null;
     endfunction
 
     // Every port ready and prompt
@@ -153,6 +158,7 @@ package wab_tb_pkg;
       ack_delay_min = 16;
       ack_delay_max = 16;
       ack_manual = 0;
+      ack_hold_next = 0;
     endfunction
 
     // Backpressure on every port
