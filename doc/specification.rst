@@ -823,7 +823,11 @@ DRAM write and media page with the reference model. Its runs are the following.
        a ZONE_FREE write of zone 101 on the bus with no request. After the
        reset, ZONE_FREE must read 0 and CONTROL 4. A CONTROL read after a
        write of 5, cut at each edge from the third after its request edge to
-       the second after ``reg_ack`` rises, must return 5.
+       the second after ``reg_ack`` rises, must return 5. A ZONE_COUNT write
+       to zone 613, cut at each edge from the one after its request edge to the
+       end of its zone operation, which an uncut write's ``reg_ack`` bounds,
+       must leave the count of zone 0 as it was and zone 613 with its old
+       count or the new one.
 
 Besides the sign-off command, the project runs checks of its own. Each of them
 fails when an input is missing or cannot be read, and each was seen to fail on a

@@ -256,13 +256,16 @@ module wab_tb;
     if (rst_n && dram_rd_valid === 1'b1 && dram_rd_ready === 1'b1)
       slice_reads[dram_rd_addr[12:11]]++;
 
-  // Last rise of reg_ack, for reads cut by a core reset
+  // Last rise of reg_ack, for accesses cut by a core reset
   longint      reg_ack_rise_cycle;
+  realtime     reg_ack_rise_time;
 
   initial reg_ack_rise_cycle = -1;
 
-  always @(posedge reg_ack)
+  always @(posedge reg_ack) begin
     reg_ack_rise_cycle = longint'(cycle);
+    reg_ack_rise_time = $realtime;
+  end
 
   // Page headers, beats and last beats on the media port, for accesses timed against them
   int          media_headers;
@@ -3995,12 +3998,64 @@ module wab_tb;
       bench_error($sformatf("reg cut: %s: CONTROL reads %0d after the reset, expected %0d", where, control, CONTROL_RESET));
   endtask
 
+  // ZONE_COUNT write to a zone other than 0, cut by a one-cycle core reset at
+  // a given edge after its request edge. The zone is selected on entry and on
+  // return. The reset returns ZONE_INDEX to 0, so a write that is performed
+  // again after it lands in zone 0.
+  task automatic reg_cut_count_case(bit [9:0] zone, bit [31:0] zero_count, int offset, inout bit [31:0] count);
+    wab_reg_request access;
+    realtime raise_at;
+    longint request_edge;
+    bit [31:0] written;
+    bit [31:0] value;
+    string where;
+    written = count + 1;
+    access = new(1'b1, REG_ZONE_COUNT, written, 1'b0);
+    request_edge = reg_access_edge(longint'(cycle) + 2, raise_at);
+    fork
+      reg_raise_at(access, raise_at);
+    join_none
+    pulse_core_reset_at(request_edge + offset);
+    while (!access.finished)
+      @(posedge reg_clk);
+    where = $sformatf("ZONE_COUNT write of %0d to zone %0d cut %0d edges after its request edge", written, zone, offset);
+    if (!access.done) begin
+      bench_error($sformatf("reg cut: %s: the access was not completed", where));
+      return;
+    end
+
+    // Read zone 0, which the reset selected, then the written zone
+    reg_read_unchecked(REG_ZONE_COUNT, value);
+    if (value != zero_count) begin
+      bench_error($sformatf("reg cut: %s: zone 0 counts %0d after the reset, was %0d", where, value, zero_count));
+      reg_write_task(REG_ZONE_COUNT, zero_count);
+    end
+    reg_write_task(REG_ZONE_INDEX, 32'(zone));
+    reg_read_unchecked(REG_ZONE_COUNT, value);
+    if (value != count && value != written)
+      bench_error($sformatf("reg cut: %s: zone %0d counts %0d after the reset, expected %0d or %0d",
+                            where, zone, value, count, written));
+    count = value;
+
+    // Set the model's counts to those read, because it took the write as one to zone 0
+    model.zone_count[0] = zero_count;
+    model.zone_band[0] = model.band_of(zero_count);
+    model.zone_count[zone] = value;
+    model.zone_band[zone] = model.band_of(value);
+  endtask
+
   // The host's delay in lowering reg_req turns with the placement and the
   // seed, so that seeds 1 to 3 together cover every delay at every placement.
   task automatic test_reg_cut();
+    localparam bit [9:0] CUT_ZONE = 10'd613;
+    localparam bit [31:0] ZERO_COUNT = 32'd7000;
     int last;
     bit placed;
     longint ack_after;
+    wab_reg_request access;
+    realtime raise_at;
+    longint request_edge;
+    bit [31:0] count;
     watchdog_cycles = 60000;
     startup(0, 7);
 
@@ -4022,6 +4077,32 @@ module wab_tb;
       reg_cut_case(1'b0, (offset + seed) % 3, offset, placed, ack_after);
     bench_note($sformatf("reg cut: CONTROL reads, resets at edges 3 to %0d after the request edge, reg_ack at %0d",
                          ack_after + 2, ack_after));
+
+    // Load zone 0 and the cut zone, the latter by a timed write whose
+    // acknowledge bounds the sweep below
+    count = 32'd300;
+    reg_write_task(REG_ZONE_INDEX, 32'd0);
+    reg_write_task(REG_ZONE_COUNT, ZERO_COUNT);
+    reg_write_task(REG_ZONE_INDEX, 32'(CUT_ZONE));
+    access = new(1'b1, REG_ZONE_COUNT, count, 1'b1);
+    request_edge = reg_access_edge(longint'(cycle) + 2, raise_at);
+    fork
+      reg_raise_at(access, raise_at);
+    join_none
+    while (!access.finished)
+      @(posedge reg_clk);
+
+    // Cut ZONE_COUNT writes from the take to the end of the zone operation
+    // A pulse at the request edge reaches the core with the take, and the
+    // write is then served after the reset in zone 0, so the sweep starts one
+    // edge later. The core's acknowledge at the end of the operation passes
+    // two reg_clk stages, so it rose at least two reg_clk periods before
+    // reg_ack.
+    last = int'(longint'($floor((reg_ack_rise_time - 2.0 * REG_PERIOD_NS - clk_low_ns) / period_ns)) - request_edge) - 2;
+    bench_note($sformatf("reg cut: ZONE_COUNT writes to zone %0d, resets at edges 1 to %0d after the request edge",
+                         CUT_ZONE, last));
+    for (int offset = 1; offset <= last; offset++)
+      reg_cut_count_case(CUT_ZONE, ZERO_COUNT, offset, count);
     wait_ready(1000);
   endtask
 
