@@ -114,7 +114,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and lockup latches are added and the chains stitched after synthesis"
 
-# Bench faults that the timed cases must catch at any clk period
+# Faults that the bench must catch at any clk period
 [[fault]]
 patch = "tests/faults/zone_wait_pulse.patch"
 fails = "bench:run/test=zone_wait"
@@ -124,5 +124,17 @@ patch = "tests/faults/core_reset_take.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
-patch = "tests/faults/zone_wait_cut_reload.patch"
-fails = "bench:run/test=zone_wait"
+patch = "tests/faults/reset_entry_late.patch"
+fails = "bench:run/test=latency,reset_entry"
+
+[[fault]]
+patch = "tests/faults/page_reuse_number.patch"
+fails = "bench:run/test=flush,page_reuse"
+
+[[fault]]
+patch = "tests/faults/reg_cut_served_twice.patch"
+fails = "bench:run/test=reg_reset,reg_cut"
+
+[[fault]]
+patch = "tests/faults/reg_cut_reload.patch"
+fails = "bench:run/test=reg_reset,reg_cut"
