@@ -539,6 +539,15 @@ clock pin, and balances the worse of SS and FF. In flat timing each slice copy's
 mean register arrival must lie within 30 ps of the mean arrival at the top's
 registers, at SS and at FF.
 
+The tree builder fills a leaf with up to 64 registers and is given the
+specification's clock slew of 60 ps at the register pins as its aim, so a wide
+leaf is split (run top-24). The clock gates of the host write data and of the
+DRAM fill line take a tap of their own about 30 ps ahead of the spine's mean,
+so that these wide inputs need fewer hold cells. A tap that leads by more than
+the port skew limit less 15 ps (43.8 ps at 850 MHz and 35 ps at 1 GHz) is
+taken only when no other is within reach, since the lead grew by 6.3 ps from
+the tree stage to sign-off in top-24.
+
 The macro clock pins are disconnected before clock tree synthesis and attached
 afterwards to a tap about 50 ps ahead of the registers around each macro (DR-10).
 Meeting the macros' input hold (see Memories) by buffering would take several
