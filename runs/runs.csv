@@ -118,3 +118,13 @@ ci-14,2026-12-23,both,ci,,,,,,,,clean clone of 0bc2e6c with an empty HOME and a 
 signoff-18,2026-12-23,both,signoff,0.0555,0.000,0.0088,,0,,,clean make signoff of 0bc2e6c (74 min): SIGNOFF PASS wab_slice (+72.9/+8.8 ps) wab_top (+60.5/+11.1 ps) wab_top_se (+55.5/+9.5 ps); faults 3 of 3 on both tops; own power 7.34 and 7.14 mW
 flat-19,2026-12-23,top,flat,0.0617,0.000,0.0102,,,,,850 MHz release package of release 2.1 (signoff-18): 728 rows non-negative; slice ports +97.9/+31.7 ps; top ports +61.7/+13.6 ps; 0 outside budget 2
 flat-20,2026-12-23,top,flat,0.0490,0.000,0.0102,,,,,850 MHz derivative of release 2.1 (signoff-18): 728 rows non-negative; slice ports +90.1/+35.7 ps; top ports +49.0/+12.7 ps; 0 outside budget 2
+top-24,2026-12-24,both,signoff-quick,0.0201,0.000,0.0090,,,,,repaired RTL laid out in both grades; first layouts: 1 GHz derivative clock slew 65.1 ps at a 64-register leaf (fixed by the tree's 60 ps sink slew aim); second: 1 GHz release package port skew 53.2 ps at the fill registers' tap (fixed by bounding the tap's lead); third: all six layouts pass slack clocks electrical power
+bench-05,2026-12-24,top,bench,,,,,,,,three faults at the ports: reset_entry page_reuse reg_cut fail on release 2.1 at 1.176 and 1.000 ns seeds 1-3 and pass on the repair; sim-periods 176 of 176; four new faults each fail their run
+fn-faults,2026-12-24,top,function,,,,,,,,signoff --only lock design bench faults of wab_top at d271c41: bench 12 runs pass in 30.0 s of simulation; faults 6 of 6 caught
+ci-15,2026-12-24,both,ci,,,,,,,,clean clone of 2c9202b with an empty HOME and a sign-off running beside it: .ci/run gives ci: 8 passed 0 failed in 23 min 5 s
+signoff-19,2026-12-24,both,signoff,0.0201,0.000,0.0090,,0,,,make signoff of d271c41 in a clean clone whose layouts were up to date (88 min): SIGNOFF PASS wab_slice (+60.9/+10.2 ps) wab_top (+20.1/+10.1 ps) wab_top_se (+61.8/+9.0 ps); faults 6 of 6 on both tops; own power 7.19 and 7.26 mW
+flat-21,2026-12-24,top,flat,0.0223,0.000,0.0106,,,,,850 MHz release package of release 2.2 (signoff-19): 728 rows non-negative; slice ports +128.0/+35.1 ps; top ports +22.3/+12.4 ps; 0 outside budget 2
+flat-22,2026-12-24,top,flat,0.0472,0.000,0.0106,,,,,850 MHz derivative of release 2.2 (signoff-19): 728 rows non-negative; slice ports +121.4/+38.8 ps; top ports +58.8/+12.7 ps; 0 outside budget 2
+signoff-20,2026-12-24,both,signoff,0.0379,0.000,0.0091,,0,,,make signoff GRADE=1ghz of d271c41 in a clean clone whose layouts were up to date (86 min): SIGNOFF PASS wab_slice_1ghz (+37.9/+9.1 ps) wab_top_1ghz (+58.1/+11.2 ps) wab_top_se_1ghz (+42.3/+11.6 ps); faults 6 of 6 on both tops; own power 8.35 and 8.15 mW
+flat-23,2026-12-24,top,flat,0.0311,0.000,0.0087,,,,,1 GHz release package of release 2.2 (signoff-20): 728 rows non-negative; slice ports +93.7/+35.0 ps; top ports +54.5/+13.5 ps; 0 outside budget 2
+flat-24,2026-12-24,top,flat,0.0294,0.000,0.0087,,,,,1 GHz derivative of release 2.2 (signoff-20): 728 rows non-negative; slice ports +90.6/+32.5 ps; top ports +70.3/+15.0 ps; 0 outside budget 2

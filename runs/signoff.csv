@@ -3,35 +3,35 @@ wab_slice,bench_cycles_per_write,2
 wab_slice,bench_destage_pages,17
 wab_slice,bench_read_latency_cycles,7
 wab_slice,bench_write_latency_cycles,7
-wab_slice,cell_area_um2,2843.54
+wab_slice,cell_area_um2,2834
 wab_slice,core_area_um2,10707.4
 wab_slice,die_area_um2,11164.5
 wab_slice,excepted_endpoints,0
 wab_slice,exceptions,2
-wab_slice,hold_slack_ns,0.008758
+wab_slice,hold_slack_ns,0.010204
 wab_slice,period_ns,1.176
-wab_slice,power_mw,79.8503
-wab_slice,setup_slack_ns,0.072915
-wab_slice,synth_cells,13769
+wab_slice,power_mw,79.8856
+wab_slice,setup_slack_ns,0.06085
+wab_slice,synth_cells,14067
 wab_slice,timed_endpoints,19816
-wab_slice,wire_length_um,196435
+wab_slice,wire_length_um,167408
 wab_top,bench_cycles_per_write,2
 wab_top,bench_destage_pages,17
 wab_top,bench_read_latency_cycles,7
 wab_top,bench_write_latency_cycles,7
-wab_top,cell_area_um2,4519.74
+wab_top,cell_area_um2,4419.14
 wab_top,core_area_um2,13479.4
 wab_top,die_area_um2,59489.6
 wab_top,excepted_endpoints,446
 wab_top,exceptions,6
-wab_top,hold_slack_ns,0.011068
+wab_top,hold_slack_ns,0.010148
 wab_top,max_delays_ns,5
 wab_top,period_ns,1.176
-wab_top,power_mw,357.085
-wab_top,setup_slack_ns,0.060509
-wab_top,synth_cells,18887
-wab_top,timed_endpoints,34598
-wab_top,wire_length_um,333067
+wab_top,power_mw,357.075
+wab_top,setup_slack_ns,0.02013
+wab_top,synth_cells,18259
+wab_top,timed_endpoints,34602
+wab_top,wire_length_um,320968
 wab_top_eco,bench_cycles_per_write,2
 wab_top_eco,bench_destage_pages,17
 wab_top_eco,bench_read_latency_cycles,7
@@ -53,66 +53,66 @@ wab_top_se,bench_cycles_per_write,2
 wab_top_se,bench_destage_pages,17
 wab_top_se,bench_read_latency_cycles,7
 wab_top_se,bench_write_latency_cycles,7
-wab_top_se,cell_area_um2,4497.62
+wab_top_se,cell_area_um2,4387.09
 wab_top_se,core_area_um2,13479.4
 wab_top_se,die_area_um2,59489.6
 wab_top_se,excepted_endpoints,446
 wab_top_se,exceptions,6
-wab_top_se,hold_slack_ns,0.00953
+wab_top_se,hold_slack_ns,0.00903
 wab_top_se,max_delays_ns,5
 wab_top_se,period_ns,1.176
-wab_top_se,power_mw,356.876
-wab_top_se,setup_slack_ns,0.055525
-wab_top_se,synth_cells,18887
-wab_top_se,timed_endpoints,34598
-wab_top_se,wire_length_um,323668
+wab_top_se,power_mw,357.145
+wab_top_se,setup_slack_ns,0.061793
+wab_top_se,synth_cells,18259
+wab_top_se,timed_endpoints,34602
+wab_top_se,wire_length_um,312681
 wab_slice_1ghz,bench_cycles_per_write,2
 wab_slice_1ghz,bench_destage_pages,17
 wab_slice_1ghz,bench_read_latency_cycles,7
 wab_slice_1ghz,bench_write_latency_cycles,7
-wab_slice_1ghz,cell_area_um2,2755.85
+wab_slice_1ghz,cell_area_um2,2836.1
 wab_slice_1ghz,core_area_um2,10707.4
 wab_slice_1ghz,die_area_um2,11164.5
 wab_slice_1ghz,excepted_endpoints,0
 wab_slice_1ghz,exceptions,2
-wab_slice_1ghz,hold_slack_ns,0.010638
+wab_slice_1ghz,hold_slack_ns,0.009141
 wab_slice_1ghz,period_ns,1
-wab_slice_1ghz,power_mw,94.4147
-wab_slice_1ghz,setup_slack_ns,0.032098
-wab_slice_1ghz,synth_cells,13786
+wab_slice_1ghz,power_mw,94.3544
+wab_slice_1ghz,setup_slack_ns,0.037891
+wab_slice_1ghz,synth_cells,13934
 wab_slice_1ghz,timed_endpoints,19816
-wab_slice_1ghz,wire_length_um,164277
+wab_slice_1ghz,wire_length_um,187929
 wab_top_1ghz,bench_cycles_per_write,2
 wab_top_1ghz,bench_destage_pages,17
 wab_top_1ghz,bench_read_latency_cycles,7
 wab_top_1ghz,bench_write_latency_cycles,7
-wab_top_1ghz,cell_area_um2,4475.21
+wab_top_1ghz,cell_area_um2,4432.28
 wab_top_1ghz,core_area_um2,13479.4
 wab_top_1ghz,die_area_um2,59489.6
 wab_top_1ghz,excepted_endpoints,446
 wab_top_1ghz,exceptions,6
-wab_top_1ghz,hold_slack_ns,0.011257
+wab_top_1ghz,hold_slack_ns,0.01123
 wab_top_1ghz,max_delays_ns,5
 wab_top_1ghz,period_ns,1
-wab_top_1ghz,power_mw,421.519
-wab_top_1ghz,setup_slack_ns,0.042414
-wab_top_1ghz,synth_cells,18878
-wab_top_1ghz,timed_endpoints,34598
-wab_top_1ghz,wire_length_um,328127
+wab_top_1ghz,power_mw,421.549
+wab_top_1ghz,setup_slack_ns,0.058147
+wab_top_1ghz,synth_cells,18227
+wab_top_1ghz,timed_endpoints,34602
+wab_top_1ghz,wire_length_um,338808
 wab_top_se_1ghz,bench_cycles_per_write,2
 wab_top_se_1ghz,bench_destage_pages,17
 wab_top_se_1ghz,bench_read_latency_cycles,7
 wab_top_se_1ghz,bench_write_latency_cycles,7
-wab_top_se_1ghz,cell_area_um2,4485.36
+wab_top_se_1ghz,cell_area_um2,4446.33
 wab_top_se_1ghz,core_area_um2,13479.4
 wab_top_se_1ghz,die_area_um2,59489.6
 wab_top_se_1ghz,excepted_endpoints,446
 wab_top_se_1ghz,exceptions,6
-wab_top_se_1ghz,hold_slack_ns,0.01108
+wab_top_se_1ghz,hold_slack_ns,0.011625
 wab_top_se_1ghz,max_delays_ns,5
 wab_top_se_1ghz,period_ns,1
-wab_top_se_1ghz,power_mw,421.776
-wab_top_se_1ghz,setup_slack_ns,0.067489
-wab_top_se_1ghz,synth_cells,18878
-wab_top_se_1ghz,timed_endpoints,34598
-wab_top_se_1ghz,wire_length_um,310257
+wab_top_se_1ghz,power_mw,421.333
+wab_top_se_1ghz,setup_slack_ns,0.042317
+wab_top_se_1ghz,synth_cells,18227
+wab_top_se_1ghz,timed_endpoints,34602
+wab_top_se_1ghz,wire_length_um,322651
