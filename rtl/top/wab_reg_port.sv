@@ -77,6 +77,7 @@ module wab_reg_port (
   port_state_t port_state;
   logic [1:0]  drain_wait;
   logic        ack_hidden;
+  logic        reset_seen_n;
   logic        request_forward;
   logic        ack_sync;
   logic        ack_reg;
@@ -154,10 +155,16 @@ module wab_reg_port (
     end
   end
 
+  // Keep the reset pin for one cycle
+  always_ff @(posedge reg_clk) begin
+    reset_seen_n <= reg_rst_n;
+  end
+
   // Drop the acknowledge as soon as the reset pin falls, ahead of its synchronizer, and hide it from a
-  // reg_req raised again before it fell
+  // reg_req raised again before it fell. The registered pin covers the cycle after a one-cycle reset, before
+  // the synchronizer output falls and clears ack_reg.
   assign ack_hidden = port_state == PORT_RELEASE && reg_req;
-  assign reg_ack    = ack_reg & ~ack_hidden & reg_rst_n & reg_rst_sync_n;
+  assign reg_ack    = ack_reg & ~ack_hidden & reg_rst_n & reset_seen_n & reg_rst_sync_n;
 
   // Feed the acknowledge synchronizer from a flop of its own, ack_core, which is high exactly in state ACK.
   // Decoding the state bits in front of the first stage could pass a glitch across the crossing.
