@@ -530,11 +530,12 @@ taken this way may or may not have taken effect, so read it back. An access that
 the core had not taken is served after the reset ends.
 
 A register port reset (``reg_rst_n`` low) leaves the core untouched. It ends any
-access in progress, whose write may or may not have taken effect, and ``reg_ack``
-is low while it lasts, so no access is acknowledged during the reset. A request
-raised during the reset and held is served after the reset ends. ZONE_WAIT and
-ZONE_WAITS are core registers, so such a reset leaves them as they are, and a
-wait that goes on through it is counted once.
+access in progress, whose write may or may not have taken effect. ``reg_ack``
+falls with ``reg_rst_n`` and stays low from the first ``reg_clk`` edge that
+samples it low until the block answers a request after it, however short the
+reset. A request raised during the reset and held is served after the reset
+ends. ZONE_WAIT and ZONE_WAITS are core registers, so such a reset leaves them
+as they are, and a wait that goes on through it is counted once.
 
 The first request after ``host_req_ready`` rises, and the first register access
 after ``reg_rst_n`` rises, are served normally.

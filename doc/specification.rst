@@ -424,15 +424,18 @@ description, section Resets. Register accesses cross between the domains by a
 request and acknowledge pair through two-stage synchronizers, each fed straight
 from a flop of the sending domain. The address, write data and direction stay
 unchanged from the rise of the request to the rise of the acknowledge, and the
-core samples them only for a request that it has not yet answered. The read data
-is loaded when the core answers and stays unchanged until it serves the next
-request. The core side keeps an answered flag that the core reset leaves as it
-is and that clears only when the request falls. A request that the core answered
-before a core reset is acknowledged again after it, but is neither performed
-again nor reloads the read data, while a request raised during the reset, or cut
-by it before the answer, is served after the reset ends. A register-domain reset clears the register side, which then passes no new request
-until it sees the core's acknowledge low, so an access that the core is still
-finishing is never merged with the next.
+core samples them once, when it takes the request. The read data is loaded when
+the core takes or answers the request and stays unchanged until it serves the
+next one. The core side keeps a taken flag that the core reset leaves as it is
+and that clears only when the request falls. A request that the core took
+before a core reset is acknowledged after it, without being performed again or
+reloading the read data, and a request raised during the reset is served after
+it ends. A register-domain reset clears the register side, which then passes no
+new request until it sees the core's acknowledge low, so an access that the core
+is still finishing is never merged with the next. ``reg_ack`` is gated by
+``reg_rst_n``, by a register of it and by the synchronizer's output, so it is
+low from the first edge that samples the reset until the register side has been
+cleared, however short the reset.
 
 Scan
 ----
