@@ -36,9 +36,10 @@ set_timing_derate -late -cell_check 1.10 $macros
 # Register port crossings
 # clk and reg_clk are asynchronous. Every crossing is a handshake whose data
 # stays put for two destination cycles or more, so a 5 ns bound keeps the data
-# ahead of its synchronized request. The core takes the bus and loads its read
-# word only for a request that it has not yet answered, across a core reset
-# too, so neither changes while the other side may sample it. With a 4 ns port
+# ahead of its synchronized request. The core samples the bus only until it
+# takes a request, and loads its read word once for each request, before it
+# raises the acknowledge, so neither changes while the other side may sample
+# it. A taken request is not sampled again after a core reset. With a 4 ns port
 # budget this leaves 1 ns inside the block for the reg_* ports that cross.
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 5000
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 5000

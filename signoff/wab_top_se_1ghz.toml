@@ -95,7 +95,7 @@ reason = "acknowledge of the four-phase handshake from clk into reg_clk"
 [[crossing]]
 scheme = "qualified"
 from = ["reg_addr", "reg_wdata", "reg_write"]
-reason = "the host holds address, data and direction from the rise of reg_req to the rise of reg_ack, and the core samples them only for a request that it has not yet answered, in the first cycle in which it sees the synchronized request, or after a core reset that cut the request before the answer, so always before it raises the acknowledge"
+reason = "the host holds address, data and direction from the rise of reg_req to the rise of reg_ack, and the core samples them once for each request, when it takes it outside its reset in the first cycle in which it sees the synchronized request (its zone operation registers also load in cycles of a core reset before that), and never again for a request that it has taken, so always before it raises the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
