@@ -173,16 +173,18 @@ report_scenes hold "after round 1"
 # Repair setup again where the routed hold cells cost it
 # A hold cell that lands away from its pin drives the rest of a long wire, which
 # its estimate did not foresee (the derivative's fill_data ports, -23.8 ps in
-# one layout). Sizing it up, or buffering behind it, mends that.
-if {[worst_slack -max -scene func_ss] < min(0.0, $setup_before)} {
+# one layout). Sizing it up, or buffering behind it, mends that. The repair's
+# own hold buffers can do the same again (fill_data[73], -39.0 ps after round 2
+# in run top-25), so up to three rounds follow, each on the last extraction.
+for {set round 2} {$round <= 4 && [worst_slack -max -scene func_ss] < min(0.0, $setup_before)} {incr round} {
     record_layout
     global_route -start_incremental
     repair_setup_in_place $::env(SETUP_MARGIN)
-    route_changes 2
-    read_extraction hold_round_2
+    route_changes $round
+    read_extraction hold_round_$round
     read_modes
     widen_crossings
-    report_scenes hold "after round 2"
+    report_scenes hold "after round $round"
 }
 
 # Report the result on the last extraction
