@@ -96,7 +96,9 @@ module wab_reg_port (
 
   // Hold the request to the core until the core acknowledges it, and release it once the host lowers reg_req.
   // A reg_req that falls before the acknowledge, or rises before reg_ack has fallen, comes from a register
-  // reset that the synchronizer has not passed on yet, and ends the access at once.
+  // reset that the synchronizer has not passed on yet, and ends the access at once. No request is passed on
+  // at the two edges that sample the reset pin before the synchronizer output falls, or the request would be
+  // performed there and again once the reset ends.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_sync_n) begin
       port_state      <= PORT_DRAIN;
@@ -106,7 +108,7 @@ module wab_reg_port (
     end else begin
       case (port_state)
         PORT_IDLE: begin
-          if (reg_req && !ack_sync) begin
+          if (reg_req && !ack_sync && reg_rst_n && reset_seen_n) begin
             request_forward <= 1'b1;
             port_state      <= PORT_REQUEST;
           end
