@@ -66,7 +66,7 @@ signoff: slice-final slice-views top-synth top-budget-views
 # Bench runs in the simulator
 SIM_FILES = $(BUILD)/sim/files.f
 BENCH_RUNS := workload latency random:1 random:2 hazards model_cases fullset flush core_reset reg_reset credits registers zone_wait \
-    reset_entry page_reuse reg_cut
+    reset_entry page_reuse reg_cut reg_pulse
 
 $(SIM_FILES): designs/wab_top.json
 	@mkdir -p $(dir $@)

@@ -74,7 +74,7 @@
       "+test=fullset",
       "+test=flush,page_reuse",
       "+test=core_reset",
-      "+test=reg_reset,reg_cut",
+      "+test=reg_reset,reg_cut,reg_pulse",
       "+test=credits,registers",
       "+test=zone_wait"
     ],

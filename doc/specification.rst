@@ -435,7 +435,10 @@ new request until it sees the core's acknowledge low, so an access that the core
 is still finishing is never merged with the next. ``reg_ack`` is gated by
 ``reg_rst_n``, by a register of it and by the synchronizer's output, so it is
 low from the first edge that samples the reset until the register side has been
-cleared, however short the reset.
+cleared, however short the reset. The pin and its register also keep the
+register side from passing a request on at the two edges before the
+synchronizer's output falls, so a request raised there is performed once, after
+the reset.
 
 Scan
 ----
@@ -840,6 +843,15 @@ DRAM write and media page with the reference model. Its runs are the following.
        end of its zone operation, which an uncut write's ``reg_ack`` bounds,
        must leave the count of zone 0 as it was and zone 613 with its old
        count or the new one.
+   * - ``test=reg_pulse``
+     - A CONTROL read or write in mid-traffic, with ``reg_req`` lowered zero or
+       one ``reg_clk`` cycles after the host sees ``reg_ack``, and a
+       ``reg_rst_n`` pulse of one, two or three cycles first sampled low at each
+       edge from the first to the eighth after that. ``reg_ack`` must stay low
+       from that edge until the block answers a new request, and may rise only
+       while ``reg_req`` is high, which every run checks. The next read, of
+       CONTROL after a write and of ID after a read, must return the written
+       value or ID.
 
 Besides the sign-off command, the project runs checks of its own. Each of them
 fails when an input is missing or cannot be read, and each was seen to fail on a

@@ -133,8 +133,12 @@ fails = "bench:run/test=flush,page_reuse"
 
 [[fault]]
 patch = "tests/faults/reg_cut_served_twice.patch"
-fails = "bench:run/test=reg_reset,reg_cut"
+fails = "bench:run/test=reg_reset,reg_cut,reg_pulse"
 
 [[fault]]
 patch = "tests/faults/reg_cut_reload.patch"
-fails = "bench:run/test=reg_reset,reg_cut"
+fails = "bench:run/test=reg_reset,reg_cut,reg_pulse"
+
+[[fault]]
+patch = "tests/faults/reg_reset_pulse.patch"
+fails = "bench:run/test=reg_reset,reg_cut,reg_pulse"

@@ -32,6 +32,9 @@ module wab_reg_agent
   int             accesses;
   int             worst_cycles;
   int             lower_left;
+  int             ack_reset_wait;
+  int             ack_reset_length;
+  logic           ack_before;
 
   initial begin
     reg_rst_n = 1'b0;
@@ -49,6 +52,9 @@ module wab_reg_agent
     accesses = 0;
     worst_cycles = 0;
     lower_left = 0;
+    ack_reset_wait = 0;
+    ack_reset_length = 0;
+    ack_before = 1'b0;
   end
 
   function automatic void start_access();
@@ -123,6 +129,11 @@ module wab_reg_agent
     if (reset_edges >= 1 && reg_ack)
       bench_error("reg_ack high during the register reset");
 
+    // Acknowledge rises only while a request is up
+    if (ack_before === 1'b0 && reg_ack === 1'b1 && reg_req !== 1'b1)
+      bench_error("reg_ack rose at a reg_clk edge at which reg_req was low");
+    ack_before = reg_ack;
+
     case (state)
       PORT_IDLE: begin
         if (reg_ack)
@@ -159,6 +170,12 @@ module wab_reg_agent
             lower_request();
           edges = 0;
           state = PORT_WAIT_LOW;
+          if (env.reg_ack_reset_after > 0) begin
+            ack_reset_wait = env.reg_ack_reset_after;
+            ack_reset_length = env.reg_ack_reset_length;
+            env.reg_ack_reset_after = 0;
+            env.reg_ack_reset_length = 0;
+          end
         end else if (edges > 4000) begin
           bench_error($sformatf("register access to 0x%03h never acknowledged", current.address));
           model.reg_abort(current.write, current.address, current.wdata);
@@ -224,6 +241,17 @@ module wab_reg_agent
         end
       end
     endcase
+
+    // Register reset placed after an acknowledge
+    // The count includes the edge at which reg_ack is seen, so that a wait of
+    // k lets edge k after it be the first to sample reg_rst_n low.
+    if (ack_reset_wait > 0) begin
+      ack_reset_wait--;
+      if (ack_reset_wait == 0) begin
+        env.reg_reset_length = ack_reset_length;
+        start_reset();
+      end
+    end
   end
 
 endmodule

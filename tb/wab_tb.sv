@@ -4106,6 +4106,139 @@ module wab_tb;
     wait_ready(1000);
   endtask
 
+  // CONTROL access followed by a register reset of some reg_clk cycles, first
+  // sampled low at a given edge after edge a, at which the host sees reg_ack.
+  // The next read is raised only a few edges after the reset, so that no
+  // request is up at the edges where a stale acknowledge could show.
+  task automatic reg_pulse_case(bit write, int lower_delay, int after, int length, inout int cut);
+    localparam int NEXT_GAP = 4;
+    wab_reg_request access;
+    wab_reg_request next_access;
+    bit [31:0] control;
+    bit [31:0] wdata;
+    bit [31:0] expected;
+    int edge_index;
+    int first_low;
+    int last_low;
+    int first_high;
+    bit requested;
+    string where;
+    control = 32'(model.threshold);
+    wdata = write ? (control % 3) + 1 : '0;
+    where = $sformatf("CONTROL %s, reg_req lowered after edge a+%0d, reg_rst_n low at edge%s a+%0d%s",
+                      write ? "write" : "read", lower_delay, length > 1 ? "s" : "", after,
+                      length > 1 ? $sformatf(" to a+%0d", after + length - 1) : " only");
+    access = new(write, REG_CONTROL, wdata, 1'b0);
+    if (write)
+      next_access = new(1'b0, REG_CONTROL, '0, 1'b0);
+    else
+      next_access = new(1'b0, REG_ID, '0, 1'b0);
+    env.reg_lower_delay = lower_delay;
+    env.reg_ack_reset_after = after;
+    env.reg_ack_reset_length = length;
+    @(negedge reg_clk);
+    env.reg_queue.push_back(access);
+
+    // Find edge a
+    edge_index = 0;
+    do begin
+      @(posedge reg_clk);
+      edge_index++;
+    end while (reg_ack !== 1'b1 && edge_index < 40);
+    if (reg_ack !== 1'b1) begin
+      bench_error($sformatf("reg pulse: %s: reg_ack never rose", where));
+      return;
+    end
+
+    // Follow every edge from a until the next access is answered
+    edge_index = 0;
+    first_low = -1;
+    last_low = -1;
+    first_high = -1;
+    requested = 0;
+    while (edge_index < 60) begin
+      @(posedge reg_clk);
+      edge_index++;
+      if (reg_rst_n === 1'b0) begin
+        if (first_low < 0)
+          first_low = edge_index;
+        last_low = edge_index;
+      end else if (first_low >= 0 && first_high < 0) begin
+        first_high = edge_index;
+      end
+      // An answer comes at the earliest one edge after reg_req is seen high
+      if (first_low >= 0) begin
+        if (reg_ack === 1'b1 && requested)
+          break;
+        if (reg_ack !== 1'b0)
+          bench_error($sformatf("reg pulse: %s: reg_ack %b at edge a+%0d with no request since the reset",
+                                where, reg_ack, edge_index));
+        if (reg_req === 1'b1)
+          requested = 1;
+      end
+      if (first_high >= 0 && edge_index == first_high + NEXT_GAP - 1) begin
+        @(negedge reg_clk);
+        env.reg_queue.push_back(next_access);
+      end
+    end
+    if (first_low != after || last_low != after + length - 1)
+      bench_error($sformatf("reg pulse: %s: reg_rst_n sampled low from edge a+%0d to a+%0d", where, first_low, last_low));
+    if (first_high < 0) begin
+      bench_error($sformatf("reg pulse: %s: reg_rst_n still low at edge a+%0d", where, edge_index));
+      return;
+    end
+    if (reg_ack !== 1'b1)
+      bench_error($sformatf("reg pulse: %s: the next access was not answered by edge a+%0d", where, edge_index));
+
+    // The acknowledged access took effect
+    while (!access.finished || !next_access.finished)
+      @(posedge reg_clk);
+    if (!access.done)
+      cut++;
+    if (!write && access.rdata !== control)
+      bench_error($sformatf("reg pulse: %s: read 0x%08h, expected 0x%08h", where, access.rdata, control));
+    if (write)
+      model.threshold = wdata[2:0];
+    expected = write ? wdata : ID_VALUE;
+    if (!next_access.done || next_access.rdata !== expected)
+      bench_error($sformatf("reg pulse: %s: the next read of 0x%03h returned 0x%08h, expected 0x%08h",
+                            where, next_access.address, next_access.rdata, expected));
+  endtask
+
+  // Register resets of one to three cycles around the end of an access,
+  // with core traffic running
+  task automatic test_reg_pulse();
+    localparam int LAST_AFTER = 8;
+    int cases;
+    int cut;
+    watchdog_cycles = 150000;
+    startup(32, 2);
+    build_pool(64);
+    env.busy_ports();
+    traffic_stop = 0;
+    fork
+      random_traffic(100000, 60);
+    join_none
+    bench_note($sformatf("reg pulse: resets from edge a+1 to a+%0d after reg_ack is seen", LAST_AFTER));
+    cases = 0;
+    cut = 0;
+    for (int write = 0; write < 2; write++)
+      for (int lower_delay = 0; lower_delay < 2; lower_delay++)
+        for (int length = 1; length <= 3; length++)
+          for (int after = 1; after <= LAST_AFTER; after++) begin
+            wait_cycles(rng.range(0, 20));
+            reg_pulse_case(write[0], lower_delay, after, length, cut);
+            cases++;
+            if (cases % 12 == 0)
+              top_up_zones();
+          end
+    bench_note($sformatf("reg pulse: %0d cases, %0d with the reset before reg_ack was seen low", cases, cut));
+    traffic_stop = 1;
+    while (traffic_running)
+      @(posedge clk);
+    drain("register reset pulses");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":    test_workload();
@@ -4123,6 +4256,7 @@ module wab_tb;
       "reset_entry": test_reset_entry();
       "page_reuse":  test_page_reuse();
       "reg_cut":     test_reg_cut();
+      "reg_pulse":   test_reg_pulse();
       default:       bench_error($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -104,6 +104,8 @@ package wab_tb_pkg;
     longint     reg_release_cycle;
     int         reg_lower_delay;
     wab_reg_request reg_lower_bus;
+    int         reg_ack_reset_after;
+    int         reg_ack_reset_length;
 
     function new();
       defaults();
@@ -133,6 +135,8 @@ package wab_tb_pkg;
       reg_release_cycle = -1;
       reg_lower_delay = 0;
       reg_lower_bus = null;
+      reg_ack_reset_after = 0;
+      reg_ack_reset_length = 0;
     endfunction
 
     // Every port ready and prompt
