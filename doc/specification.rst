@@ -846,12 +846,19 @@ DRAM write and media page with the reference model. Its runs are the following.
    * - ``test=reg_pulse``
      - A CONTROL read or write in mid-traffic, with ``reg_req`` lowered zero or
        one ``reg_clk`` cycles after the host sees ``reg_ack``, and a
-       ``reg_rst_n`` pulse of one, two or three cycles first sampled low at each
-       edge from the first to the eighth after that. ``reg_ack`` must stay low
-       from that edge until the block answers a new request, and may rise only
-       while ``reg_req`` is high, which every run checks. The next read, of
-       CONTROL after a write and of ID after a read, must return the written
-       value or ID.
+       ``reg_rst_n`` pulse first sampled low at an edge after that, of one
+       cycle at each edge from the first to the fifth and of two or three
+       cycles at each of the first three. ``reg_ack`` must stay low from that
+       edge until the block answers a new request, and may rise only while
+       ``reg_req`` is high, which every run checks. The next read, of CONTROL
+       after a write and of ID after a read, must return the written value or
+       ID. Before these, with pages waiting for a zone and no zone free, a
+       ZONE_FREE write and a CONTROL write are raised in ``reg_rst_n`` pulses
+       of one, two and six cycles, with ``reg_req`` first sampled high at the
+       first edge that samples ``reg_rst_n`` low and at the edge after it. Each
+       write must be answered after the reset and take effect once. The freed
+       zone must go to exactly one page, whose header comes after the reset,
+       and CONTROL must read the written value.
 
 Besides the sign-off command, the project runs checks of its own. Each of them
 fails when an input is missing or cannot be read, and each was seen to fail on a

@@ -142,3 +142,7 @@ fails = "bench:run/test=reg_reset,reg_cut,reg_pulse"
 [[fault]]
 patch = "tests/faults/reg_reset_pulse.patch"
 fails = "bench:run/test=reg_reset,reg_cut,reg_pulse"
+
+[[fault]]
+patch = "tests/faults/reg_reset_early.patch"
+fails = "bench:run/test=reg_reset,reg_cut,reg_pulse"

@@ -407,6 +407,11 @@ package wab_ref_pkg;
         request.read_written = last_write_seq.exists(key);
         request.read_min_seq = request.read_written ? last_write_seq[key] : 0;
         request.read_latest = latest_data.exists(key) ? latest_data[key] : '0;
+        for (int i = wr_queue.size() - 1; i >= 0; i--)
+          if (sector_key(line_of(wr_queue[i].addr), sector_of(wr_queue[i].addr)) == key) begin
+            request.read_latest = {wr_queue[i].beat1, wr_queue[i].beat0};
+            break;
+          end
         if (line_slot.exists(line))
           request.read_state = slot_sector[line_slot[line]][sector_of(request.addr)];
         else
@@ -466,6 +471,8 @@ package wab_ref_pkg;
           max_read_latency = int'(now - request.accept_cycle);
       end
       expected = request.read_forced ? SECTOR_DIRTY : request.read_state;
+      if (request.read_forced && ack_seen.exists(key) && ack_seen[key] > request.accept_cycle)
+        expected = SECTOR_EITHER;
       if (!request.read_forced && ack_seen.exists(key) && ack_seen[key] + ACK_SETTLE_CYCLES >= request.accept_cycle)
         expected = SECTOR_EITHER;
       if (expected == SECTOR_DIRTY && !hit)

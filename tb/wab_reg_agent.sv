@@ -79,6 +79,22 @@ module wab_reg_agent
     current = null;
   endfunction
 
+  // Raise the request offered for the register reset
+  // The agent raises it at the edge by which reg_offer_edges edges have
+  // sampled reg_rst_n low, or together with reg_rst_n when the count is 0.
+  function automatic void raise_offer();
+    current = env.reg_offer;
+    env.reg_offer = null;
+    start_cycle = longint'(cycle);
+    current.start_cycle = start_cycle;
+    current.start_time = $realtime;
+    model.reg_start(current.write, current.address, current.wdata);
+    reg_addr <= current.address;
+    reg_write <= current.write;
+    reg_wdata <= current.wdata;
+    reg_req <= 1'b1;
+  endfunction
+
   function automatic void start_reset();
     if (current != null) begin
       model.reg_abort(current.write, current.address, current.wdata);
@@ -96,6 +112,8 @@ module wab_reg_agent
     reset_left = env.reg_reset_length;
     env.reg_reset_length = 0;
     state = PORT_RESET;
+    if (env.reg_offer != null && env.reg_offer_edges == 0)
+      raise_offer();
   endfunction
 
   // Lower reg_req, then drive the next access's bus without a request
@@ -210,21 +228,11 @@ module wab_reg_agent
       end
 
       default: begin
+        // A request raised in the reset stays up until it is acknowledged
+        if (env.reg_offer != null && current == null && reset_edges >= env.reg_offer_edges)
+          raise_offer();
         if (reset_left > 1) begin
           reset_left--;
-          // A request raised in the reset stays up until it is acknowledged
-          if (env.reg_offer != null && current == null && reset_edges >= 2) begin
-            current = env.reg_offer;
-            env.reg_offer = null;
-            start_cycle = longint'(cycle);
-            current.start_cycle = start_cycle;
-            current.start_time = $realtime;
-            model.reg_start(current.write, current.address, current.wdata);
-            reg_addr <= current.address;
-            reg_write <= current.write;
-            reg_wdata <= current.wdata;
-            reg_req <= 1'b1;
-          end
         end else begin
           // The first access goes out at the edge that ends the reset
           reg_rst_n <= 1'b1;

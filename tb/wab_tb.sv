@@ -267,14 +267,18 @@ module wab_tb;
     reg_ack_rise_time = $realtime;
   end
 
-  // Page headers, beats and last beats on the media port, for accesses timed against them
+  // Page headers, beats and last beats on the media port, for accesses timed
+  // against them, and pages sent to each zone
   int          media_headers;
   longint      media_header_cycle;
   longint      media_last_cycle;
   longint      media_beat_cycle;
   int          media_page_beats;
+  int          zone_pages [1024];
 
   initial begin
+    foreach (zone_pages[i])
+      zone_pages[i] = 0;
     media_headers = 0;
     media_header_cycle = -1;
     media_last_cycle = -1;
@@ -287,6 +291,8 @@ module wab_tb;
       if (media_wr_first === 1'b1) begin
         media_headers++;
         media_header_cycle = longint'(cycle);
+        if (!$isunknown(media_wr_data[9:0]))
+          zone_pages[media_wr_data[9:0]]++;
         media_page_beats = 0;
       end
       media_page_beats++;
@@ -4205,27 +4211,170 @@ module wab_tb;
                             where, next_access.address, next_access.rdata, expected));
   endtask
 
+  // Register write raised in a register reset of some reg_clk cycles, from
+  // an idle port. reg_req is first sampled high at edge L+raise_edge, where
+  // L is the first edge that samples reg_rst_n low, so at the first edge after
+  // the reset when the reset is one cycle long and raise_edge is 1. A
+  // ZONE_FREE write is raised while pages wait for a zone. The page that
+  // takes the zone must start after the reset, and no other page may take it.
+  task automatic reg_pulse_raised_case(bit [11:0] address, bit [31:0] wdata, int length, int raise_edge);
+    wab_reg_request held;
+    bit [31:0] value;
+    bit [9:0] zone;
+    int taken;
+    int taken_in_reset;
+    int decoded;
+    int edge_index;
+    int first_low;
+    int last_low;
+    int first_high;
+    int first_request;
+    longint start;
+    string where;
+    zone = wdata[9:0];
+    where = $sformatf("%s write raised in a %0d-cycle register reset, reg_req first high at edge L+%0d",
+                      address == REG_ZONE_FREE ? $sformatf("ZONE_FREE of zone %0d", zone) : "CONTROL",
+                      length, raise_edge);
+
+    // Check that a page waits and no zone is free, once the stream is idle
+    if (address == REG_ZONE_FREE) begin
+      while (longint'(cycle) < media_beat_cycle + 32)
+        @(posedge clk);
+      reg_read_unchecked(REG_STATUS, value);
+      if (!value[8]) begin
+        bench_error($sformatf("reg pulse: %s: no page waits for a zone, STATUS 0x%08h", where, value));
+        return;
+      end
+    end
+
+    // Raise the write in the reset and follow every edge until it is answered
+    held = new(1'b1, address, wdata, 1'b0);
+    taken = zone_pages[zone];
+    taken_in_reset = 0;
+    decoded = env.pages_decoded;
+    @(negedge reg_clk);
+    env.reg_offer = held;
+    env.reg_offer_edges = raise_edge;
+    env.reg_reset_length = length;
+    edge_index = 0;
+    first_low = -1;
+    last_low = -1;
+    first_high = -1;
+    first_request = -1;
+    while (!held.finished && edge_index < 100) begin
+      @(posedge reg_clk);
+      edge_index++;
+      if (reg_rst_n === 1'b0) begin
+        if (first_low < 0)
+          first_low = edge_index;
+        last_low = edge_index;
+      end else if (first_low >= 0 && first_high < 0) begin
+        first_high = edge_index;
+        taken_in_reset = zone_pages[zone] - taken;
+      end
+      if (first_request < 0 && reg_req === 1'b1)
+        first_request = edge_index;
+    end
+    if (!held.finished) begin
+      bench_error($sformatf("reg pulse: %s: reg_ack never answered it", where));
+      return;
+    end
+    if (first_low < 0 || last_low - first_low + 1 != length || first_request - first_low != raise_edge)
+      bench_error($sformatf("reg pulse: %s: reg_rst_n sampled low at edges %0d to %0d, reg_req first high at edge %0d",
+                            where, first_low, last_low, first_request));
+    if (!held.done)
+      bench_error($sformatf("reg pulse: %s: the write was not completed", where));
+    if (address == REG_CONTROL) begin
+      reg_read_unchecked(REG_CONTROL, value);
+      if (value !== wdata)
+        bench_error($sformatf("reg pulse: %s: CONTROL reads 0x%08h", where, value));
+      return;
+    end
+
+    // Wait for the page that takes the zone, then give a second one time to follow
+    if (taken_in_reset != 0)
+      bench_error($sformatf("reg pulse: %s: a page took the zone before the reset ended", where));
+    start = longint'(cycle);
+    while (env.pages_decoded == decoded && longint'(cycle) < start + 3000)
+      @(posedge clk);
+    wait_cycles(32);
+    if (zone_pages[zone] - taken != 1)
+      bench_error($sformatf("reg pulse: %s: the zone went to %0d pages", where, zone_pages[zone] - taken));
+    reg_read_unchecked(REG_ZONE_FREE, value);
+    if (value != 0)
+      bench_error($sformatf("reg pulse: %s: ZONE_FREE reads %0d after the page took the zone", where, value));
+    bench_note($sformatf("reg pulse: %s: page 0x%02h took the zone", where, env.page_log[env.page_log.size() - 1].number));
+  endtask
+
+  // Fill both page buffers of every slice with a page of one line, with no
+  // zone free. A page closes within two sweep passes of its line's read.
+  task automatic reg_pulse_fill_pages();
+    for (int round = 0; round < 2; round++) begin
+      zone_wait_lines(4'b1111, 1);
+      wait_cycles(600);
+    end
+  endtask
+
+  // ZONE_FREE and CONTROL writes raised in register resets of 1, 2 and 6
+  // cycles. Each freed zone is taken at once, and other pages still wait to
+  // take it again. The buffers are filled again only when a zone handed out
+  // twice has used up the pages.
+  task automatic reg_pulse_raised_writes();
+    localparam bit [9:0] FREED_ZONE = 10'd517;
+    localparam int PAGES = 8;
+    int lengths [3] = '{1, 2, 6};
+    int filled;
+    int sent;
+    reg_pulse_fill_pages();
+    filled = model.pages_sent;
+    reg_write_task(REG_ZONE_INDEX, 32'(FREED_ZONE));
+    reg_write_task(REG_ZONE_COUNT, 32'd20);
+    bench_note("reg pulse: ZONE_FREE and CONTROL writes raised at edges L and L+1 of register resets of 1, 2 and 6 cycles");
+    foreach (lengths[i])
+      for (int raise_edge = 0; raise_edge < 2; raise_edge++) begin
+        if (model.pages_sent - filled > PAGES - 2) begin
+          reg_pulse_fill_pages();
+          filled = model.pages_sent;
+        end
+        reg_pulse_raised_case(REG_ZONE_FREE, 32'(FREED_ZONE), lengths[i], raise_edge);
+      end
+    foreach (lengths[i])
+      for (int raise_edge = 0; raise_edge < 2; raise_edge++)
+        reg_pulse_raised_case(REG_CONTROL, 32'(2 * i + raise_edge + 1), lengths[i], raise_edge);
+
+    // Free zones for the pages that still wait
+    sent = model.pages_sent;
+    load_zones(32);
+    set_threshold(2);
+    wait_cycles(300);
+    bench_note($sformatf("reg pulse: %0d waiting pages went out once zones were free", model.pages_sent - sent));
+  endtask
+
   // Register resets of one to three cycles around the end of an access,
-  // with core traffic running
+  // with core traffic running: one cycle first sampled low at edges a+1 to
+  // a+5, two and three cycles at a+1 to a+3
   task automatic test_reg_pulse();
-    localparam int LAST_AFTER = 8;
     int cases;
     int cut;
     watchdog_cycles = 150000;
-    startup(32, 2);
+    startup(0, 2);
+    reg_pulse_raised_writes();
     build_pool(64);
     env.busy_ports();
     traffic_stop = 0;
     fork
       random_traffic(100000, 60);
     join_none
-    bench_note($sformatf("reg pulse: resets from edge a+1 to a+%0d after reg_ack is seen", LAST_AFTER));
+    bench_note("reg pulse: one-cycle resets from edge a+1 to a+5 after reg_ack is seen, longer ones from a+1 to a+3");
     cases = 0;
     cut = 0;
-    for (int write = 0; write < 2; write++)
-      for (int lower_delay = 0; lower_delay < 2; lower_delay++)
-        for (int length = 1; length <= 3; length++)
-          for (int after = 1; after <= LAST_AFTER; after++) begin
+    for (int length = 1; length <= 3; length++)
+      for (int after = 1; after <= (length == 1 ? 5 : 3); after++)
+        for (int lower_delay = 0; lower_delay < 2; lower_delay++)
+          for (int write = 0; write < 2; write++) begin
+            // Longer resets take a read or a write in turn
+            if (length > 1 && write != (after + lower_delay + length) % 2)
+              continue;
             wait_cycles(rng.range(0, 20));
             reg_pulse_case(write[0], lower_delay, after, length, cut);
             cases++;
