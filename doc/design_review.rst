@@ -11,7 +11,9 @@ review against its budgets, read from release 1.3's sign-off tables and
 Liberty (rows G-1 to G-5). Release 2.2 repairs three faults at the ports that
 were found in release 2.1 (rows F-1 to F-3), and the repair had one review,
 given the requirements, the interface description and the change, which found
-row F-4.
+row F-4. Release 2.3 repairs one more fault of the register handshake, found in
+release 2.2 (row F-5), and the repair had one review, given the requirements,
+the interface description and the change, which found rows F-6 and F-7.
 
 .. list-table::
    :header-rows: 1
@@ -372,3 +374,34 @@ row F-4.
      - The flag is set when the core takes the request, before any zone
        operation starts. A zone read cut this way returns 0.
      - ``test=reg_cut``
+   * - F-5
+     - A one-cycle ``reg_rst_n`` pulse two to four ``reg_clk`` edges after the
+       host saw ``reg_ack``, with ``reg_req`` already low, makes ``reg_ack``
+       high for one cycle after the reset with no request. The acknowledge
+       register is cleared only once the synchronizer's output falls, two
+       edges after the pin, and the pin is high again before then.
+     - medium
+     - ``reg_ack`` is gated with a ``reg_clk`` register of ``reg_rst_n`` too,
+       which holds it low through the cycle between the pin's rise and the
+       fall of the synchronizer's output.
+     - ``test=reg_pulse``; fault ``reg_reset_pulse``
+   * - F-6
+     - A register write whose ``reg_req`` is first sampled at the first or
+       second ``reg_clk`` edge of a register reset is passed to the core at
+       once, since the register side sees the reset only when the
+       synchronizer's output falls, and is served again after the reset. A
+       ZONE_FREE of a zone that a waiting page takes in between hands the zone
+       to two pages.
+     - medium
+     - The register side passes a request on only when the pin and its
+       register are high too, so such a request is performed once, after the
+       reset.
+     - ``test=reg_pulse``; fault ``reg_reset_early``
+   * - F-7
+     - A write whose ``reg_req`` is held high through a register reset that
+       came after the core performed it is served again after the reset.
+     - low
+     - None in the design, which cannot tell such a request from one raised
+       during the reset. The interface description states it and tells the
+       host to lower ``reg_req`` during a register reset.
+     - interface description, section Resets

@@ -464,7 +464,10 @@ Where requests meet
    * - two writes to one sector in a row
      - both are written to DRAM in order, the second wins
    * - write then read of one sector
-     - the read response waits for the write's DRAM acceptance and hits
+     - the read response waits for the write's DRAM acceptance and hits. If a
+       write ahead of the read waits for a way in that set, the line can be
+       destaged with the written data, acknowledged and replaced before the
+       read's lookup, and the read then misses with that data on media
    * - read of a sector that was never written, or whose line is clean
      - miss
    * - host write to a line being destaged
@@ -533,9 +536,12 @@ A register port reset (``reg_rst_n`` low) leaves the core untouched. It ends any
 access in progress, whose write may or may not have taken effect. ``reg_ack``
 falls with ``reg_rst_n`` and stays low from the first ``reg_clk`` edge that
 samples it low until the block answers a request after it, however short the
-reset. A request raised during the reset and held is served after the reset
-ends. ZONE_WAIT and ZONE_WAITS are core registers, so such a reset leaves them
-as they are, and a wait that goes on through it is counted once.
+reset. A ``reg_req`` that is high when the reset ends is served once, after the
+reset, as a new request, whether it was raised during the reset or before it. A
+write held through the reset can therefore take effect twice, so lower
+``reg_req`` during the reset to avoid that. ZONE_WAIT and ZONE_WAITS are core
+registers, so such a reset leaves them as they are, and a wait that goes on
+through it is counted once.
 
 The first request after ``host_req_ready`` rises, and the first register access
 after ``reg_rst_n`` rises, are served normally.
