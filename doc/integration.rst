@@ -692,9 +692,9 @@ the same in both, so either drops into the chip where the other stood.
 .. figure:: ../runs/pictures/wab_top_se_placed.png
    :width: 480
 
-   The placed derivative (run signoff-12). The keep-out (dark square) stands
-   beside ``u_slice_se`` at the south edge, and the zone SRAM in the spine's
-   west half above the south pins.
+   The placed derivative of release 2.3 (run signoff-21). The keep-out (dark
+   square) stands beside ``u_slice_se`` at the south edge, and the zone SRAM in
+   the spine's west half above the south pins.
 
 In the derivative the south of the spine is laid out again around the keep-out:
 
@@ -1020,6 +1020,21 @@ every figure non-negative and none outside budget 2:
 .. include:: ../runs/flat-19-tables.rst
 
 .. include:: ../runs/flat-20-tables.rst
+
+Releases 2.2 and 2.3 repaired faults at the ports and laid out both grades'
+tops again, release 2.2 also the slices (runs flat-21 to flat-24 of release
+2.2 are in ``runs/``). Release 2.3's flat slack, 850 MHz grade (runs flat-25
+and flat-26, clean run signoff-21) and 1 GHz grade (runs flat-27 and flat-28,
+clean run signoff-22), again with every figure non-negative and none outside
+budget 2:
+
+.. include:: ../runs/flat-25-tables.rst
+
+.. include:: ../runs/flat-26-tables.rst
+
+.. include:: ../runs/flat-27-tables.rst
+
+.. include:: ../runs/flat-28-tables.rst
 
 Hold cells by cause of both grades, count and area, each counted under the
 first cause that its path meets (``make hold-cells``, ``make

@@ -128,3 +128,13 @@ flat-22,2026-12-24,top,flat,0.0472,0.000,0.0106,,,,,850 MHz derivative of releas
 signoff-20,2026-12-24,both,signoff,0.0379,0.000,0.0091,,0,,,make signoff GRADE=1ghz of d271c41 in a clean clone whose layouts were up to date (86 min): SIGNOFF PASS wab_slice_1ghz (+37.9/+9.1 ps) wab_top_1ghz (+58.1/+11.2 ps) wab_top_se_1ghz (+42.3/+11.6 ps); faults 6 of 6 on both tops; own power 8.35 and 8.15 mW
 flat-23,2026-12-24,top,flat,0.0311,0.000,0.0087,,,,,1 GHz release package of release 2.2 (signoff-20): 728 rows non-negative; slice ports +93.7/+35.0 ps; top ports +54.5/+13.5 ps; 0 outside budget 2
 flat-24,2026-12-24,top,flat,0.0294,0.000,0.0087,,,,,1 GHz derivative of release 2.2 (signoff-20): 728 rows non-negative; slice ports +90.6/+32.5 ps; top ports +70.3/+15.0 ps; 0 outside budget 2
+bench-06,2026-12-24,top,bench,,,,,,,,register handshake at short register resets: test=reg_pulse fails on release 2.2 at 1.176 and 1.000 ns seeds 1-3 and passes on the repair; faults reg_reset_pulse and reg_reset_early each fail it; reference model corrected for a read behind a write whose line is destaged and replaced; sim-periods 188 of 188
+top-25,2026-12-24,top,signoff-quick,0.0272,0.000,0.0105,,,,,register port repairs laid out in both grades; first layout: 850 MHz derivative -39.0 ps after the hold stage's round 2 hold buffer on fill_data[73] (fixed by up to three setup rounds); final tops pass slack clocks electrical
+signoff-21,2026-12-24,both,signoff,0.0272,0.000,0.0102,,0,,,make signoff of ccba73a in a clean clone whose layouts were up to date (86 min): SIGNOFF PASS wab_slice (+60.9/+10.2 ps) wab_top (+69.8/+11.3 ps) wab_top_se (+27.2/+11.0 ps); faults 8 of 8 on both tops; own power 7.17 and 7.36 mW
+flat-25,2026-12-24,top,flat,0.0472,0.000,0.0106,,,,,850 MHz release package of release 2.3 (signoff-21): 728 rows non-negative; slice ports +141.4/+33.8 ps; top ports +66.0/+12.7 ps; 0 outside budget 2
+flat-26,2026-12-24,top,flat,0.0246,0.000,0.0106,,,,,850 MHz derivative of release 2.3 (signoff-21): 728 rows non-negative; slice ports +122.5/+33.8 ps; top ports +24.6/+13.2 ps; 0 outside budget 2
+signoff-22,2026-12-24,both,signoff,0.0379,0.000,0.0091,,0,,,make signoff GRADE=1ghz of ccba73a in a clean clone whose layouts were up to date (64 min): SIGNOFF PASS wab_slice_1ghz (+37.9/+9.1 ps) wab_top_1ghz (+63.1/+10.5 ps) wab_top_se_1ghz (+59.5/+10.6 ps); faults 8 of 8 on both tops; own power 8.14 and 8.16 mW
+flat-27,2026-12-24,top,flat,0.0311,0.000,0.0087,,,,,1 GHz release package of release 2.3 (signoff-22): 728 rows non-negative; slice ports +92.0/+32.7 ps; top ports +67.7/+13.8 ps; 0 outside budget 2
+flat-28,2026-12-24,top,flat,0.0311,0.000,0.0087,,,,,1 GHz derivative of release 2.3 (signoff-22): 728 rows non-negative; slice ports +104.3/+36.9 ps; top ports +79.6/+13.3 ps; 0 outside budget 2
+ci-16,2026-12-24,both,ci,,,,,,,,clean clone of ccba73a with an empty HOME and a sign-off running beside it: .ci/run gives ci: 8 passed 0 failed in 20 min 35 s
+ci-17,2026-12-24,both,ci,,,,,,,,clean clone of ccba73a with an empty HOME and nothing else running: .ci/run gives ci: 8 passed 0 failed in 26 min 21 s; the 20-minute aim is missed
